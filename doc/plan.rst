@@ -1,0 +1,246 @@
+Replica-exchange force unit: specification
+===========================================
+
+``rxf_unit`` is the replica-exchange force unit of the molecular-dynamics
+accelerator. It computes short-range pair forces for four replicas of one
+spatial region, each held at its own temperature, and at the end of every
+step it decides Metropolis swaps of their temperatures. The chip carries 64
+of these units. The block is an ASAP7 macro with a 1.0 GHz core clock, two
+pair-force pipelines and ten SRAM macros.
+
+The ports, beat layouts and registers are in the interface document. This
+document defines what the unit computes, how it is built and how its sizes
+and margins were derived.
+
+Operation
+---------
+
+A step runs in four phases.
+
+1. Load. The host streams the j-atoms of each replica, up to 64 per
+   replica. The m-th j-atom of a replica goes to slot m, and slot m is
+   held by pipeline m mod 2 at local slot m div 2. Both pipelines are
+   therefore busy even for a replica with fewer than 64 atoms.
+2. Compute. The host streams i-atoms tagged with their replica. The
+   scheduler pairs them by replica (interface document, "Order of
+   i-forces") and issues each pair as one sweep, in which both atoms meet
+   every j-atom of their replica. Each pipeline handles its own half of the
+   j-atoms and both run the same sweep in lock step. The i-force of each
+   atom leaves once both pipelines have finished the sweep.
+3. Drain. After the step-end beat, waiting i-atoms are issued alone, every
+   sweep finishes and every i-force leaves. The unit then sends the
+   j-forces in slot order, replica by replica, and clears each force-bank
+   word as it reads it.
+4. Swap. The energy reduction adds each replica's energy over both
+   pipelines. The swap unit evaluates the even or odd temperature pairs,
+   updates the labels, appends an entry to the swap log and raises
+   ``STEP_DONE``.
+
+After a core reset the unit writes zero to every force-bank word (128
+cycles, all banks at once) and holds ``pos_ready`` low until that is done,
+so no step starts on old sums. The drain keeps that state, so every word
+that a step does not use stays zero.
+
+Sweeps
+~~~~~~
+
+A replica with n j-atoms gives each pipeline ``L = max(1, ceil(n/2))``
+local slots to sweep. Pipeline p does work for local slot k only when
+``2k + p < n``, and is idle for that slot otherwise. A paired sweep
+(slots A and B) takes 2L cycles, because each j-atom is read from the
+position banks once and used in two consecutive cycles, first against A and
+then against B. Its two contributions go into one read-modify-write of the
+force bank. A single sweep (one atom left at the step end) takes L cycles
+and reads one j-atom per cycle. In both cases a pair's j-force is written
+to the force bank exactly ``LATENCY_RW`` cycles after its position read is
+issued, 12 in this design (at most 16 allowed), because the pipeline never
+stalls after issue.
+
+The scheduler issues a sweep only when the i-force pool in ``rxf_frc_out``
+has room for the sweep's i-forces. The pool has 4 entries, which covers two
+paired sweeps in flight.
+
+Throughput is two pair interactions per cycle: a paired sweep over 64
+j-atoms does 128 pairs in 64 cycles. The bench reports it as
+``FIGURE pairs_per_kcycle N``, the pairs computed in the compute phase per
+1,000 core cycles from the first pair issued to the last pair issued. The
+bench sees only the ports, so it takes that span as the time between the
+first and the last i-force beat of the step plus the length of the first
+sweep, which is exact when ``frc_ready`` stays high because every sweep's
+i-forces leave a fixed number of cycles after its last pair.
+
+Number formats
+--------------
+
+Every format below is implemented bit-exactly by the reference model and
+the RTL. Notation: ``>>>`` is an arithmetic shift right, ``sat_N(v)``
+clamps v to the signed N-bit range ``[-2^(N-1), 2^(N-1)-1]``, and every
+rounding adds one half of the last kept unit and truncates (for a shift by
+s, add ``2^(s-1)`` and shift).
+
+Displacement
+~~~~~~~~~~~~
+
+For an i-atom at (xi, yi, zi) and a j-atom at (xj, yj, zj), each axis gives
+
+1. ``d = (xj - xi) mod 2^32``, read as a signed 32-bit value, which is the
+   nearest periodic image;
+2. with ``S = CONFIG.SHIFT``: ``s = d`` if S is 0, else
+   ``s = (d + 2^(S-1)) >>> S``, computed without overflow;
+3. ``ds = sat_18(s)``, and the axis is flagged as saturated when
+   ``ds != s``.
+
+Squared distance and range
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``r2 = (dsx^2 + dsy^2 + dsz^2 + 512) >> 10``. A pair is in range when no
+axis is saturated and ``r2 < 2^24``. The scale of 2^10 puts the cutoff
+sphere exactly inside the 18-bit cube, so the cutoff is
+``2^(17+S)`` box units (one box is 2^32). The saturation flags matter:
+without them a far pair whose displacement was clipped to 131,071 would
+land in the table range.
+
+A pair is excluded when all three raw differences d are zero and the two
+atoms have the same type, which is how an atom meeting itself is
+recognised. An excluded or out-of-range pair contributes exactly zero force
+and energy and reads no table entry.
+
+Table interpolation
+~~~~~~~~~~~~~~~~~~~
+
+For an in-range pair, ``seg = r2[23:16]`` selects a 64-bit table word w and
+``t = r2[15:0]`` is the position within the segment. The word holds four
+signed 16-bit coefficients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of w
+     - coefficient
+   * - 15:0
+     - ``c0f``, force-over-r intercept
+   * - 31:16
+     - ``c1f``, force-over-r slope
+   * - 47:32
+     - ``c0e``, energy intercept
+   * - 63:48
+     - ``c1e``, energy slope
+
+``fr = (c0f * 2^16 + c1f * t + 128) >>> 8`` and
+``e = (c0e * 2^16 + c1e * t + 128) >>> 8``. Both fit signed 25 bits for any
+word, so no saturation is needed.
+
+Forces
+~~~~~~
+
+For each axis the pair contribution is ``c = (fr * ds + 32) >>> 6``, which
+fits signed 37 bits. The j-atom receives +c and the i-atom -c. Every sum
+below saturates after each addition.
+
+* j-force: each axis of a j-atom's force-bank word starts at 0 and takes
+  ``W = sat_40(W + c)`` for every pair that the j-atom is part of, in sweep
+  issue order, slot A before slot B within a sweep.
+* i-force share: pipeline p keeps ``Sp = sat_40(Sp - c)`` per axis and per
+  i-atom over its own local slots in slot order.
+* i-force: ``sat_40(S0 + S1)``. Because saturating sums depend on
+  grouping, the i-force is defined by the pipelines' saturated shares and
+  not as one sequential sum. For example, 32 contributions of +2^35 in
+  pipeline 0 and 32 of -2^35 in pipeline 1 give ``sat_40(-2^39 + (2^39-1))
+  = -1``.
+
+Energy
+~~~~~~
+
+Pipeline p keeps ``Pp[r] = sat_48(Pp[r] + e)`` for every pair of replica r
+that it processes, in processing order (local slot by slot, A before B).
+At the step end the energy of replica r is ``E[r] = sat_48(P0[r] + P1[r])``.
+``Pp[r]`` start at 0 in every step.
+
+Swap
+----
+
+Temperature index k (0 to 3) has inverse temperature ``BETA[k]``. Each
+replica holds one temperature index, its label. After a core reset replica
+r holds index r.
+
+Steps are counted from 0 after a core reset. Step q uses even pairing when
+q is even, the temperature pairs (0, 1) and (2, 3), and odd pairing when q
+is odd, the pair (1, 2). For each pair (k, k+1), in increasing k:
+
+1. a is the replica holding k and b the one holding k+1;
+2. ``delta = (BETA[k] - BETA[k+1]) * (E[a] - E[b])``, exact (signed 17 by
+   signed 49 bits);
+3. the generator advances once and ``u`` is its new state's bits 15:0;
+4. the swap is accepted when ``delta >= 0``, and otherwise when
+   ``u < EXP[i]`` with ``i = min(63, (-delta) >> CONFIG.EXP_SHIFT)``;
+5. an accepted swap exchanges the labels of a and b.
+
+The generator is xorshift32: ``s ^= s << 13; s ^= s >> 17; s ^= s << 5`` on
+32 bits. Its state resets to 0x9E3779B9 and a ``SEED`` write loads the
+written value, except that a written 0 loads 0x9E3779B9, because the
+generator would stay at zero forever.
+
+The log entry, ``ENERGY``, ``LABELS`` and ``STEP_COUNT`` are updated in the
+cycle in which ``STEP_DONE`` is sent to the control domain.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks every register and macro. ``ctl_clk`` is ``clk`` divided by
+two in ``rxf_clock_reset`` and clocks the AXI side only. In the scan modes
+``test_mode`` selects ``clk`` for the control domain through
+``rxf_clock_mux``, so every chain shifts on one clock.
+
+Events between the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clocks are synchronous and their paths are timed as ordinary
+paths. A one-cycle core strobe would still be missed or a control strobe
+seen twice, so every event between the domains is tied to the internal
+phase register (the register behind ``ctl_phase``).
+
+* Core to control: the strobe is high for exactly one ``clk`` cycle, a
+  cycle in which the phase is high, so the next ``ctl_clk`` edge samples
+  it once.
+* Control to core: the core samples the request only in cycles in which
+  the phase is high, and acts on a request once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - direction
+     - carries
+   * - step done
+     - core to control
+     - log entry; sets ``STEP_DONE``
+   * - sequence error
+     - core to control
+     - sets ``SEQ_ERROR``
+   * - seed load
+     - control to core
+     - 32-bit value; answered by a done strobe
+   * - table write
+     - control to core
+     - segment and 64-bit word; answered by a done strobe with its status
+
+Each has an assertion in the RTL that checks its phase rule.
+
+The core ignores every control-to-core request while the control domain's
+internal reset is active. That reset is made on ``clk`` and lasts until two
+``ctl_clk`` edges after ``ctl_rst_n`` rises, so a request register that
+holds a stale or random value at power-up, or one left over from an aborted
+access, is cleared before the core can see it.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low. Each passes one input register
+at its pin and then a register stage per destination group, so a reset must
+be held for at least 4 ``clk`` cycles. The divider runs through either
+reset alone, so the control port keeps working during a core reset, and is
+held at a known phase only while both are low. The effects of each reset
+are listed in the interface document, section "Resets".
+
+Reset is synchronous throughout because ASAP7 has no scan flip-flop with
+an asynchronous reset.
