@@ -244,3 +244,189 @@ are listed in the interface document, section "Resets".
 
 Reset is synchronous throughout because ASAP7 has no scan flip-flop with
 an asynchronous reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - job
+   * - clocks and resets
+     - ``rxf_clock_reset``
+     - pin registers for both resets, divider, phase register, control
+       reset and output mask, test clock mux for the control domain
+   * - control port
+     - ``rxf_axi_regs``
+     - AXI4-Lite slave, register map, inverse temperatures, exp table (64
+       x 16 in flip-flops), seed, swap log, table-write staging
+   * - input
+     - ``rxf_pos_in``
+     - skid buffer and beat decode
+   * - context scheduler
+     - ``rxf_scheduler``
+     - step phases, j-slot counts, i-atom pairing, sweep issue, i-force
+       credits, step end, events to and from the control domain
+   * - pair pipeline (x ``PIPELINES``)
+     - ``rxf_pair_pipe``
+     - displacement, r2, table interpolation, force, accumulation, energy
+       per pair, force-bank clear and drain
+   * - force output
+     - ``rxf_frc_out``
+     - i-force reduction over pipelines, i-force pool, j-force drain, output
+       buffer
+   * - energy reduction
+     - ``rxf_energy``
+     - per-pipeline 48-bit partial sums and the final sum per replica
+   * - swap unit
+     - ``rxf_swap``
+     - xorshift32, acceptance test, labels, log entry
+   * - wrappers
+     - ``rxf_sram_128x64``, ``rxf_sram_256x64``, ``rxf_regfile_128x64``,
+       ``rxf_clock_gate``, ``rxf_clock_mux``
+     - every macro, clock gate and clock mux sits behind one
+
+``PIPELINES`` is 2. The slot dealing, the 7-bit bank addresses and the
+i-force reduction are built for two pipelines, and one pipeline would need
+position and force banks of twice the depth. The first synthesis decides
+the count (section "Size").
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 26 26
+
+   * - role
+     - kit macro
+     - per pipeline
+     - word
+     - accesses
+   * - position banks
+     - ``fakeram7_128x64``, single port, 16.72 x 21.6 um
+     - 2
+     - bank a {y, x}, bank b {type, z}; address {replica, local slot}
+     - one read per two pairs; writes in the load phase
+   * - force table
+     - ``fakeram_256x64``, single port, 16.72 x 42.0 um
+     - 1
+     - the four coefficients; address ``r2[23:16]``
+     - one read per in-range pair; writes from the control port between
+       steps
+   * - force banks
+     - ``fakeregfile_128x64``, 1R1W, 8.36 x 33.6 um
+     - 2
+     - bank a {fy[23:0], fx}, bank b {fz, fy[39:24]}; address {replica,
+       local slot}
+     - one read and one write per slot and sweep with an in-range pair
+
+The ten macros cover 4 x 361.152 + 2 x 702.24 + 4 x 280.896 = 3,972.6 um2.
+The kit ships no model for ``fakeram7_128x64``, and its model of
+``fakeregfile_128x64`` has other pins than its LEF, so the project keeps its
+own behavioural models in ``macros/`` and names them in the sign-off
+configuration. Every macro clock passes a clock gate in its wrapper that is
+enabled only on an access, and the 1R1W banks gate their read and write
+clocks apart.
+
+Macro power
+~~~~~~~~~~~
+
+The kit's Liberty charges 1.345 pJ for each clock edge and 0.129 mW of
+leakage, so a macro clocked in every cycle at 1 GHz draws 2.83 mW. The
+budget is 2.0 mW for a single-port macro and 3.0 mW for a 1R1W macro.
+Operand reuse and access-gated clocks bring the estimates to about 1.5 mW
+for a position bank (one read every second cycle in the compute phase),
+``0.13 + 2.69 f`` mW for a table and ``0.13 + 2.69 (2f - f^2)`` mW for a
+force bank, where f is the in-range share of pairs. A force bank stays
+within 3.0 mW for any f, and a table within 2.0 mW for f up to 0.69. These
+are estimates on the macros' typical-only models. The measured figures come
+from the sign-off power run on the workload (section "Results").
+
+Timing budgets
+--------------
+
+The slow corner is SS, 0.63 V, 100 C, with 5% on-chip variation on cells
+and nets, 10% on the macros (which have only a typical view) and 30 ps of
+setup uncertainty, which leaves 970 ps of each 1,000 ps cycle. With the
+derate a macro's clock-to-output is 240 ps and its setup 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - path
+     - budget outside
+     - left inside
+   * - ``pos_*`` in and out
+     - 450 ps
+     - 520 ps to the first register, so the input skid sits at the west
+       pins
+   * - ``frc_*`` in and out
+     - 500 ps
+     - 470 ps after the last register, so the output buffer sits at the
+       east pins
+   * - ``s_axi_*`` and ``ctl_irq``
+     - 800 ps of 2,000 ps
+     - 1,170 ps, except the reset mask gate, which is launched by ``clk``
+       and leaves 170 ps
+   * - ``ctl_phase`` and ``ctl_rst_n``
+     - 800 ps
+     - 170 ps, so their registers sit at their pins
+   * - ``rst_n``
+     - 500 ps
+     - 470 ps to its pin register
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so the insertion delay of the tree does not eat the
+budgets.
+
+Floorplan
+---------
+
+The core holds two lanes, pipeline 0 in the north half and pipeline 1 in
+the south half, mirrored about the horizontal centre line, with data
+flowing from west to east in both. Macro pins all lie on one vertical edge
+(M4), and every macro faces its logic, so only R0, MY, MX and R180 are
+used. The position banks form a column at the west end of each lane with
+their pins facing east into the displacement logic. The table sits near the
+middle of its lane against the north or south edge. The two force banks of
+a lane stand at the east end facing each other across a channel that holds
+the accumulators, since one axis of the j-force spans both words. The input
+skid, scheduler and i-atom registers sit in the west of the centre band
+beside the position pins, the force reduction and output buffer in the
+east beside the force pins, and control, energy and swap in the south
+middle beside the AXI pins.
+
+Macros are placed flush with the core edge or at least 14 um from it,
+because a row shorter than that beside a macro gets no tap cell. Signals
+route on M1 to M7, and M8 and M9 carry power.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, where the chip's clock spine
+ends. A placed trunk carries it to the centre of the core, where the tree
+starts, so that the far force banks in the northeast stay within the 350 ps
+insertion limit. The divider sits beside the control logic on an early tap
+of that trunk, outside the main tree's balancing, because as a balanced
+sink its output would reach the control registers about 485 ps after the
+clock pin, against a limit of 420 ps. Its budget is a tap of at most
+130 ps, 140 ps for the divider register and the mux, and 150 ps for the
+control subtree. Hold between the two domains is then repaired at the fast
+corner. The macros' clock pins are taken off the tree while it is built and
+joined to the register tree afterwards, so macros are clocked with their
+registers.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in eight balanced chains from
+``scan_in[i]`` to ``scan_out[i]``, stitched by location after global
+placement. In ``shift`` mode ``test_mode`` clocks the control domain from
+``clk`` and every clock gate is opened by ``scan_en`` on its test enable.
+Synchronous resets let every flip-flop be an ordinary scan cell, since the
+kit has no scan flip-flop with an asynchronous reset.

@@ -1,0 +1,55 @@
+{
+  "top": "rxf_unit",
+  "files": [
+    "rtl/rxf_clock_gate.sv",
+    "rtl/rxf_clock_mux.sv",
+    "rtl/rxf_sram_128x64.sv",
+    "rtl/rxf_sram_256x64.sv",
+    "rtl/rxf_regfile_128x64.sv",
+    "rtl/rxf_clock_reset.sv",
+    "rtl/rxf_axi_regs.sv",
+    "rtl/rxf_pos_in.sv",
+    "rtl/rxf_scheduler.sv",
+    "rtl/rxf_pair_pipe.sv",
+    "rtl/rxf_frc_out.sv",
+    "rtl/rxf_energy.sv",
+    "rtl/rxf_swap.sv",
+    "rtl/rxf_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ctl_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "rxf_tb",
+    "files": ["tb/rxf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=saturate",
+      "+test=swap",
+      "+test=phases",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=reset_both",
+      "+test=conflicts",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rxf_model.py",
+  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/rxf_unit_func.sdc"]},
+  "goal": {"figure": "bench_pairs_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

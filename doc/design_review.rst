@@ -1,0 +1,139 @@
+Replica-exchange force unit: design review
+===========================================
+
+The plan was reviewed before design work began, by reviewers who saw only
+the requirements and the plan. Each found fault is listed with the case
+that shows it, its severity, the fix that the specification now carries and
+the test or run that covers it. Bench runs are named by their plusargs
+(doc/verification.rst, section "Runs"). A second review of the plan added
+the cases R12 to R14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pairing i-atoms by adjacency halves throughput when the host
+       interleaves replicas atom by atom (r0, r1, r2, r3, r0 ...), since no
+       atom then has a partner.
+     - serious
+     - The scheduler keeps one waiting atom per replica and pairs by
+       replica. Atoms still waiting at the step end run as single sweeps
+       with the same latency. The interface document states the i-force
+       order and that a waiting atom's force leaves only after its partner
+       or the step end.
+     - ``+test=workload`` (round-robin order, prints
+       ``pairs_per_kcycle``), ``+test=short`` (odd counts per replica,
+       bit-exact)
+   * - R2
+     - Force banks hold old or random words after power-up or a core reset
+       in mid-step, so the first step's j-forces are wrong.
+     - serious
+     - After a core reset every force-bank word is written to zero in 128
+       cycles with ``pos_ready`` low, and the drain clears every word it
+       reads.
+     - ``+test=reset_core`` (reset in mid-compute and mid-drain, then a
+       step checked bit-exact); gate simulation from random starts
+   * - R3
+     - A one-cycle strobe between ``clk`` and ``ctl_clk`` is lost or seen
+       twice, so about half the steps would lose their log entry and
+       interrupt.
+     - serious
+     - Every event between the domains is tied to the phase register:
+       core strobes are high only in a phase-high cycle, and the core
+       samples control requests only in phase-high cycles. Each event has
+       an assertion.
+     - ``+test=phases`` (AXI in both phases, step ends on both phases,
+       every log entry and interrupt checked); RTL assertions
+   * - R4
+     - A control reset that stops ``ctl_clk`` freezes the AXI ready and
+       valid outputs, so a master completes handshakes that the reset then
+       loses.
+     - serious
+     - The divider runs through either reset alone. The control reset is
+       made on ``clk`` and lasts until two ``ctl_clk`` edges after release.
+       A ``clk`` register forces the AXI ready and valid outputs and
+       ``ctl_irq`` low during it.
+     - ``+test=reset_ctl``, ``+test=reset_both``; the four-state reset
+       simulation
+   * - R5
+     - Dealing slots 0 to 31 to pipeline 0 and 32 to 63 to pipeline 1
+       starves pipeline 1 for replicas of 32 atoms or fewer.
+     - serious
+     - Slots are dealt alternately, even slots to pipeline 0 and odd to
+       pipeline 1.
+     - ``+test=short`` (48, 3, 2 and 1 j-atoms, bit-exact)
+   * - R6
+     - ``ctl_clk`` misses its 420 ps insertion limit if the divider is a
+       balanced sink of the centre tree (about 485 ps).
+     - serious
+     - The divider takes an early tap of the placed trunk outside the main
+       balancing, with a written budget.
+     - insertion and skew report on the routed database (not run yet)
+   * - R7
+     - The slot B accumulate stage is short, about 61% of the period,
+       while every logic stage must use at least 70% on the routed
+       database.
+     - serious
+     - The final force rounding moves into the accumulate stages, and
+       placement aims at about 750 ps per stage.
+     - stage-balance report (placement figures in the runs record; the
+       routed report is not run yet)
+   * - R8
+     - i-force saturation depends on grouping: 32 contributions of +2^35 in
+       one pipeline and 32 of -2^35 in the other give -1 with saturated
+       shares but a saturated extreme as one sequential sum.
+     - minor
+     - The specification defines the i-force as the saturating sum of the
+       two pipelines' saturated shares.
+     - ``+test=saturate``
+   * - R9
+     - A zero seed stops xorshift32, so every later swap is accepted.
+     - minor
+     - The seed resets to 0x9E3779B9, and a written 0 loads that value.
+     - ``+test=swap``
+   * - R10
+     - A generated clock on the divider register's own output crashes the
+       tree builder.
+     - minor
+     - ``ctl_clk`` is created on the clock mux output.
+     - first clock-tree run (not run yet)
+   * - R11
+     - A two-entry output buffer cannot cover the i-force latency, so the
+       rate falls to about 1,680 pairs per 1,000 cycles.
+     - minor
+     - i-force credits are reserved at issue from a pool of four entries.
+     - ``+test=workload`` rate, ``+test=backpressure``
+   * - R12
+     - A far pair whose displacement saturates to 131,071 gets an r2 inside
+       the table range and adds false force and energy, and the result
+       depends on the pair's direction.
+     - serious
+     - Each axis carries a saturation flag from the displacement stage into
+       the range test, and r2 has a fixed scale of 2^10 so that the cutoff
+       sphere lies inside the 18-bit cube. The specification and the model
+       define it.
+     - ``+test=saturate`` (saturation in both directions on each axis)
+   * - R13
+     - After both resets a control-to-core request register that held a
+       stale or random value is seen by the core in its first phase-high
+       cycle, loading a wrong seed or table word.
+     - serious
+     - The core ignores control requests while the control domain's
+       internal reset is active, which lasts until two ``ctl_clk`` edges
+       after release.
+     - ``+test=reset_both``; gate simulation from random starts
+   * - R14
+     - A ``SEED`` or table write during a core reset alone is answered but
+       lost, or hangs the port if it waits for a request that the reset
+       cleared.
+     - serious
+     - Core-bound writes stay pending in the control domain with their
+       response withheld until the core has left reset and acted on them.
+     - ``+test=reset_core`` (writes posted during and just before the
+       reset)
