@@ -329,17 +329,20 @@ with an OKAY response.
      - ``TABLE_LO[s]``
      - WO
      - 0
-     - bits 31:0 of force-table word s, s = 0 to 255, held until the
-       matching ``TABLE_HI`` write
+     - bits 31:0 of a force-table word, held in one staging register for
+       every s = 0 to 255
    * - 0x804 + 8s
      - ``TABLE_HI[s]``
      - WO, core
      - 0
-     - bits 63:32 of word s; the write stores the whole word in the table
-       of every pipeline
+     - bits 63:32 of word s; the write stores them with the staging
+       register as word s in the table of every pipeline
 
 "core" marks registers that live in the core domain or whose writes act on
-it. Reads of the table window return 0.
+it. Reads of the table window return 0. Bits that a register does not
+define read 0. ``PARITY`` is bit 0 of ``STEP_COUNT``, and a log entry
+carries the index of its own step, which is ``STEP_COUNT`` before the
+step's increment.
 
 ``STATUS`` bits:
 

@@ -62,10 +62,12 @@ in the chip.
    * - ``E``
      - end of the case
 
-When a reset fires, queued position beats are dropped, the force beats
+Numbers on ``X`` lines are decimal. When a core reset (``core`` or
+``both``) fires, queued position beats are dropped, the force beats
 received so far must be the head of the expected queue and the rest of the
-queue is dropped. A control reset also abandons an outstanding AXI
-transaction without checking it. Cases place ``W``, ``R`` and ``P`` lines
+queue is dropped. A control reset alone leaves both queues alone, because
+the core keeps running through it. A control reset (alone or with the core)
+abandons an outstanding AXI transaction without checking it. Cases place ``W``, ``R`` and ``P`` lines
 only where their outcome does not depend on timing, using ``A``, ``Q`` and
 ``Z``. For example, a table write that must meet a busy core follows the
 first position beats of a step and an ``A``.
@@ -106,7 +108,7 @@ The bench has at most twelve runs, which together take under 40 seconds.
      - saturation of every format: displacement beyond the 18-bit range in
        both directions and on each axis, r2 at and beyond 2^24, self
        exclusion, j-force and i-force 40-bit saturation with the grouping
-       case of the specification, 48-bit energy saturation
+       case of the specification
    * - ``+test=swap``
      - several steps with both parities, accept by sign, accept and reject
        by the table at index 0 and 63, ``EXP_SHIFT`` edges, seed 0, swap
@@ -136,3 +138,19 @@ The bench has at most twelve runs, which together take under 40 seconds.
        kind), ``CONFIG`` written during a step
    * - ``+test=random +seed=1``
      - random steps, sizes, positions and tables
+
+What the bench cannot reach
+---------------------------
+
+Some rules are checked only in the model's own test
+(``model/test_model.py``) or not at all, because a bench run cannot reach
+them in its time or because their outcome depends on timing that a case
+file cannot pin down.
+
+* 48-bit energy saturation needs about 2\ :sup:`23` pairs of the largest
+  energy, some four million cycles. The model's test covers the rule, and
+  the RTL's saturating adders are not exercised at that limit.
+* A log entry lost because its step ends during the control reset's hold.
+* A table write taken in the same cycle as a step's first beat.
+* A ``SEED`` write held while a swap is evaluated.
+* A log push in the same control cycle as a pop.
