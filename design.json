@@ -49,7 +49,7 @@
   "model": "model/rxf_model.py",
   "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/rxf_unit_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/func.sdc"]},
   "goal": {"figure": "bench_pairs_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -48,9 +48,9 @@ in the chip.
    * - ``N cycles``
      - waits that many core cycles (decimal)
    * - ``M pairs cycles``
-     - measures throughput over the current step: ``pairs`` pair
-       interactions, ``cycles`` the length of the step's first sweep (both
-       decimal)
+     - measures throughput over the step whose beats follow: ``pairs``
+       pair interactions, ``cycles`` the length of the step's first sweep
+       (both decimal); it stands before the step's first ``P`` line
    * - ``X domain cycles trigger count``
      - arms a reset of ``domain`` (``core``, ``ctl`` or ``both``), held low
        for ``cycles`` core cycles; it fires ``now``, after ``count`` more

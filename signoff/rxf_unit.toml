@@ -23,11 +23,11 @@ model = ["macros/fakeregfile_128x64.v"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["sdc/rxf_unit_func.sdc"]
+sdc = ["sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/rxf_unit_shift.sdc"]
+sdc = ["sdc/shift.sdc"]
 
 # Scan
 [[inserted]]

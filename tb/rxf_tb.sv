@@ -1,0 +1,1191 @@
+// Self-checking top-level testbench of rxf_unit
+module rxf_tb;
+
+  // Limits
+  localparam longint RUN_LIMIT = 400000;
+  localparam longint WAIT_LIMIT = 60000;
+  localparam int ERROR_LIMIT = 10;
+  localparam longint INITIAL_RESET_CYCLES = 8;
+
+  // A reset has acted on every output register by its fourth edge (pin register, group stage, output register)
+  localparam longint RESET_ACTS = 4;
+  localparam longint CLEAR_CYCLES = 128;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_SEED = 12'h014;
+  localparam logic [11:0] ADDRESS_BETA = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h5258_4601;
+
+  localparam logic [127:0] STEP_END_POSITION = 128'h2 << 106;
+  localparam logic [127:0] STEP_END_FORCE = 128'h2 << 122;
+
+  localparam int DOMAIN_CORE = 1;
+  localparam int DOMAIN_CONTROL = 2;
+  localparam int DOMAIN_BOTH = 3;
+
+  localparam int TRIGGER_NOW = 0;
+  localparam int TRIGGER_POSITION = 1;
+  localparam int TRIGGER_FORCE = 2;
+
+  localparam int STREAM_POSITION = 0;
+  localparam int STREAM_FORCE = 1;
+  localparam int STREAM_CONTROL = 2;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ctl_rst_n = 1'b0;
+  logic         pos_valid = 1'b0;
+  logic         pos_ready;
+  logic [127:0] pos_data = '0;
+  logic         frc_valid;
+  logic         frc_ready = 1'b0;
+  logic [127:0] frc_data;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic [2:0]   s_axi_awprot = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic [2:0]   s_axi_arprot = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         ctl_irq;
+  logic         ctl_phase;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  rxf_unit dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ctl_rst_n     (ctl_rst_n),
+    .pos_valid     (pos_valid),
+    .pos_ready     (pos_ready),
+    .pos_data      (pos_data),
+    .frc_valid     (frc_valid),
+    .frc_ready     (frc_ready),
+    .frc_data      (frc_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .ctl_irq       (ctl_irq),
+    .ctl_phase     (ctl_phase),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run options
+  real         period_ns = 1.0;
+  string       test_name = "";
+  int          seed = 1;
+  bit          steady = 1'b0;
+  bit          long_stalls = 1'b0;
+  bit          alternate_phases = 1'b0;
+  bit          random_phases = 1'b0;
+  int unsigned random_state [3] = '{32'h1, 32'h2, 32'h3};
+
+  // Bench state
+  event        tick_done;
+  bit          running = 1'b0;
+  longint      cycle = 0;
+  int          errors = 0;
+  bit          finished = 1'b0;
+  string       context_name = "";
+
+  // Position stream
+  logic [127:0] position_queue [$];
+  bit           position_taken = 1'b0;
+  int           position_gap = 0;
+  longint       positions_accepted = 0;
+  bit           step_end_on_edge = 1'b0;
+  int           step_ends_by_phase [2] = '{0, 0};
+  int           position_step = 0;
+
+  // Force stream
+  logic [127:0] force_expected [$];
+  int           force_expected_line [$];
+  longint       forces_received = 0;
+  int           force_stall = 0;
+  bit           force_last_valid = 1'b0;
+  bit           force_last_ready = 1'b0;
+  logic [127:0] force_last_data = '0;
+  int           force_step = 0;
+
+  // Throughput, by step index
+  longint      first_iforce [int];
+  longint      last_iforce [int];
+  longint      measured_pairs [int];
+  longint      measured_cycles [int];
+
+  // AXI4-Lite master
+  bit          request_valid = 1'b0;
+  bit          request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [31:0] request_mask = '0;
+  logic [1:0]  request_response = '0;
+  int          request_line = 0;
+  bit          request_skip_data = 1'b0;
+  bit          request_hold_response = 1'b0;
+  bit          request_late = 1'b0;
+  bit          transfer_busy = 1'b0;
+  bit          transfer_write = 1'b0;
+  logic [11:0] transfer_address = '0;
+  logic [31:0] transfer_data = '0;
+  logic [31:0] transfer_mask = '0;
+  logic [1:0]  transfer_response = '0;
+  int          transfer_line = 0;
+  bit          transfer_skip_data = 1'b0;
+  bit          transfer_hold_response = 1'b0;
+  bit          transfer_late = 1'b0;
+  bit          transfer_started = 1'b0;
+  bit          address_done = 1'b0;
+  bit          data_done = 1'b0;
+  int          address_delay = 0;
+  int          data_delay = 0;
+  int          response_delay = 0;
+  bit          control_updated = 1'b0;
+  bit          launch_toggle = 1'b0;
+  int          launches_by_phase [2] = '{0, 0};
+  bit          response_last_valid = 1'b0;
+  bit          response_last_taken = 1'b0;
+  logic [1:0]  response_last_code = '0;
+  bit          read_last_valid = 1'b0;
+  bit          read_last_taken = 1'b0;
+  logic [33:0] read_last_beat = '0;
+  bit          irq_sampled = 1'b0;
+
+  // Resets
+  bit          reset_armed = 1'b0;
+  bit          reset_active = 1'b0;
+  int          reset_domain = 0;
+  longint      reset_cycles = 0;
+  int          reset_trigger = 0;
+  longint      reset_count = 0;
+  longint      reset_fire_cycle = 0;
+  longint      core_fall = -1000000;
+  longint      core_rise = -1000000;
+  bit          core_low = 1'b0;
+  longint      control_fall = -1000000;
+  bit          control_low = 1'b0;
+  bit          control_window = 1'b0;
+  longint      control_count_from = 0;
+  int          control_edges = 0;
+  longint      both_fall = -1000000;
+  longint      both_rise = -1000000;
+  bit          both_low = 1'b0;
+  bit          last_phase = 1'b0;
+
+  // Messages
+  function automatic string where(int line);
+    if (line > 0)
+      return $sformatf("line %0d", line);
+    return context_name;
+  endfunction
+
+  function automatic string force_fields(logic [127:0] beat);
+    return $sformatf("x %h y %h z %h replica %0d kind %0d top %h",
+                     beat[39:0], beat[79:40], beat[119:80], beat[121:120], beat[123:122], beat[127:124]);
+  endfunction
+
+  // The simulator completes the time step after $finish, so later calls must print nothing
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic error(string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endtask
+
+  task automatic fatal(string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    finish_run();
+  endtask
+
+  // Timing variants
+  function automatic int unsigned draw(int stream, int unsigned range);
+    int unsigned state;
+    state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    random_state[stream] = state;
+    return state % range;
+  endfunction
+
+  function automatic bit chance(int stream, int unsigned percent);
+    return draw(stream, 100) < percent;
+  endfunction
+
+  function automatic bit next_launch_late();
+    if (alternate_phases) begin
+      launch_toggle = !launch_toggle;
+      return launch_toggle;
+    end
+    if (random_phases)
+      return chance(STREAM_CONTROL, 50);
+    return 1'b0;
+  endfunction
+
+  // Reset windows
+  function automatic bit core_output_window();
+    return cycle >= core_fall + RESET_ACTS && (core_low || cycle <= core_rise + 2);
+  endfunction
+
+  function automatic bit position_ready_window();
+    return cycle >= core_fall + RESET_ACTS && (core_low || cycle <= core_rise + CLEAR_CYCLES);
+  endfunction
+
+  function automatic bit force_exempt();
+    return cycle >= core_fall && (core_low || cycle <= core_rise + RESET_ACTS);
+  endfunction
+
+  function automatic bit control_exempt();
+    return control_low || control_window;
+  endfunction
+
+  function automatic bit phase_exempt();
+    return cycle >= both_fall && (both_low || cycle <= both_rise + RESET_ACTS);
+  endfunction
+
+  // Reset control
+  task automatic fire_reset();
+    string name;
+    name = reset_domain == DOMAIN_CORE ? "core" : reset_domain == DOMAIN_CONTROL ? "ctl" : "both";
+    $display("cycle %0d: %s reset for %0d cycles", cycle, name, reset_cycles);
+    reset_armed = 1'b0;
+    reset_active = 1'b1;
+    reset_fire_cycle = cycle;
+    if (reset_domain != DOMAIN_CONTROL) begin
+      rst_n = 1'b0;
+      core_low = 1'b1;
+      core_fall = cycle;
+    end
+    if (reset_domain != DOMAIN_CORE) begin
+      ctl_rst_n = 1'b0;
+      control_low = 1'b1;
+      control_window = 1'b0;
+      control_fall = cycle;
+    end
+    if (reset_domain == DOMAIN_BOTH) begin
+      both_low = 1'b1;
+      both_fall = cycle;
+    end
+
+    // Drop queued traffic
+    // A control reset alone leaves the core running, so its traffic goes on.
+    if (reset_domain != DOMAIN_CONTROL) begin
+      position_queue.delete();
+      pos_valid = 1'b0;
+      position_taken = 1'b0;
+      force_expected.delete();
+      force_expected_line.delete();
+      if (force_step > position_step)
+        position_step = force_step;
+      force_step = position_step;
+    end
+
+    // Abandon the AXI transfer
+    if (reset_domain != DOMAIN_CORE) begin
+      request_valid = 1'b0;
+      transfer_busy = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+    end
+  endtask
+
+  task automatic reset_tick();
+    if (reset_active && cycle == reset_fire_cycle + reset_cycles) begin
+      reset_active = 1'b0;
+      if (reset_domain != DOMAIN_CONTROL) begin
+        rst_n = 1'b1;
+        core_low = 1'b0;
+        core_rise = cycle;
+      end
+      if (reset_domain != DOMAIN_CORE) begin
+        ctl_rst_n = 1'b1;
+        control_low = 1'b0;
+        control_window = 1'b1;
+        control_edges = 0;
+        control_count_from = reset_domain == DOMAIN_BOTH ? cycle + 2 : cycle;
+      end
+      if (reset_domain == DOMAIN_BOTH) begin
+        both_low = 1'b0;
+        both_rise = cycle;
+      end
+    end
+    if (reset_armed && !reset_active) begin
+      if (reset_trigger == TRIGGER_NOW)
+        fire_reset();
+      else if (reset_trigger == TRIGGER_POSITION && positions_accepted >= reset_count)
+        fire_reset();
+      else if (reset_trigger == TRIGGER_FORCE && forces_received >= reset_count)
+        fire_reset();
+    end
+  endtask
+
+  // Position stream
+  function automatic bit step_end_allowed(logic [127:0] beat);
+    if (!alternate_phases || beat[107:106] != 2'd2)
+      return 1'b1;
+    return pos_ready && ctl_phase == step_end_on_edge;
+  endfunction
+
+  task automatic position_tick();
+    if (position_taken) begin
+      pos_valid = 1'b0;
+      position_taken = 1'b0;
+      position_gap = 0;
+      if (!steady && chance(STREAM_POSITION, 25))
+        position_gap = 1 + draw(STREAM_POSITION, 6);
+    end
+
+    // Hold beats while rst_n is low, because the unit can still take one in the cycles before the
+    // reset reaches its pins and then lose it in the reset
+    if (!pos_valid && position_queue.size() > 0 && !core_low) begin
+      if (position_gap > 0) begin
+        position_gap--;
+      end else if (step_end_allowed(position_queue[0])) begin
+        pos_valid = 1'b1;
+        pos_data = position_queue[0];
+      end
+    end
+
+    if (pos_valid && pos_ready) begin
+      position_taken = 1'b1;
+      void'(position_queue.pop_front());
+      positions_accepted++;
+      if (pos_data[107:106] == 2'd2) begin
+        step_ends_by_phase[ctl_phase]++;
+        step_end_on_edge = !step_end_on_edge;
+      end
+    end
+  endtask
+
+  // Force stream
+  task automatic receive_force(logic [127:0] beat);
+    logic [127:0] expected;
+    int line;
+    forces_received++;
+    if (force_expected.size() == 0) begin
+      error($sformatf("unexpected force beat %h (%s)", beat, force_fields(beat)));
+    end else begin
+      expected = force_expected.pop_front();
+      line = force_expected_line.pop_front();
+      if (beat !== expected)
+        error($sformatf("line %0d: force beat %0d mismatch\n  expected %h (%s)\n  got      %h (%s)",
+                        line, forces_received, expected, force_fields(expected), beat, force_fields(beat)));
+    end
+
+    if (beat[123:122] == 2'd1) begin
+      if (!first_iforce.exists(force_step))
+        first_iforce[force_step] = cycle;
+      last_iforce[force_step] = cycle;
+    end
+    if (beat[123:122] == 2'd2) begin
+      if (measured_pairs.exists(force_step) && first_iforce.exists(force_step))
+        $display("step %0d: %0d pairs, i-forces from cycle %0d to %0d, first sweep %0d cycles, rate %0d per 1000 cycles",
+                 force_step, measured_pairs[force_step], first_iforce[force_step], last_iforce[force_step],
+                 measured_cycles[force_step], step_rate(force_step));
+      force_step++;
+    end
+  endtask
+
+  task automatic force_tick();
+    bit take;
+
+    // Held beat
+    if (force_last_valid && !force_last_ready && !force_exempt()) begin
+      if (!frc_valid)
+        error("frc_valid fell while frc_ready was low");
+      else if (frc_data !== force_last_data)
+        error($sformatf("frc_data changed while frc_ready was low: %h became %h", force_last_data, frc_data));
+    end
+
+    // Back-pressure
+    if (steady) begin
+      take = 1'b1;
+    end else begin
+      if (force_stall > 0) begin
+        force_stall--;
+        take = 1'b0;
+      end else if (long_stalls && chance(STREAM_FORCE, 2)) begin
+        force_stall = 20 + draw(STREAM_FORCE, 280);
+        take = 1'b0;
+      end else begin
+        take = !chance(STREAM_FORCE, long_stalls ? 50 : 25);
+      end
+      if (force_expected.size() == 0)
+        take = 1'b0;
+    end
+    if (force_exempt())
+      take = 1'b0;
+    frc_ready = take;
+
+    if (frc_valid && take)
+      receive_force(frc_data);
+
+    force_last_valid = frc_valid;
+    force_last_ready = take;
+    force_last_data = frc_data;
+  endtask
+
+  // AXI4-Lite master, changing its inputs only between control edges
+  task automatic control_update();
+    if (!transfer_busy) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+
+      // Launch nothing while ctl_rst_n is low, for the same reason as the held position beats
+      if (request_valid && !control_low) begin
+        request_valid = 1'b0;
+        transfer_busy = 1'b1;
+        transfer_write = request_write;
+        transfer_address = request_address;
+        transfer_data = request_data;
+        transfer_mask = request_mask;
+        transfer_response = request_response;
+        transfer_line = request_line;
+        transfer_skip_data = request_skip_data;
+        transfer_hold_response = request_hold_response;
+        transfer_late = request_late;
+        transfer_started = 1'b0;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        address_delay = steady ? 0 : draw(STREAM_CONTROL, 4);
+        data_delay = steady ? 0 : draw(STREAM_CONTROL, 4);
+        response_delay = steady ? 0 : draw(STREAM_CONTROL, 3);
+      end
+    end
+    if (!transfer_busy)
+      return;
+
+    if (transfer_write) begin
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+      end else if (!s_axi_awvalid) begin
+        if (address_delay > 0) begin
+          address_delay--;
+        end else begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = transfer_address;
+          s_axi_awprot = steady ? 3'd0 : 3'(draw(STREAM_CONTROL, 8));
+        end
+      end
+      if (data_done || transfer_skip_data) begin
+        s_axi_wvalid = 1'b0;
+      end else if (!s_axi_wvalid) begin
+        if (data_delay > 0) begin
+          data_delay--;
+        end else begin
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = transfer_data;
+          s_axi_wstrb = steady ? 4'hf : 4'(draw(STREAM_CONTROL, 16));
+        end
+      end
+      if (address_done && data_done && !transfer_hold_response) begin
+        if (response_delay > 0)
+          response_delay--;
+        else
+          s_axi_bready = 1'b1;
+      end
+    end else begin
+      if (address_done) begin
+        s_axi_arvalid = 1'b0;
+      end else if (!s_axi_arvalid) begin
+        if (address_delay > 0) begin
+          address_delay--;
+        end else begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = transfer_address;
+          s_axi_arprot = steady ? 3'd0 : 3'(draw(STREAM_CONTROL, 8));
+        end
+      end
+      if (address_done && !transfer_hold_response) begin
+        if (response_delay > 0)
+          response_delay--;
+        else
+          s_axi_rready = 1'b1;
+      end
+    end
+    if (!transfer_started && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)) begin
+      transfer_started = 1'b1;
+      launches_by_phase[ctl_phase]++;
+    end
+  endtask
+
+  task automatic control_sample();
+    bit write_waiting;
+    bit read_waiting;
+    write_waiting = transfer_busy && transfer_write && address_done && data_done;
+    read_waiting = transfer_busy && !transfer_write && address_done;
+
+    // Responses
+    if (!control_exempt()) begin
+      if (s_axi_bvalid && !write_waiting)
+        error("bvalid with no write waiting for its response");
+      if (s_axi_rvalid && !read_waiting)
+        error("rvalid with no read outstanding");
+      if (response_last_valid && !response_last_taken && (!s_axi_bvalid || s_axi_bresp !== response_last_code))
+        error("write response dropped or changed before bready");
+      if (read_last_valid && !read_last_taken && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== read_last_beat))
+        error("read response dropped or changed before rready");
+    end
+    irq_sampled = ctl_irq;
+
+    // Handshakes at this control edge
+    if (transfer_busy && transfer_write) begin
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1'b1;
+      if (write_waiting && s_axi_bvalid && s_axi_bready) begin
+        transfer_busy = 1'b0;
+        if (s_axi_bresp !== transfer_response)
+          error($sformatf("%s: write of %h to %h: expected bresp %0d, got %0d",
+                          where(transfer_line), transfer_data, transfer_address, transfer_response, s_axi_bresp));
+      end
+    end else if (transfer_busy) begin
+      if (s_axi_arvalid && s_axi_arready)
+        address_done = 1'b1;
+      if (read_waiting && s_axi_rvalid && s_axi_rready) begin
+        transfer_busy = 1'b0;
+        if ((s_axi_rdata & transfer_mask) !== transfer_data)
+          error($sformatf("%s: read of %h: expected %h under mask %h, got %h",
+                          where(transfer_line), transfer_address, transfer_data, transfer_mask, s_axi_rdata));
+        if (s_axi_rresp !== 2'd0)
+          error($sformatf("%s: read of %h: expected rresp 0, got %0d",
+                          where(transfer_line), transfer_address, s_axi_rresp));
+      end
+    end
+
+    response_last_valid = s_axi_bvalid;
+    response_last_taken = s_axi_bvalid && s_axi_bready;
+    response_last_code = s_axi_bresp;
+    read_last_valid = s_axi_rvalid;
+    read_last_taken = s_axi_rvalid && s_axi_rready;
+    read_last_beat = {s_axi_rresp, s_axi_rdata};
+  endtask
+
+  function automatic bit launch_late_now();
+    return transfer_busy ? transfer_late : request_valid && request_late;
+  endfunction
+
+  // ctl_phase high means that the coming clk edge is a ctl_clk edge
+  task automatic control_tick();
+    if (!ctl_phase) begin
+      if (!launch_late_now()) begin
+        control_update();
+        control_updated = 1'b1;
+      end
+    end else begin
+      if (!control_updated)
+        control_update();
+      control_sample();
+      control_updated = 1'b0;
+    end
+  endtask
+
+  // Port rules
+  task automatic check_tick();
+    if (cycle < RESET_ACTS)
+      return;
+
+    if ($isunknown({pos_ready, frc_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                    s_axi_arready, s_axi_rvalid, ctl_irq, ctl_phase}))
+      error("unknown value on a control output");
+    if ((frc_valid && $isunknown(frc_data)) || (s_axi_bvalid && $isunknown(s_axi_bresp)) ||
+        (s_axi_rvalid && $isunknown({s_axi_rresp, s_axi_rdata})))
+      error("unknown value in a force beat or an AXI response");
+
+    if (!phase_exempt() && ctl_phase == last_phase)
+      error("ctl_phase did not alternate");
+
+    if (position_ready_window() && pos_ready)
+      error("pos_ready high during a core reset or the force-bank clear after it");
+    if (core_output_window() && frc_valid)
+      error("frc_valid high during a core reset");
+
+    if ((control_low && cycle >= control_fall + RESET_ACTS) || control_window) begin
+      if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid || ctl_irq)
+        error($sformatf("AXI output or ctl_irq high while the control logic is in reset (awready %b wready %b bvalid %b arready %b rvalid %b ctl_irq %b)",
+                        s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, ctl_irq));
+    end
+    if (control_window && cycle >= control_count_from && ctl_phase) begin
+      control_edges++;
+      if (control_edges == 2)
+        control_window = 1'b0;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (running) begin
+      reset_tick();
+      position_tick();
+      force_tick();
+      control_tick();
+      check_tick();
+      last_phase = ctl_phase;
+      cycle++;
+      if (cycle > RUN_LIMIT)
+        fatal($sformatf("run watchdog: %0d cycles", RUN_LIMIT));
+    end
+    ->tick_done;
+  end
+
+  // Waiting
+  task automatic tick();
+    @(tick_done);
+  endtask
+
+  task automatic watch(longint start, int line, string what);
+    if (cycle - start > WAIT_LIMIT)
+      fatal($sformatf("%s: watchdog, waited %0d cycles for %s (positions queued %0d, forces expected %0d, AXI busy %0d)",
+                      where(line), WAIT_LIMIT, what, position_queue.size(), force_expected.size(),
+                      transfer_busy || request_valid));
+  endtask
+
+  function automatic bit positions_done();
+    return position_queue.size() == 0 && (!pos_valid || position_taken);
+  endfunction
+
+  function automatic bit control_idle();
+    return !request_valid && !transfer_busy;
+  endfunction
+
+  task automatic wait_positions(int line);
+    longint start = cycle;
+    while (!positions_done()) begin
+      tick();
+      watch(start, line, "position beats to be accepted");
+    end
+  endtask
+
+  task automatic wait_quiet(int line);
+    longint start = cycle;
+    while (!positions_done() || force_expected.size() > 0 || !control_idle()) begin
+      tick();
+      watch(start, line, "the unit to finish its traffic");
+    end
+  endtask
+
+  task automatic wait_control(int line);
+    longint start = cycle;
+    while (!control_idle()) begin
+      tick();
+      watch(start, line, "the AXI response");
+    end
+  endtask
+
+  task automatic wait_reset(int line);
+    longint start = cycle;
+    while (reset_armed || reset_active) begin
+      tick();
+      watch(start, line, "the armed reset");
+    end
+  endtask
+
+  // AXI requests
+  task automatic control_request(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] mask,
+                                 logic [1:0] response, int line, bit skip_data, bit hold_response);
+    wait_control(line);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_mask = mask;
+    request_response = response;
+    request_line = line;
+    request_skip_data = skip_data;
+    request_hold_response = hold_response;
+    request_late = next_launch_late();
+    request_valid = 1'b1;
+  endtask
+
+  task automatic control_write(logic [11:0] address, logic [31:0] data, logic [1:0] response, int line, bit posted);
+    control_request(1'b1, address, data, '0, response, line, 1'b0, 1'b0);
+    if (!posted)
+      wait_control(line);
+  endtask
+
+  task automatic control_read(logic [11:0] address, logic [31:0] data, logic [31:0] mask, int line);
+    control_request(1'b0, address, data & mask, mask, 2'd0, line, 1'b0, 1'b0);
+    wait_control(line);
+  endtask
+
+  task automatic arm_reset(int domain, longint cycles, int trigger, longint count, int line);
+    wait_reset(line);
+    reset_domain = domain;
+    reset_cycles = cycles;
+    reset_trigger = trigger;
+    reset_count = trigger == TRIGGER_POSITION ? positions_accepted + count : forces_received + count;
+    reset_armed = 1'b1;
+  endtask
+
+  // Case-file fields
+  function automatic logic [127:0] parse_hex(string text, output bit ok);
+    logic [127:0] value = '0;
+    ok = text.len() > 0 && text.len() <= 32;
+    for (int i = 0; i < text.len(); i++) begin
+      byte character = text.getc(i);
+      logic [3:0] digit = '0;
+      if (character >= "0" && character <= "9")
+        digit = 4'(character - 8'd48);
+      else if (character >= "a" && character <= "f")
+        digit = 4'(character - 8'd87);
+      else if (character >= "A" && character <= "F")
+        digit = 4'(character - 8'd55);
+      else
+        ok = 1'b0;
+      value = {value[123:0], digit};
+    end
+    return value;
+  endfunction
+
+  function automatic longint parse_decimal(string text, output bit ok);
+    longint value = 0;
+    ok = text.len() > 0 && text.len() <= 18;
+    for (int i = 0; i < text.len(); i++) begin
+      byte character = text.getc(i);
+      if (character >= "0" && character <= "9")
+        value = value * 10 + longint'(character) - 48;
+      else
+        ok = 1'b0;
+    end
+    return value;
+  endfunction
+
+  function automatic void split(string text, ref string words [$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i < text.len(); i++) begin
+      byte character = text.getc(i);
+      if (character == "#")
+        break;
+      if (character == " " || character == "\t" || character == "\r" || character == "\n") begin
+        if (word.len() > 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(character)};
+      end
+    end
+    if (word.len() > 0)
+      words.push_back(word);
+  endfunction
+
+  function automatic int domain_code(string text);
+    if (text == "core")
+      return DOMAIN_CORE;
+    if (text == "ctl")
+      return DOMAIN_CONTROL;
+    if (text == "both")
+      return DOMAIN_BOTH;
+    return 0;
+  endfunction
+
+  function automatic int trigger_code(string text);
+    if (text == "now")
+      return TRIGGER_NOW;
+    if (text == "pos")
+      return TRIGGER_POSITION;
+    if (text == "frc")
+      return TRIGGER_FORCE;
+    return -1;
+  endfunction
+
+  // Throughput
+  // An M line belongs to the step whose beats are being queued, or to the next one between steps
+  task automatic bind_measure(longint pairs, longint cycles);
+    measured_pairs[position_step] = pairs;
+    measured_cycles[position_step] = cycles;
+  endtask
+
+  function automatic longint step_span(int step);
+    return last_iforce[step] - first_iforce[step] + measured_cycles[step];
+  endfunction
+
+  function automatic longint step_rate(int step);
+    return (1000 * measured_pairs[step] + step_span(step) / 2) / step_span(step);
+  endfunction
+
+  task automatic report_throughput();
+    longint pairs = 0;
+    longint cycles = 0;
+    foreach (measured_pairs[step]) begin
+      if (!first_iforce.exists(step)) begin
+        error($sformatf("no i-force received in measured step %0d", step));
+      end else begin
+        pairs += measured_pairs[step];
+        cycles += step_span(step);
+      end
+    end
+    if (cycles > 0)
+      $display("FIGURE pairs_per_kcycle %0d", (1000 * pairs + cycles / 2) / cycles);
+  endtask
+
+  // Case player
+  task automatic play_case(string path);
+    int file;
+    int line = 0;
+    bit ended = 1'b0;
+    string text;
+    string words [$];
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fatal($sformatf("cannot open case file %s", path));
+      return;
+    end
+    $display("playing %s", path);
+
+    while (!ended && $fgets(text, file) != 0) begin
+      string op;
+      bit ok = 1'b1;
+      bit ok_field;
+      int fields;
+      line++;
+      split(text, words);
+      if (words.size() == 0)
+        continue;
+      op = words[0];
+      fields = words.size() - 1;
+
+      case (op)
+        "W", "w": begin
+          logic [11:0] address;
+          logic [31:0] data;
+          logic [1:0] response;
+          ok = fields == 3;
+          if (ok) begin
+            address = 12'(parse_hex(words[1], ok_field));
+            ok &= ok_field;
+            data = 32'(parse_hex(words[2], ok_field));
+            ok &= ok_field;
+            response = 2'(parse_hex(words[3], ok_field));
+            ok &= ok_field;
+          end
+          if (ok)
+            control_write(address, data, response, line, op == "w");
+        end
+        "R": begin
+          logic [11:0] address;
+          logic [31:0] data;
+          logic [31:0] mask;
+          ok = fields == 3;
+          if (ok) begin
+            address = 12'(parse_hex(words[1], ok_field));
+            ok &= ok_field;
+            data = 32'(parse_hex(words[2], ok_field));
+            ok &= ok_field;
+            mask = 32'(parse_hex(words[3], ok_field));
+            ok &= ok_field;
+          end
+          if (ok)
+            control_read(address, data, mask, line);
+        end
+        "P": begin
+          logic [127:0] beat;
+          ok = fields == 1;
+          if (ok)
+            beat = parse_hex(words[1], ok);
+          if (ok) begin
+            position_queue.push_back(beat);
+            if (beat[107:106] == 2'd2)
+              position_step++;
+          end
+        end
+        "F": begin
+          logic [127:0] beat;
+          ok = fields == 1;
+          if (ok)
+            beat = parse_hex(words[1], ok);
+          if (ok) begin
+            force_expected.push_back(beat);
+            force_expected_line.push_back(line);
+          end
+        end
+        "A": begin
+          ok = fields == 0;
+          if (ok)
+            wait_positions(line);
+        end
+        "Q": begin
+          ok = fields == 0;
+          if (ok)
+            wait_quiet(line);
+        end
+        "I": begin
+          longint start = cycle;
+          logic [127:0] level;
+          ok = fields == 1;
+          if (ok)
+            level = parse_hex(words[1], ok);
+          if (ok && level > 1)
+            ok = 1'b0;
+          if (ok) begin
+            tick();
+            while (irq_sampled !== level[0]) begin
+              tick();
+              watch(start, line, $sformatf("ctl_irq to be %0d", level[0]));
+            end
+          end
+        end
+        "N": begin
+          longint count;
+          ok = fields == 1;
+          if (ok)
+            count = parse_decimal(words[1], ok);
+          if (ok)
+            for (longint i = 0; i < count; i++)
+              tick();
+        end
+        "M": begin
+          longint pairs;
+          longint cycles;
+          ok = fields == 2;
+          if (ok) begin
+            pairs = parse_decimal(words[1], ok_field);
+            ok &= ok_field;
+            cycles = parse_decimal(words[2], ok_field);
+            ok &= ok_field && cycles > 0;
+          end
+          if (ok)
+            bind_measure(pairs, cycles);
+        end
+        "X": begin
+          int domain;
+          int trigger;
+          longint cycles;
+          longint count = 0;
+          ok = fields == 3 || fields == 4;
+          if (ok) begin
+            domain = domain_code(words[1]);
+            cycles = parse_decimal(words[2], ok_field);
+            trigger = trigger_code(words[3]);
+            ok = domain != 0 && ok_field && cycles > 0 && trigger >= 0;
+            if (ok && fields == 4)
+              count = parse_decimal(words[4], ok);
+            if (ok && trigger != TRIGGER_NOW && fields != 4)
+              ok = 1'b0;
+          end
+          if (ok)
+            arm_reset(domain, cycles, trigger, count, line);
+        end
+        "Z": begin
+          ok = fields == 0;
+          if (ok)
+            wait_reset(line);
+        end
+        "E": begin
+          ok = fields == 0;
+          if (ok) begin
+            wait_quiet(line);
+            ended = 1'b1;
+          end
+        end
+        default: ok = 1'b0;
+      endcase
+
+      if (!ok) begin
+        while (text.len() > 0 && (text.getc(text.len() - 1) == "\n" || text.getc(text.len() - 1) == "\r"))
+          text = text.substr(0, text.len() - 2);
+        fatal($sformatf("%s: %s: cannot read \"%s\"", path, where(line), text));
+      end
+    end
+    $fclose(file);
+    if (!ended)
+      fatal($sformatf("%s ends without E", path));
+  endtask
+
+  // Directed checks
+  task automatic step_after_reset(int domain, string name);
+    context_name = name;
+    arm_reset(domain, RESET_ACTS, TRIGGER_NOW, 0, 0);
+    wait_reset(0);
+
+    // First cycle after release
+    if (domain != DOMAIN_CONTROL) begin
+      position_queue.push_back(STEP_END_POSITION);
+      force_expected.push_back(STEP_END_FORCE);
+      force_expected_line.push_back(0);
+    end
+    control_request(1'b0, ADDRESS_ID, ID_VALUE, 32'hffff_ffff, 2'd0, 0, 1'b0, 1'b0);
+    wait_quiet(0);
+  endtask
+
+  task automatic reset_in_transfer(bit write, bit skip_data, logic [11:0] address, logic [31:0] data, string name);
+    longint start;
+    context_name = name;
+    wait_control(0);
+    control_request(write, address, data, '0, 2'd0, 0, skip_data, 1'b1);
+    start = cycle;
+    while (!(transfer_busy && address_done && (data_done || skip_data || !write)) && cycle - start < 64)
+      tick();
+    if (!address_done)
+      $display("%s: address not accepted without data, reset with the write pending", name);
+    repeat (6) tick();
+    arm_reset(DOMAIN_CONTROL, RESET_ACTS, TRIGGER_NOW, 0, 0);
+    wait_reset(0);
+
+    // First cycle after release: the register must read its reset value
+    control_read(address, write ? 32'h0 : data, write ? 32'h0000_ffff : 32'hffff_ffff, 0);
+  endtask
+
+  task automatic control_resets_in_transfer();
+    reset_in_transfer(1'b1, 1'b1, ADDRESS_BETA, 32'h5a5a, "control reset after AW before W");
+    reset_in_transfer(1'b1, 1'b0, ADDRESS_BETA + 12'h4, 32'ha5a5, "control reset after W before B");
+    reset_in_transfer(1'b0, 1'b0, ADDRESS_ID, ID_VALUE, "control reset during R");
+    context_name = "write after control resets";
+    control_write(ADDRESS_BETA + 12'hc, 32'h1234, 2'd0, 0, 1'b0);
+    control_read(ADDRESS_BETA + 12'hc, 32'h1234, 32'h0000_ffff, 0);
+  endtask
+
+  task automatic core_reset_in_seed_transfer();
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] value;
+      longint start;
+      value = 32'h3c5a_0001 + 32'(offset) * 32'h0001_0100;
+      context_name = $sformatf("core reset %0d cycles into a SEED write", offset);
+      control_write(ADDRESS_SEED, value, 2'd0, 0, 1'b1);
+      start = cycle;
+      while (!transfer_started && cycle - start < 16)
+        tick();
+      repeat (offset) tick();
+      arm_reset(DOMAIN_CORE, RESET_ACTS, TRIGGER_NOW, 0, 0);
+      wait_reset(0);
+      wait_control(0);
+      control_read(ADDRESS_SEED, value, 32'hffff_ffff, 0);
+    end
+  endtask
+
+  task automatic wait_for_strays();
+    context_name = "after the case";
+    repeat (64) begin
+      tick();
+      if (frc_valid)
+        error($sformatf("unexpected force beat %h (%s)", frc_data, force_fields(frc_data)));
+      if (errors > 0)
+        break;
+    end
+  endtask
+
+  // Run
+  initial begin
+    string case_name;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
+
+    steady = test_name == "workload";
+    long_stalls = test_name == "backpressure";
+    alternate_phases = test_name == "phases";
+    random_phases = test_name == "random";
+    for (int stream = 0; stream < 3; stream++)
+      random_state[stream] = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0003) ^ (32'(stream) << 24) ^ 32'(test_name.len());
+    foreach (random_state[stream]) begin
+      for (int i = 0; i < test_name.len(); i++)
+        random_state[stream] = (random_state[stream] << 5) ^ (random_state[stream] >> 27) ^ 32'(test_name.getc(i));
+      if (random_state[stream] == 0)
+        random_state[stream] = 32'h1;
+    end
+
+    fork
+      forever #(period_ns / 2.0) clk = !clk;
+    join_none
+
+    running = 1'b1;
+    context_name = "initial reset";
+    reset_domain = DOMAIN_BOTH;
+    reset_cycles = INITIAL_RESET_CYCLES;
+    reset_trigger = TRIGGER_NOW;
+    reset_armed = 1'b1;
+    wait_reset(0);
+
+    if (test_name == "")
+      fatal("no +test given");
+    play_case({"tests/cases/", case_name, ".txt"});
+    wait_for_strays();
+
+    case (test_name)
+      "reset_core": step_after_reset(DOMAIN_CORE, "core reset then a step in the first cycle");
+      "reset_ctl": begin
+        control_resets_in_transfer();
+        step_after_reset(DOMAIN_CONTROL, "control reset then a read in the first cycle");
+      end
+      "reset_both": begin
+        step_after_reset(DOMAIN_BOTH, "both resets then a step in the first cycle");
+        core_reset_in_seed_transfer();
+      end
+      default: ;
+    endcase
+    wait_for_strays();
+
+    $display("step ends taken on a ctl_clk edge %0d, between %0d; AXI launches after a ctl_clk edge %0d, one cycle later %0d",
+             step_ends_by_phase[1], step_ends_by_phase[0], launches_by_phase[0], launches_by_phase[1]);
+    if (alternate_phases && (step_ends_by_phase[0] == 0 || step_ends_by_phase[1] == 0 ||
+                             launches_by_phase[0] == 0 || launches_by_phase[1] == 0))
+      error("the run did not place step ends and AXI launches on both phases");
+
+    report_throughput();
+    finish_run();
+  end
+
+endmodule
