@@ -105,7 +105,8 @@ integrator which ``clk`` edges those are.
      - out
      - 1
      - ``clk``
-     - high in the ``clk`` cycle that ends on a rising edge of ``ctl_clk``
+     - high in the ``clk`` cycle that ends on a rising edge of ``ctl_clk``,
+       low while ``ctl_clk`` is stopped
    * - ``scan_en``
      - in
      - 1
@@ -200,7 +201,9 @@ Force beats leave in three groups per step, always in this order.
 2. j-forces, after the step-end beat and after every i-force of the step:
    for replica 0, 1, 2 and 3 in turn, one beat for each held j-atom in slot
    order. The force fields hold the j-atom's accumulated force.
-3. One step-end beat with replica 0 and zero force fields.
+3. One step-end beat with replica 0 and zero force fields. It leaves after
+   the step's swap is complete, so ``STEP_COUNT``, ``LABELS``, ``ENERGY``
+   and the swap log already show the step when it arrives.
 
 Order of i-forces
 ~~~~~~~~~~~~~~~~~
@@ -239,8 +242,9 @@ Registers
 
 Byte addresses on the AXI4-Lite port. Every register is 32 bits wide and
 word aligned. ``wstrb`` is ignored, and every write writes all 32 bits.
-Reads of unmapped addresses return 0, and writes to them are ignored, both
-with an OKAY response.
+Address bits 1:0 are ignored. Reads of unmapped addresses return 0, and
+writes to them are ignored, both with an OKAY response. A read answers one
+``ctl_clk`` cycle after its address is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +390,7 @@ Write responses
 ~~~~~~~~~~~~~~~
 
 Every write gets OKAY, except a ``TABLE_HI`` write that the core takes
-while ``BUSY`` is 1. That write gets SLVERR and changes no table word. A
+while ``BUSY`` is 1. A table write waits until ``READY`` is 1. That write gets SLVERR and changes no table word. A
 table write that the core takes in the same cycle as the first beat of a
 step is performed, because no sweep can read the table in that cycle.
 

@@ -199,11 +199,19 @@ paths. A one-cycle core strobe would still be missed or a control strobe
 seen twice, so every event between the domains is tied to the internal
 phase register (the register behind ``ctl_phase``).
 
-* Core to control: the strobe is high for exactly one ``clk`` cycle, a
-  cycle in which the phase is high, so the next ``ctl_clk`` edge samples
-  it once.
+* Core to control: the strobe changes only on the ``clk`` edge that starts
+  a phase-high cycle and holds for one ``ctl_clk`` period, so exactly one
+  ``ctl_clk`` edge samples it, in the middle of its high time.
 * Control to core: the core samples the request only in cycles in which
-  the phase is high, and acts on a request once.
+  the phase is high, and acts on a request once. Requests are four-phase:
+  the control side holds a request until the core's done strobe arrives.
+
+A signal that changes on a ``ctl_clk`` edge would be seen differently by a
+zero-delay simulation, where the divided clock's registers update after the
+``clk`` registers on the same edge, and by the layout, where hold timing
+makes them sample the old value. Changing only between ``ctl_clk`` edges
+gives the same result in both. The control reset, the output mask and the
+step results published with the step-done strobe follow the same rule.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +301,72 @@ Units
 i-force reduction are built for two pipelines, and one pipeline would need
 position and force banks of twice the depth. The first synthesis decides
 the count (section "Size").
+
+Pair pipeline
+-------------
+
+Each pipeline is twelve stages. A slot's position read is issued in stage
+0, and its force-bank write is presented in stage 11, so the updated word is
+in the bank 12 cycles after the cycle that issued the read
+(``LATENCY_RW``), for every pair, paired or single. An assertion in
+``rxf_pair_pipe`` checks it. The A pair and the B pair of one j-atom pass
+every stage one cycle apart, so one adder per axis serves both accumulate
+steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - stage
+     - work
+     - registers
+   * - 0
+     - position-bank read issue from the scheduler's issue registers
+     - (macro address pins)
+   * - 1
+     - position word from the macros (SRAM stage)
+     - ``s1_*``
+   * - 2
+     - wrapped differences, shift, round, top bits for saturation
+     - ``s2_*``
+   * - 3
+     - saturation flags, partial squares of the displacement halves
+     - ``s3_*``
+   * - 4
+     - r2 from ten partial products, range, table address
+     - (table address pins)
+   * - 5
+     - table word from the macro (SRAM stage)
+     - ``s5_*``
+   * - 6
+     - slopes times the low 12 bits of t
+     - ``s6_*``
+   * - 7
+     - slopes times the high 4 bits of t, sums give fr and e
+     - ``s7_*``
+   * - 8
+     - fr times the low 6 bits of each displacement
+     - ``s8_*``
+   * - 9
+     - fr times the high 12 bits, sum, force-bank read issue
+     - ``s9_*``
+   * - 10
+     - bank word or forwarded value plus A's contribution, saturated
+     - ``s10_accumulator``
+   * - 11
+     - accumulator plus B's contribution through the same adder, into the
+       bank write pins
+     - (bank write pins)
+
+The rounding constant of each contribution is carried apart and added as
+the carry-in of the accumulate adder, which puts the final rounding into
+stages 10 and 11 and keeps stage 11 from being short. Forwarding covers a
+read of a word that is written in the same or the previous cycle, which
+one- and two-atom replicas produce. The i-atom, replica and valid
+registers are carried per stage (``s0_atom_i``, ``sN_replica``,
+``sN_valid``) so that no register fans out to the whole pipeline. The
+i-force share of a slot leaves 11 cycles after the slot's last issue
+cycle, and the energy of a pair 8 cycles after its issue.
 
 Memories
 --------
