@@ -154,3 +154,16 @@ file cannot pin down.
 * A table write taken in the same cycle as a step's first beat.
 * A ``SEED`` write held while a swap is evaluated.
 * A log push in the same control cycle as a pop.
+* A change of ``BETA`` or ``EXP`` while a swap is evaluated, which the
+  interface leaves undefined. One mutant of the swap unit's state decode
+  (it repeats the accept step during the multiply) shows only there, and it
+  survives.
+
+Mutants
+-------
+
+The last mutant run caught 27 of 30 mutants over all modules and 18 of 20
+in control logic. Of the five survivors, three are equivalent (a flipped
+bit below the energy rounding point, the input buffer's ready term while a
+step ends, and the upper half of pipeline 1's energy fold), one needs the
+48-bit energy saturation above and one is the swap decode case above.

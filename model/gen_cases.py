@@ -758,6 +758,20 @@ def swap():
     case.beats(beats[4:])
     case.finish_step(energies=True)
 
+    case.note("BETA one apart and EXP_SHIFT 7: the index is bits 12:7 of the energy difference")
+    # -delta is 0xAB5, so index 21 accepts and index 20, which a lost bit 7 would give, rejects
+    k = case.model.step_count & 1
+    betas = [2000] * 4
+    betas[k:k + 2] = [1001, 1000]
+    settings(betas, 7)
+    terms = [[300]] * 4
+    terms[k:k + 2] = [[0x40], [0x40 + 0xAB5]]
+    beats = by_temperature(terms)
+    threshold(beats, 0, 21, accept=True)
+    u = case.model.upcoming_random(1)[0]
+    case.write(rxf.exp_address(20), u)
+    run(beats)
+
     case.note("energies beyond 32 bits, ENERGY_HI sign extension")
     case.write(rxf.SEED, 0x13579BDF)
     settings([65535, 0, 40000, 39999], 30)

@@ -14,6 +14,8 @@ module rxf_tb;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_SEED = 12'h014;
   localparam logic [11:0] ADDRESS_BETA = 12'h030;
+  localparam logic [11:0] ADDRESS_TABLE_LO = 12'h800;
+  localparam logic [11:0] ADDRESS_TABLE_HI = 12'h804;
   localparam logic [31:0] ID_VALUE = 32'h5258_4601;
 
   localparam logic [127:0] STEP_END_POSITION = 128'h2 << 106;
@@ -357,7 +359,7 @@ module rxf_tb;
         control_low = 1'b0;
         control_window = 1'b1;
         control_edges = 0;
-        control_count_from = reset_domain == DOMAIN_BOTH ? cycle + 2 : cycle;
+        control_count_from = cycle + 1;
       end
       if (reset_domain == DOMAIN_BOTH) begin
         both_low = 1'b0;
@@ -664,9 +666,11 @@ module rxf_tb;
         error($sformatf("AXI output or ctl_irq high while the control logic is in reset (awready %b wready %b bvalid %b arready %b rvalid %b ctl_irq %b)",
                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, ctl_irq));
     end
+    // The control logic is still in reset at the first two ctl_clk edges after the edge that
+    // samples ctl_rst_n high, so its registered outputs can rise at the third edge at the earliest
     if (control_window && cycle >= control_count_from && ctl_phase) begin
       control_edges++;
-      if (control_edges == 2)
+      if (control_edges == 3)
         control_window = 1'b0;
     end
   endtask
@@ -1093,6 +1097,45 @@ module rxf_tb;
     control_read(ADDRESS_BETA + 12'hc, 32'h1234, 32'h0000_ffff, 0);
   endtask
 
+  // A TABLE_HI write that waits for READY after a core reset must be dropped by a control reset
+  // that starts before READY. We sample the control reset 128 cycles after the core reset's
+  // release, two cycles before READY rises, so its first phase-high cycle in the core is the
+  // first cycle in which the core could take the write, in either phase. The request is still up
+  // only in that cycle, so a core that misses the control reset there stores the word.
+  task automatic table_write_before_ready();
+    logic [127:0] j_atom;
+    logic [127:0] i_atom;
+    logic [39:0]  force_x;
+    context_name = "TABLE_HI waiting for READY, dropped by a control reset";
+
+    // Segment 0 holds only c0f = 0x123, so a pair 1024 apart on x at SHIFT 0 gets 0x123 * 4096
+    control_write(ADDRESS_TABLE_LO, 32'h0000_0123, 2'd0, 0, 1'b0);
+    control_write(ADDRESS_TABLE_HI, 32'h0000_0000, 2'd0, 0, 1'b0);
+
+    arm_reset(DOMAIN_CORE, 64, TRIGGER_NOW, 0, 0);
+    repeat (8) tick();
+    control_write(ADDRESS_TABLE_LO, 32'h0000_0765, 2'd0, 0, 1'b0);
+    control_write(ADDRESS_TABLE_HI, 32'h0004_0003, 2'd0, 0, 1'b1);
+    wait_reset(0);
+    repeat (127) tick();
+    arm_reset(DOMAIN_CONTROL, RESET_ACTS, TRIGGER_NOW, 0, 0);
+    wait_reset(0);
+
+    // One pair on the kept word
+    j_atom = {20'd0, 2'd0, 2'd0, 8'd0, 32'h2000_0000, 32'h2000_0000, 32'h1000_0400};
+    i_atom = {20'd0, 2'd1, 2'd0, 8'd0, 32'h2000_0000, 32'h2000_0000, 32'h1000_0000};
+    force_x = 40'h12_3000;
+    position_queue.push_back(j_atom);
+    position_queue.push_back(i_atom);
+    position_queue.push_back(STEP_END_POSITION);
+    force_expected.push_back({4'd0, 2'd1, 2'd0, 80'd0, -force_x});
+    force_expected.push_back({4'd0, 2'd0, 2'd0, 80'd0, force_x});
+    force_expected.push_back(STEP_END_FORCE);
+    repeat (3)
+      force_expected_line.push_back(0);
+    wait_quiet(0);
+  endtask
+
   task automatic core_reset_in_seed_transfer();
     for (int offset = 0; offset < 12; offset++) begin
       logic [31:0] value;
@@ -1169,6 +1212,7 @@ module rxf_tb;
       "reset_ctl": begin
         control_resets_in_transfer();
         step_after_reset(DOMAIN_CONTROL, "control reset then a read in the first cycle");
+        table_write_before_ready();
       end
       "reset_both": begin
         step_after_reset(DOMAIN_BOTH, "both resets then a step in the first cycle");
