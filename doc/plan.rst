@@ -504,3 +504,21 @@ placement. In ``shift`` mode ``test_mode`` clocks the control domain from
 ``clk`` and every clock gate is opened by ``scan_en`` on its test enable.
 Synchronous resets let every flip-flop be an ordinary scan cell, since the
 kit has no scan flip-flop with an asynchronous reset.
+
+Size
+----
+
+The first synthesis of the full design (two pipelines) gave 70,674 cells
+and 13,245 um2 including the macros, against the requirements' estimate of
+about 50,000 placed cells. Each pair pipeline is about 24,000 cells, so one
+pipeline would give about 46,000. We keep ``PIPELINES`` at 2, although one
+pipeline lands nearer the estimate, because the requirements ask for two
+pair interactions per cycle and the specification's throughput goal
+(``bench_pairs_per_kcycle`` of at least 1,990) cannot be met with one. The
+sign-off ceiling of 100,000 cells holds either way. Placement adds repair
+buffers, taps and end caps (77,219 cells and 3,452 taps in the trial run of
+the runs record).
+
+The core is sized from the measured cell area at 53% utilization and a
+1.2:1 rectangle: 9,318 um2 of cells after scan swap plus 3,973 um2 of
+macros give a core of 173.5 x 144.7 um inside a die of 177.8 x 149.0 um.

@@ -1,0 +1,135 @@
+# rxf_unit: implementation flow, simulation and sign-off
+
+DESIGN := rxf_unit
+BUILD := build/$(DESIGN)
+RTL_FILES ?= $(wildcard rtl/*.sv)
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export BUILD_DIR := $(BUILD)
+export RTL_FILES
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -exit
+FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/libraries.tcl sdc/func.sdc
+
+.PHONY: flow synth floorplan pdn scan place_global place report check-floorplan clean-flow FORCE
+
+flow: report check-floorplan
+
+
+# ---------------------------------------------------------------------------
+# Stage bookkeeping
+# Each stage has a stamp with the hashes of its inputs. The stamp is rewritten only
+# when a hash changes, so a stage reruns only when the content of an input changed.
+
+define stamp
+	@mkdir -p $(@D)/logs
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,LOG,COMMAND) runs a tool with its log and adds the run time to logs/times.txt
+define run
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/times.txt
+endef
+
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.inputs: $(RTL_FILES) flow/synth.tcl flow/clock_gate_bypass.v flow/settings.tcl flow/libraries.tcl FORCE
+	$(stamp)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+
+
+# ---------------------------------------------------------------------------
+# Floorplan, taps and power grid
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+
+$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
+	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
+	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+
+# ---------------------------------------------------------------------------
+# Scan flops and placement
+
+scan: $(BUILD)/4_scan.odb
+place_global: $(BUILD)/5_place_global.odb
+place: $(BUILD)/6_place.odb
+
+$(BUILD)/4_scan.inputs: $(BUILD)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.inputs
+	$(call run,4_scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD)/5_place_global.inputs: $(BUILD)/4_scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/5_place_global.odb: $(BUILD)/5_place_global.inputs
+	$(call run,5_place_global,$(OPENROAD) flow/place_global.tcl)
+
+$(BUILD)/6_place.inputs: $(BUILD)/5_place_global.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/6_place.odb: $(BUILD)/6_place.inputs
+	$(call run,6_place,$(OPENROAD) flow/place.tcl)
+
+
+# ---------------------------------------------------------------------------
+# Reports and checks
+
+report: $(BUILD)/reports/6_place_timing.txt
+
+$(BUILD)/reports/6_place_timing.txt: $(BUILD)/6_place.inputs $(BUILD)/6_place.odb flow/report.tcl
+	$(call run,6_place_report,STAGE=6_place $(OPENROAD) flow/report.tcl)
+
+# Floorplan and scan targets, on the latest placed database (CI: after place_global)
+CHECK_DB ?= $(BUILD)/6_place.odb
+
+check-floorplan: $(CHECK_DB)
+	python3 scripts/check_floorplan.py $(CHECK_DB)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# Model and cases, the bench with coverage and mutants, the flow through global
+# placement, the early sign-off on the placed database and the floorplan targets.
+
+SIGNOFF := signoff run signoff/rxf_unit.toml -j 4
+
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow
+
+ci-function:
+	python3 model/gen_cases.py --check
+	python3 -m unittest model/test_model.py
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-flow: $(BUILD)/6_place.odb
+	$(SIGNOFF) --early $(BUILD)/6_place.odb --out build/signoff/ci_early
+	python3 scripts/check_floorplan.py $(BUILD)/6_place.odb

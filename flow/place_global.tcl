@@ -1,0 +1,19 @@
+# Global placement and scan stitching
+
+set ideal_divided_clocks 1
+source flow/open.tcl
+load_design $build/4_scan.odb
+
+# Routing layers and wire estimates
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# Timing-driven global placement
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+# Every endpoint, the scan inputs now included, must be constrained
+check_constraints 5_place_global
+
+write_db $build/5_place_global.odb

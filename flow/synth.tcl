@@ -1,0 +1,90 @@
+# Synthesis of rxf_unit with Yosys (yosys -c flow/synth.tcl)
+
+yosys -import
+source flow/settings.tcl
+source flow/libraries.tcl
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# Kit cells and macros
+set cell_libraries {}
+foreach vt $vts {
+  lappend cell_libraries {*}[cell_libraries $corner_slow $vt]
+}
+foreach lib [concat $cell_libraries [macro_libraries]] {
+  read_liberty -lib -overwrite $lib
+}
+
+# Elaboration
+read_slang --top $design -G PIPELINES=$pipelines -j $threads --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# Register clones
+# Flat synthesis would merge registers with equal inputs, and with them the per-pipeline
+# and per-stage copies that the RTL makes to cut fanout. Every register is kept apart.
+yosys proc
+setattr -set keep 1 {t:$dff}
+
+# Generic synthesis
+# Kogge-Stone adders and Booth multipliers are built from generic gates for ABC. The
+# kit's full and half adders are too slow for 1 GHz, so no adder map is used.
+synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+
+# Clock gates
+# Every enable of at least a few flops gets an ICG. Its test enable is tied low here
+# and driven by scan_en when the chains are stitched.
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+
+# Flop names
+# Flops are named after the register bit they hold, so that reports and equivalence
+# find pipeline stages as pipe[p].u_pipe.sN_*.
+splitnets
+yosys rename -wire t:*DFF*
+
+# Flops
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN.
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [sequential_library $corner_slow [lindex $vts 0]] {*}$dont_use_args
+opt
+
+# Logic
+# ABC maps to LVT and SLVT cells alike. The flops and clock gates stay LVT.
+setundef -zero
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell [lindex $pass_buffer 0]"
+# About four buffer inputs
+puts $handle "set_load 3.9"
+close $handle
+set liberty_args {}
+foreach lib $cell_libraries {
+  lappend liberty_args -liberty $lib
+}
+abc -D $clock_period_ps {*}$liberty_args {*}$dont_use_args -constr $constraints
+
+# Clock gates with a constant enable
+# Logic optimization can leave a gate whose enable is tied high. OpenSTA passes no clock
+# edge through such a gate, so its flops would go untimed: the gate is removed.
+techmap -map flow/clock_gate_bypass.v t:$clock_gate_cell
+
+# Clean-up
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$pass_buffer
+check -assert -mapped
+
+# Reports
+set stat_args {}
+foreach lib [concat $cell_libraries [macro_libraries]] {
+  lappend stat_args -liberty $lib
+}
+tee -o $reports/1_synth_stat.txt stat {*}$stat_args
+tee -o $reports/1_synth_check.txt check
+
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

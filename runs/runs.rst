@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS, 0.63 V, 100 C with
+5% derates, 10% on the macros and 30 ps of setup uncertainty, with ideal
+clocks until the tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - trial 1 (``trial1.rst``)
+     - this commit's flow on RTL b9abf07
+     - detailed placement
+     - -344
+     - -429
+     - not judged (ideal clocks)
+     - not routed
+     - not routed
+     - 10,813 (77,219 cells, 3,452 taps)
