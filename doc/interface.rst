@@ -132,7 +132,8 @@ integrator which ``clk`` edges those are.
 In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` must be held
 at 0. Every output is driven by a register, except the AXI ready and valid
 outputs and ``ctl_irq``, which pass one AND gate after their register (the
-reset mask described under "Resets").
+reset mask described under "Resets"), and the AXI response fields, which
+pass one gate that zeroes them while their valid or the reset mask is low.
 
 Position beats
 --------------

@@ -447,8 +447,11 @@ derate a macro's clock-to-output is 240 ps and its setup 55 ps.
        east pins
    * - ``s_axi_*`` and ``ctl_irq``
      - 800 ps of 2,000 ps
-     - 1,170 ps, except the reset mask gate, which is launched by ``clk``
-       and leaves 170 ps
+     - 1,170 ps, except the reset mask gates, which are launched by ``clk``
+       and leave 170 ps. The response fields (``rdata``, ``rresp``,
+       ``bresp``) take the mask from four copies of the output enable
+       register, nine pins each, so that the path from the ``clk`` register
+       is one gate and the output buffer
    * - ``ctl_phase`` and ``ctl_rst_n``
      - 800 ps
      - 170 ps, so their registers sit at their pins

@@ -3,7 +3,8 @@
 // toggles on every clk edge and stops only while both resets are low. The control-domain reset is
 // built on clk and released two ctl_clk edges after ctl_rst_n rises and the divider runs.
 module rxf_clock_reset #(
-  parameter int PIPELINES = 2
+  parameter int PIPELINES = 2,
+  parameter int DATA_ENABLES = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -23,7 +24,8 @@ module rxf_clock_reset #(
 
   output logic                 ctl_rst,
   output logic                 ctl_rst_core,
-  output logic                 ctl_out_enable
+  output logic                 ctl_out_enable,
+  output logic [DATA_ENABLES-1:0] ctl_data_enable
 );
 
   logic       rst_n_pin;
@@ -96,6 +98,17 @@ module rxf_clock_reset #(
       ctl_rst <= ctl_rst_next;
       ctl_rst_core <= ctl_rst_next;
       ctl_out_enable <= !ctl_rst_next;
+    end
+  end
+
+  // Copies of the output enable for the response field masks, one register each in its own
+  // process, so that synthesis keeps them apart. Each copy drives a few output pins, which keeps
+  // the path from the clk register to the control port budget short.
+  for (genvar e = 0; e < DATA_ENABLES; e++) begin : g_data_enable
+    always_ff @(posedge clk) begin
+      if (!phase) begin
+        ctl_data_enable[e] <= !ctl_rst_next;
+      end
     end
   end
 

@@ -47,6 +47,12 @@ module rxf_unit #(
     $error("rxf_unit is built for PIPELINES = 2 (j-slot dealing and 7-bit bank addresses)");
   end
 
+  // Response fields on the control port: 32 read data and two read and two write response bits,
+  // masked in groups of nine, each group from its own copy of the output enable
+  localparam int RESPONSE_BITS = 36;
+  localparam int FIELDS_PER_ENABLE = 9;
+  localparam int DATA_ENABLES = RESPONSE_BITS / FIELDS_PER_ENABLE;
+
   // clocks and resets
   logic                        ctl_clk;
   logic                        phase;
@@ -60,6 +66,9 @@ module rxf_unit #(
   logic                        ctl_rst;
   logic                        ctl_rst_core;
   logic                        ctl_out_enable;
+  logic [DATA_ENABLES-1:0]     ctl_data_enable;
+  logic [RESPONSE_BITS-1:0]    response_fields;
+  logic [RESPONSE_BITS-1:0]    response_mask;
 
   // control port
   logic                        axi_awready;
@@ -157,7 +166,8 @@ module rxf_unit #(
                            s_axi_wstrb, scan_in, share_b};
 
   rxf_clock_reset #(
-    .PIPELINES (PIPELINES)
+    .PIPELINES    (PIPELINES),
+    .DATA_ENABLES (DATA_ENABLES)
   ) u_clock_reset (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -174,7 +184,8 @@ module rxf_unit #(
     .rst_swap       (rst_swap),
     .ctl_rst        (ctl_rst),
     .ctl_rst_core   (ctl_rst_core),
-    .ctl_out_enable (ctl_out_enable)
+    .ctl_out_enable (ctl_out_enable),
+    .ctl_data_enable (ctl_data_enable)
   );
 
   rxf_axi_regs u_axi_regs (
@@ -232,10 +243,13 @@ module rxf_unit #(
 
   // Response fields are zero while their valid is low, so that no output is unknown after
   // reset: the read data register has no reset, and the write response is reset on ctl_clk,
-  // which is stopped while both resets are asserted.
-  assign s_axi_bresp = axi_bresp & {2{s_axi_bvalid}};
-  assign s_axi_rdata = axi_rdata & {32{s_axi_rvalid}};
-  assign s_axi_rresp = axi_rresp & {2{s_axi_rvalid}};
+  // which is stopped while both resets are asserted. Each group of FIELDS_PER_ENABLE fields
+  // takes its own copy of the output enable, which equals ctl_out_enable in every cycle.
+  assign response_fields = {axi_bresp, axi_rresp, axi_rdata};
+  for (genvar i = 0; i < RESPONSE_BITS; i++) begin : g_response_mask
+    assign response_mask[i] = (i >= 34 ? axi_bvalid : axi_rvalid) && ctl_data_enable[i / FIELDS_PER_ENABLE];
+  end
+  assign {s_axi_bresp, s_axi_rresp, s_axi_rdata} = response_fields & response_mask;
   assign ctl_phase = phase;
 
   rxf_pos_in u_pos_in (
