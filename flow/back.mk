@@ -1,12 +1,14 @@
 # Clock tree, routing, fill and GDS, after detailed placement (included by the Makefile)
 
-.PHONY: cts route_global route final
+.PHONY: cts hold_shift route_global route eco final
 
 BACK_COMMON := $(FLOW_COMMON) flow/settings_back.tcl flow/back_report.tcl
 
 cts: $(BUILD)/7_cts.odb
+hold_shift: $(BUILD)/7_cts_shift.odb
 route_global: $(BUILD)/8_route_global.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
@@ -15,7 +17,13 @@ $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/8_route_global.inputs: $(BUILD)/7_cts.odb flow/route_global.tcl $(BACK_COMMON) FORCE
+$(BUILD)/7_cts_shift.inputs: $(BUILD)/7_cts.odb flow/hold_shift.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
+	$(stamp)
+
+$(BUILD)/7_cts_shift.odb: $(BUILD)/7_cts_shift.inputs
+	$(call run,7_cts_shift,$(OPENROAD) flow/hold_shift.tcl)
+
+$(BUILD)/8_route_global.inputs: $(BUILD)/7_cts_shift.odb flow/route_global.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/8_route_global.odb: $(BUILD)/8_route_global.inputs
@@ -27,8 +35,14 @@ $(BUILD)/9_route.inputs: $(BUILD)/8_route_global.odb flow/route.tcl $(BACK_COMMO
 $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	$(call run,9_route,$(OPENROAD) flow/route.tcl)
 
+$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
+	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
+
 # final.tcl also writes final.odb, final.def, final.v and the picture
-$(BUILD)/final.inputs: $(BUILD)/9_route.odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE
+$(BUILD)/final.inputs: $(BUILD)/9_eco.odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs

@@ -33,6 +33,16 @@ proc move_pins {pins net} {
   }
 }
 
+# Whether a gate's output drives a macro pin of the given name
+proc drives_pin {gate pin_name} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin_name && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Whether a clock net lies below the root net through buffers only
 proc below {net root} {
   while {$net ne $root} {
@@ -75,6 +85,74 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 30 "[llength $macro_gates] macro clock gates taken off the clock"
+
+# Register clock gates split by location
+# Synthesis gives one clock gate to each enable, and the largest drive up to 434
+# registers across a pipeline. The builder then puts two or three buffer levels below
+# such a gate, and balances every other branch against that depth, which set the
+# insertion delay (370.5 ps on run 3). Each gate with more registers than a leaf
+# cluster is split here into copies with the same enable and test enable, one for
+# each group of nearby registers, found by halving the group along its longer side.
+# A copy is then about as deep as a leaf buffer.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $macro_gates $gate] >= 0} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= $gate_split_limit} continue
+  set groups [split_sinks $sinks $gate_split_limit]
+  incr split_gates
+  set copy 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$copy == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name [$gate getName]_split$copy
+      set twin [odb::dbInst_create $block [$gate getMaster] $name]
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$twin findITerm GCLK] connect $net
+      move_pins [lmap sink $group {lindex $sink 0}] $net
+      incr gate_copies
+    }
+    incr copy
+  }
+}
+utl::info FLW 39 "$split_gates register clock gates split, $gate_copies copies added"
 
 # Divider branch
 # The divider register, its inverter and the control clock mux move to the middle of
@@ -170,7 +248,12 @@ assign_ndr -ndr clock_trunk -net [$tap_net getName]
 # Each gate takes the input net of the nearest leaf buffer that drives ungated
 # registers, and is upsized, since a macro clock pin loads it with 25 fF. The gate's
 # delay then stands in for the leaf buffer's, so the macro is clocked with its
-# neighbouring registers. A gate hung higher up would take its enable's setup time.
+# neighbouring registers. A register file's read gate is hung the set number of
+# buffer levels higher and is a faster cell: its read data has 240 ps of clock to
+# output ahead of the accumulate adder, and on run 3 the read clock came 94 ps after
+# the registers that take the sum. The write gate stays at the leaf, where the later
+# write clock gives the write data the time it needs. A gate hung higher takes that
+# much more of its enable's setup time.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[$inst getSourceType] ne "TIMING" || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -197,7 +280,21 @@ foreach gate $macro_gates {
   if {$best eq ""} {
     utl::error FLW 32 "no register tree leaf for [$gate getName]"
   }
-  $gate swapMaster [$db findMaster $macro_gate_cell]
+  set cell $macro_gate_cell
+  if {[drives_pin $gate $read_clock_pin]} {
+    set cell $read_gate_cell
+    for {set level 0} {$level < $read_gate_levels} {incr level} {
+      set driver [driver_of $best]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set input [[$driver getInst] findITerm A]
+      if {![below [$input getNet] $core_net]} break
+      set best [$input getNet]
+    }
+    utl::info FLW 38 "read gate [$gate getName] on [$best getName], $level levels above its leaf"
+  }
+  if {![$gate swapMaster [$db findMaster $cell]]} {
+    utl::error FLW 36 "[$gate getName] does not take the cell $cell"
+  }
   [$gate findITerm CLK] connect $best
 }
 
@@ -213,7 +310,7 @@ estimate_parasitics -placement
 report_clock_tree 7_cts_tree
 
 # Repair at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,10 +4,18 @@ source flow/open.tcl
 load_design $build/5_place_global.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Input buffers
+# Every data input gets a buffer of its own next to its pin, so that the block's input
+# load and the delay behind each pin do not depend on the logic that it fans out to.
+# buffer_ports leaves out the clock input, which the tree drives, and inputs held by
+# case analysis (test_mode).
+buffer_ports -inputs
+
 # Slew, capacitance and fanout
-# The scan enable and the new chain nets are buffered here for the first time.
+# The scan enable and the new chain nets are buffered here for the first time. The
+# placement estimate reads long nets low, so the limits are met with a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup
 # Clocks are still ideal here. Hold is left to the stage after the clock tree.

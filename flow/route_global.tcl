@@ -5,7 +5,7 @@ set clock_tree_built 1
 source flow/settings_back.tcl
 source flow/open.tcl
 source flow/back_report.tcl
-load_design $build/7_cts.odb
+load_design $build/7_cts_shift.odb
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Layers
@@ -41,7 +41,7 @@ check_antennas -report_file $reports/8_route_global_antennas.txt
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 46 [format "setup WNS %.1f ps placed, %.1f ps routed" $placed_setup $routed_setup]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$routed_setup < $placed_setup - $timing_moved} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
 }

@@ -56,6 +56,10 @@ set clock_layers {M4 M7}
 set place_density 0.62
 set place_setup_margin 0
 set place_repair_passes 200
+# Margins of the electrical repair on the liberty's slew and capacitance limits, in percent.
+# A net that the placement estimate put at the 320 ps slew limit read 337 ps extracted.
+set slew_margin 20
+set cap_margin 10
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DFFASRHQN*}
 
 # Scan

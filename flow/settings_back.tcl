@@ -13,7 +13,14 @@ set trunk_ndr_layers {M4 M5 M6 M7}
 set divider_register SDFHx4_ASAP7_75t_L
 set divider_inverter INVx4_ASAP7_75t_L
 set macro_gate_cell ICGx5_ASAP7_75t_L
+# Register file read gates: the macro pin they drive, their cell and how many buffer
+# levels above the nearest leaf they are hung
+set read_clock_pin rclk
+set read_gate_cell ICGx5_ASAP7_75t_SL
+set read_gate_levels 2
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
+# A register clock gate with more registers than this is split by location
+set gate_split_limit 30
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set cluster_size 30
 set cluster_diameter 60
@@ -33,6 +40,9 @@ set skew_limit 80
 set hold_margin 10
 set setup_margin 0
 set setup_repair_passes 100
+# Setup margin of the repair on the extracted routed database, in ps, for the difference
+# between the flow's extraction and sign-off's
+set eco_setup_margin 10
 
 # Global route
 # M2 and M3 carry the cell pins and the M2 rails, so they get the largest share held
