@@ -152,3 +152,29 @@ include tb/gatesim.mk
 # stage balance and clones, macro power
 
 include scripts/reports.mk
+
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# make signoff builds the flow to GDS (a stage reruns only when the content of an
+# input changed), runs the sign-off command in full, and then the project's own checks
+# and their self-tests on what it judged. The command exits non-zero when a failed
+# check is not on its pending list; signoff_checks.sh does the same for the own checks
+# with signoff/pending. Either failure fails the target, after both have run.
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_balance=report-stage \
+  macro_power=report-macro-power scan_shift_sim=scan-shift-sim reset_x_sim=reset-x-sim \
+  reports_selftest=reports-selftest gatesim_selftest=gatesim-selftest
+
+.PHONY: signoff own-checks
+
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_LOG_DIR=$(BUILD)/checks \
+	  scripts/signoff_checks.sh $(OWN_CHECKS)

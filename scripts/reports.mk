@@ -8,22 +8,39 @@ POWER_TABLE ?= build/signoff/$(DESIGN)/power/instances.tsv
 WORKLOAD_CASES ?= tests/cases/workload.txt
 REPORT_DIR ?= $(BUILD)/reports
 
-.PHONY: reports reports-selftest
+.PHONY: reports reports-selftest report-utilization report-clock report-stage report-macro-power
 
 # Every report runs, and the target fails at the end if any of them failed
 reports:
-	@mkdir -p $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/clock_report.txt $(REPORT_DIR)/stage_balance.txt
 	@status=0; \
-	python3 scripts/utilization.py $(REPORT_DB) --report $(REPORT_DIR)/utilization.txt || status=1; \
-	DATABASE=$(CLOCK_DB) SPEF=$(REPORT_SPEF) REPORT=$(REPORT_DIR)/clock_report.txt \
-	  $(OPENROAD) scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.log 2>&1 || status=1; \
-	cat $(REPORT_DIR)/clock_report.txt 2>/dev/null || tail -n 20 $(REPORT_DIR)/clock_report.log; \
-	DATABASE=$(STAGE_DB) SPEF=$(REPORT_SPEF) REPORT=$(REPORT_DIR)/stage_balance.txt \
-	  $(OPENROAD) scripts/stage_balance.tcl > $(REPORT_DIR)/stage_balance.log 2>&1 || status=1; \
-	cat $(REPORT_DIR)/stage_balance.txt 2>/dev/null || tail -n 20 $(REPORT_DIR)/stage_balance.log; \
-	python3 scripts/macro_power.py $(POWER_TABLE) --cases $(WORKLOAD_CASES) --report $(REPORT_DIR)/macro_power.txt || status=1; \
+	for report in report-utilization report-clock report-stage report-macro-power; do \
+	  $(MAKE) --no-print-directory $$report || status=1; \
+	done; \
 	exit $$status
+
+report-utilization:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/utilization.py $(REPORT_DB) --report $(REPORT_DIR)/utilization.txt
+
+report-clock:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/clock_report.txt
+	@DATABASE=$(CLOCK_DB) SPEF=$(REPORT_SPEF) REPORT=$(REPORT_DIR)/clock_report.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.log 2>&1; status=$$?; \
+	cat $(REPORT_DIR)/clock_report.txt 2>/dev/null || tail -n 20 $(REPORT_DIR)/clock_report.log; \
+	exit $$status
+
+report-stage:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/stage_balance.txt
+	@DATABASE=$(STAGE_DB) SPEF=$(REPORT_SPEF) REPORT=$(REPORT_DIR)/stage_balance.txt \
+	  $(OPENROAD) scripts/stage_balance.tcl > $(REPORT_DIR)/stage_balance.log 2>&1; status=$$?; \
+	cat $(REPORT_DIR)/stage_balance.txt 2>/dev/null || tail -n 20 $(REPORT_DIR)/stage_balance.log; \
+	exit $$status
+
+report-macro-power:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/macro_power.py $(POWER_TABLE) --cases $(WORKLOAD_CASES) --report $(REPORT_DIR)/macro_power.txt
 
 # ---------------------------------------------------------------------------
 # Self-test

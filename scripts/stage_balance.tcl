@@ -191,6 +191,13 @@ proc rtl_widths {file} {
   set lines [split [read $handle] \n]
   close $handle
   set widths {}
+  # The pipeline count of this build, and the other parameters at their default values
+  set parameters [list PIPELINES $::pipelines]
+  foreach line $lines {
+    if {[regexp {^\s*parameter\s+int\s+(\w+)\s*=\s*(\d+)} $line -> name value]} {
+      lappend parameters $name $value
+    }
+  }
   foreach line $lines {
     if {![regexp {^\s*(?:input|output)?\s*logic\s+((?:\[[^\]]+\]\s*)*)([^;]*)[;,]?\s*$} $line -> ranges names]} {
       continue
@@ -198,8 +205,8 @@ proc rtl_widths {file} {
     set bits 1
     set outer 0
     foreach {range high low} [regexp -all -inline {\[([^:\]]+):([^\]]+)\]} $ranges] {
-      set high [string map [list PIPELINES $::pipelines] $high]
-      set low [string map [list PIPELINES $::pipelines] $low]
+      set high [string map $parameters $high]
+      set low [string map $parameters $low]
       if {![regexp {^[-+*/ 0-9]+$} $high] || ![regexp {^[-+*/ 0-9]+$} $low]} {
         set bits 0
         break
@@ -326,6 +333,7 @@ set widths [rtl_widths $rtl_dir/rxf_clock_reset.sv]
 foreach {label registers} {
   "u_clock_reset core reset" {rst_pos_in rst_scheduler rst_pipe rst_frc_out rst_energy rst_swap}
   "u_clock_reset control reset" {ctl_rst ctl_rst_core}
+  "u_clock_reset output enable" {ctl_out_enable ctl_data_enable}
 } {
   set list {}
   foreach register $registers {
