@@ -498,7 +498,11 @@ clock pin, against a limit of 420 ps. Its budget is a tap of at most
 control subtree. Hold between the two domains is then repaired at the fast
 corner. The macros' clock pins are taken off the tree while it is built and
 joined to the register tree afterwards, so macros are clocked with their
-registers.
+registers. A register file's read clock gate is hung two buffer levels
+higher, with a faster cell, so that the 240 ps read has its cycle; its
+write gate stays at the leaf. Clock gates with more than 30 registers are
+split into copies by location before the tree is built, so that no gated
+branch is deeper than the ungated ones.
 
 Scan
 ----
@@ -533,3 +537,13 @@ The core is sized from the measured cell area at 53% utilization and a
 1.2:1 rectangle. In run 2, 10,013 um2 of cells after scan swap plus
 3,973 um2 of macros gave a core of 178.0 x 148.5 um inside a die of
 182.3 x 152.8 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a5e3af6 (response field masks from copies of
+the output enable). From there on the layout work changes constraints,
+floorplan, grid and flow only. An RTL change after the freeze reruns the
+bench, coverage, mutants and the whole flow, and is recorded in the runs
+record with its reason.
+
