@@ -165,7 +165,7 @@ include scripts/reports.mk
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_balance=report-stage \
   macro_power=report-macro-power scan_shift_sim=scan-shift-sim reset_x_sim=reset-x-sim \
-  reports_selftest=reports-selftest gatesim_selftest=gatesim-selftest
+  reports_selftest=reports-selftest gatesim_selftest=gatesim-selftest own_checks_selftest=own-checks-selftest
 
 .PHONY: signoff own-checks
 
@@ -178,3 +178,28 @@ signoff: $(BUILD)/final.gds
 own-checks:
 	REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_LOG_DIR=$(BUILD)/checks \
 	  scripts/signoff_checks.sh $(OWN_CHECKS)
+
+# The runner must fail on an unlisted failure and on a listed check that passes.
+# check-probe-fail and check-probe-pass stand in for a check; insertion_skew is a
+# name that signoff/pending lists.
+.PHONY: own-checks-selftest check-probe-fail check-probe-pass
+
+check-probe-fail:
+	@false
+
+check-probe-pass:
+	@true
+
+own-checks-selftest:
+	@mkdir -p $(BUILD)/checks/selftest
+	@if CHECK_LOG_DIR=$(BUILD)/checks/selftest scripts/signoff_checks.sh unlisted_probe=check-probe-fail \
+	  > $(BUILD)/checks/selftest/unlisted.log 2>&1; then \
+	  echo "FAIL: an unlisted failing check passed the runner"; exit 1; fi
+	@grep -q 'unlisted_probe: FAIL, not listed' $(BUILD)/checks/selftest/unlisted.log || \
+	  { echo "FAIL: the runner did not name the unlisted failure"; exit 1; }
+	@if CHECK_LOG_DIR=$(BUILD)/checks/selftest scripts/signoff_checks.sh insertion_skew=check-probe-pass \
+	  > $(BUILD)/checks/selftest/listed.log 2>&1; then \
+	  echo "FAIL: a listed check that passes passed the runner"; exit 1; fi
+	@grep -q 'insertion_skew: PASS, but' $(BUILD)/checks/selftest/listed.log || \
+	  { echo "FAIL: the runner did not name the listed check that passed"; exit 1; }
+	@echo "own-checks-selftest: PASS"
