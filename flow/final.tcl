@@ -4,7 +4,7 @@ set fast_corner 1
 set clock_tree_built 1
 source flow/settings_back.tcl
 source flow/open.tcl
-load_design $build/9_eco.odb
+load_design $build/$::env(FINAL_FROM).odb
 
 # Fill every row
 # The half-site filler falls under the placement's dont-use patterns, which are for
