@@ -63,6 +63,9 @@ the cases R12 to R14.
        simulation (``make reset-x-sim``), which found ``s_axi_rdata`` and
        ``s_axi_bresp`` unknown after reset while their valid was low. Both
        are now zero while their valid is low, and the simulation passes.
+       The zero mask takes four copies of the output enable register, nine
+       pins each, so that its path to the ``ctl_clk`` port budget is one
+       gate (it missed by 18 ps through a 34-load fan-out on run 3).
    * - R5
      - Dealing slots 0 to 31 to pipeline 0 and 32 to 63 to pipeline 1
        starves pipeline 1 for replicas of 32 atoms or fewer.
@@ -78,7 +81,10 @@ the cases R12 to R14.
        balancing, with a written budget.
      - insertion and skew report (``scripts/clock_report.tcl``), one
        session per corner, with the tap, the divider and mux, and the
-       control subtree reported apart
+       control subtree reported apart. On run 4 after routing, at SS: ``ctl_clk``
+       356.3 ps against 420 ps, tap 83.4 ps, divider and mux 117.7 ps
+       (within budget) and control subtree 155.2 ps (5 ps over its
+       150 ps budget, listed as open)
    * - R7
      - The slot B accumulate stage is short, about 61% of the period,
        while every logic stage must use at least 70% on the routed
@@ -88,7 +94,9 @@ the cases R12 to R14.
        placement aims at about 750 ps per stage.
      - stage-balance report (``scripts/stage_balance.tcl``) with the clone
        list; the accumulate is split into an A and a B adder, and the
-       contribution reaches it in three parts (run 2)
+       contribution reaches it in three parts (run 2). On the routed
+       database of run 4 every pipeline logic stage uses 87.3% to 96.4% of
+       the period, and the report passes
    * - R8
      - i-force saturation depends on grouping: 32 contributions of +2^35 in
        one pipeline and 32 of -2^35 in the other give -1 with saturated

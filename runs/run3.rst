@@ -75,3 +75,26 @@ estimate.
 Not run: the full ``signoff`` run, DRC and LVS, gate-level simulation,
 power and IR drop, the scan shift simulation on the final netlist, and the
 project's own reports on the routed database.
+
+Full sign-off on the run-3 layout. A whole ``signoff`` run was made on
+this layout during the work on run 4, with the RTL of a5e3af6 and the
+run-4 synthesis netlist in place, so its ``rtl`` result compares an older
+layout with newer RTL and is not counted. It passed 20 checks. Besides
+the items above it found::
+
+   FAIL  structure    three lockup latches, seven constant outputs and
+                      34 unread inputs that the configuration did not list
+   FAIL  ir           VDD 9.9% (69.5 mV at the pipeline-0 position bank),
+                      VSS 3.1%, against 3%
+   FAIL  drc          39 of M6.W.2 (M6 wider than 640 nm across its
+                      direction), at via stacks from M5 to M8
+   FAIL  goals        the pending row on macro power had nothing under it
+   PASS  lvs, gatesim, power, crossings, equiv, macros, antenna (N/A)
+
+The drop map showed the upper third of the core (y over about 100 um) at
+7% to 10% and the rest at 1% to 2%. The grid joined M5 to M8 by via
+stacks through M6 and M7. Where an M6 strap of the other net lay under an
+M8 strap the stack was left out, which happened at the M8 straps at
+y = 57, 117 and 137 um, so the upper third hung on one M8 strap. The
+stacks that were made have M6 landing pads 1.6 um tall, the 39 M6.W.2
+errors.

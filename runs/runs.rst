@@ -44,3 +44,12 @@ clocks until the tree exists.
      - 0
      - 2 router violations
      - 79,186 cells placed, 90,453 after repair and the tree
+   * - run 4 (``run4.rst``)
+     - 9545755 (RTL a5e3af6)
+     - routed, filled, GDS, whole sign-off run
+     - -48.2 (extracted, sign-off); -82.0 (global-route estimate)
+     - -7.2 (extracted)
+     - -2.6 (func FF), -20.2 (shift FF), extracted
+     - 0
+     - 2 router markers; 39 of M6.W.2 in the deck
+     - 12,270 (93,662 cells)

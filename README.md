@@ -8,39 +8,46 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 3 layout](runs/run3_final.png)
+![Run 4 layout](runs/run4_final.png)
 
-**Status: not signed off.** Run 3 takes the full design to a routed, filled
-GDS. Setup misses by about 100 ps at SS after the tree, the clock
-insertion target is missed, two router violations remain, and the full
-`signoff` run has not been made on it. The RTL is not frozen.
+**Status: not signed off.** Run 4 takes the frozen RTL (a5e3af6) to a
+routed, filled GDS, and the whole `signoff` run on it ends in SIGNOFF FAIL:
+21 checks pass, and slack, routing, IR drop, DRC and the proof against the
+RTL are open (figures below, causes in `signoff/pending`). The grid fix
+for IR and DRC, and synthesis that keeps the RTL's state encoding, are in
+the flow but have not yet been through a sign-off run.
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | -68.7 ps extracted, 581 endpoints (sign-off slack check); -99.5 ps on the global-route estimate | run 3, 65cf6a6 |
-| placed timing | WNS no worse than -50 ps at SS | -23.1 ps (run 3), -9.1 ps (run 2) | runs 2 and 3 |
-| hold | slack >= 0 in every mode and corner | -21.5 ps (func, FF), -37.8 ps (shift, FF), extracted | run 3, sign-off slack check |
-| slew | 320 ps | 25 pins over at SS, worst 337 ps | run 3, sign-off electrical check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, 78d2e17 |
-| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 78d2e17 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 78,066 at synthesis; 79,186 placed plus 3,624 taps; 90,453 at global route | run 3 |
-| starting utilization | 53%, 1.2:1 | 52.9%, core 178.0 x 148.5 um | run 2 |
-| SLVT share | at most 32% of cells | 10.8% placed, 11.1% at global route | run 3 |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 3 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | clk 370.5 ps, macro clock pins up to 389.9 ps, `ctl_clk` 368.0 ps | run 3, global route |
-| skew | 80 ps at SS | 81.8 ps | run 3, global route |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 83.4, 120.9, 163.7 ps | run 3, global route |
-| routing overflow | none | 0 on M2 to M7 (M2 46.9%, M3 38.3%) | run 3 |
-| routing | no violation, no open | 2 M4 spacing violations at position-bank pins | run 3 |
-| static IR drop | 3% per rail | not run | |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | not run | |
-| stage balance | every pipeline logic stage at 70% or more, routed | 92% to 117% of the period on placement estimates (run-2-era placement); not run on a routed database | |
-| scan | 8 chains, full scan | 8 chains of 1,242 flops, 3 lockup latches; shift simulation passes on a placed netlist | run 2 |
-| four-state reset | no unknown control output after reset | passes (809 cycles) | synthesis netlist of 78d2e17 |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | sign-off coverage check, 78d2e17 |
-| mutants | 85% of all, 70% of control | 29 of 30 (one more proved equivalent), 18 of 20 | sign-off mutants check, 2e716a4 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | -48.2 ps extracted, 528 endpoints (sign-off slack check); -82.0 ps on the global-route estimate | run 4, 9545755 |
+| placed timing | WNS no worse than -50 ps at SS | -41.6 ps (run 4), -23.1 ps (run 3), -9.1 ps (run 2) | runs 2 to 4 |
+| hold | slack >= 0 in every mode and corner | -2.6 ps (func, FF, 2 endpoints), -20.2 ps (shift, FF, 75 endpoints), extracted | run 4, sign-off slack check |
+| output budgets | every port within its budget | pass (run 3 missed by 18.0 ps at `s_axi_rdata`) | run 4, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 4, sign-off electrical check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, a5e3af6 |
+| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL a5e3af6 |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 78,206 at synthesis; 93,662 after the tree and repair | run 4 |
+| utilization | 53% at the floorplan, 1.2:1 | 53.0% at the floorplan; 58.3% of the core less macros and halos after routing | run 4 |
+| SLVT share | at most 32% of cells | 11.24% | run 4, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 4 |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 386.9 ps at a register-file write clock, registers up to 363.8 ps; `ctl_clk` 356.3 ps | run 4, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 95.9 ps (macros included) | run 4, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 83.4, 117.7, 155.2 ps | run 4, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 (M2 48.0%, M3 39.1%) | run 4 |
+| routing | no violation, no open | 2 M4 spacing markers at position-bank pins, 3 M5 rectangle-only markers on `clk` at its pin | run 4, sign-off routing check |
+| DRC | deck clean | 39 of M6.W.2 at the grid's via stacks | run 4, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 4 |
+| proof against the RTL | pass | 1,556 `u_axi_regs` registers differ: synthesis re-encoded a state machine | run 4, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 10.0%, VSS 3.3% | run 4, sign-off ir check |
+| power | (figure) | 31.65 mW on the workload | run 4, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.7 mW in all | run 4, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 87.3% to 96.4% | run 4, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains, 3 lockup latches; the shift simulation passes on `final.v` | run 4, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 4, `make reset-x-sim` |
+| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | sign-off coverage check, run 4 |
+| mutants | 85% of all, 70% of control | pass | sign-off mutants check, run 4 |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The block is flat, so flat timing across a hierarchy does not apply.
@@ -96,17 +103,13 @@ not list, or when a listed own check passes.
 
 ## What was run and what was not
 
-Run: the bench on the RTL (eleven runs, all passing), coverage and mutants
-through `signoff`, the whole flow to GDS (run 3), the early sign-off and
-the floorplan check on the run-2 placement, the four-state reset
-simulation on the synthesis netlist, the scan shift simulation on a
-placed netlist of run 2, and the report scripts on earlier placement and
-tree databases. Not run on the run-3 layout: the full `signoff` run (DRC,
-LVS, equivalence, gate-level simulation, power and IR drop among it), the
-project's reports on the routed database, and the scan shift simulation
-on the final netlist. A part of the sign-off ran on it: size, placement,
-grid, macros, parasitics, corners and the sign-off clock items pass,
-electrical fails and slack is open (figures above and in `runs/`). The
-routing check had not finished when this was written. `make signoff` does
-not exist yet. The macro figures
-rest on the kit's typical-only macro models.
+Run on run 4 (flow 9545755, RTL a5e3af6): the whole flow to GDS, the
+whole `signoff` run with `--record` (`runs/signoff.csv`), and every own
+check through `make own-checks` (figures in `runs/run4.rst`). Not run on
+run 4: the ECO stage (`make eco`), which was tried on the run-3 routed
+database up to its detailed route (repair on the extracted parasitics took
+the failing setup endpoints from 1,273 to 244; the reroute of the whole
+block was stopped to free the machine). The grid with M7 straps and the
+synthesis with `-nofsm` are committed after run 4 and have not been
+through a sign-off run; `runs/run4.rst` says what each is for. The macro
+figures rest on the kit's typical-only macro models.
