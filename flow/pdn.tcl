@@ -11,8 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # Rails on M1 and M2, fine straps on M5 and M6 as the kit's grid has them, and a coarse
-# mesh on M8 and M9 that carries the block's supply pins. M7 holds only the via stacks
-# between M5 and M8 and is otherwise left to signals.
+# mesh on M7, M8 and M9, whose M9 straps carry the block's supply pins. Each layer joins
+# only the next one. On run 3 M5 joined M8 by via stacks through M6 and M7: their M6
+# landing pads were 1.6 um tall, over the deck's 640 nm width on M6, and where an M6
+# strap of the other net lay under an M8 strap the stack was left out, so the upper third
+# of the core hung on one M8 strap and dropped 9.9%. M7 straps crossing both M6 and M8
+# take that place.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -20,6 +24,8 @@ lassign $strap_m5 width pitch
 add_pdn_stripe -grid core -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset 0.300
 lassign $strap_m6 width pitch
 add_pdn_stripe -grid core -layer M6 -width $width -spacing 0.096 -pitch $pitch -offset 0.513
+lassign $strap_m7 width pitch
+add_pdn_stripe -grid core -layer M7 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset [expr {$pitch / 4}]
 lassign $strap_m8 width pitch
 add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset [expr {$pitch / 4}]
 lassign $strap_m9 width pitch
@@ -27,10 +33,10 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the fine grid joins the coarse one where the M5
-# straps cross M8. Default via arrays there and between M8 and M9 put cuts closer than
-# the deck's spacing, so both connections get a cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# Default via arrays between M6 and M7 and above put cuts closer than the deck's
+# spacing (45 nm on V6), so these connections get a cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid

@@ -46,6 +46,7 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {0.12 5.4}
 set strap_m6 {0.288 5.4}
+set strap_m7 {0.544 21.6}
 set strap_m8 {1.6 20.0}
 set strap_m9 {1.6 20.0}
 set macro_strap_m5 {0.12 2.7}
