@@ -53,3 +53,12 @@ clocks until the tree exists.
      - 0
      - 2 router markers; 39 of M6.W.2 in the deck
      - 12,270 (93,662 cells)
+   * - run 5 (``run5.rst``)
+     - grid of ad0e5d0 on the flow of 9545755
+     - routed, filled, GDS, part of the sign-off
+     - -81.7 (global-route estimate)
+     - -37.6 (global-route estimate)
+     - not judged by sign-off
+     - 0
+     - 2 router markers; deck clean (drc check)
+     - 93,801 cells

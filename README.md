@@ -13,9 +13,10 @@ replicas' temperatures. It holds ten SRAM macros and is configured over a
 **Status: not signed off.** Run 4 takes the frozen RTL (a5e3af6) to a
 routed, filled GDS, and the whole `signoff` run on it ends in SIGNOFF FAIL:
 21 checks pass, and slack, routing, IR drop, DRC and the proof against the
-RTL are open (figures below, causes in `signoff/pending`). The grid fix
-for IR and DRC, and synthesis that keeps the RTL's state encoding, are in
-the flow but have not yet been through a sign-off run.
+RTL are open (figures below, causes in `signoff/pending`). The grid with
+M7 straps (run 5) passes the IR and DRC checks in a partial sign-off run;
+it and synthesis that keeps the RTL's state encoding have not yet been
+through a whole sign-off run.
 
 ## Targets and results
 
@@ -37,10 +38,10 @@ the flow but have not yet been through a sign-off run.
 | divider budget | tap 130, divider and mux 140, control subtree 150 ps | 83.4, 117.7, 155.2 ps | run 4, `make report-clock` |
 | routing overflow | none | 0 on M2 to M7 (M2 48.0%, M3 39.1%) | run 4 |
 | routing | no violation, no open | 2 M4 spacing markers at position-bank pins, 3 M5 rectangle-only markers on `clk` at its pin | run 4, sign-off routing check |
-| DRC | deck clean | 39 of M6.W.2 at the grid's via stacks | run 4, sign-off drc check |
+| DRC | deck clean | 39 of M6.W.2 at the grid's via stacks (run 4); none with the M7-strap grid | run 4; run 5, partial sign-off |
 | LVS, equivalence, gate simulation | pass | pass | run 4 |
 | proof against the RTL | pass | 1,556 `u_axi_regs` registers differ: synthesis re-encoded a state machine | run 4, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 10.0%, VSS 3.3% | run 4, sign-off ir check |
+| static IR drop | 3% per rail | VDD 10.0%, VSS 3.3% (run 4); VDD 1.02%, VSS 1.07% with the M7-strap grid | run 4; run 5, partial sign-off |
 | power | (figure) | 31.65 mW on the workload | run 4, sign-off power check |
 | macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.7 mW in all | run 4, `make report-macro-power` |
 | stage balance | every pipeline logic stage at 70% or more, routed | 87.3% to 96.4% | run 4, `make report-stage` |
@@ -105,11 +106,16 @@ not list, or when a listed own check passes.
 
 Run on run 4 (flow 9545755, RTL a5e3af6): the whole flow to GDS, the
 whole `signoff` run with `--record` (`runs/signoff.csv`), and every own
-check through `make own-checks` (figures in `runs/run4.rst`). Not run on
+check through `make own-checks` (figures in `runs/run4.rst`). These are
+the two halves of `make signoff`, run one after the other by hand so that
+`signoff` could take `--record`; `make signoff` itself has not been run
+from a clean checkout. Not run on
 run 4: the ECO stage (`make eco`), which was tried on the run-3 routed
 database up to its detailed route (repair on the extracted parasitics took
 the failing setup endpoints from 1,273 to 244; the reroute of the whole
-block was stopped to free the machine). The grid with M7 straps and the
-synthesis with `-nofsm` are committed after run 4 and have not been
-through a sign-off run; `runs/run4.rst` says what each is for. The macro
+block was stopped to free the machine). The grid with M7 straps is committed
+after run 4 and ran to GDS as run 5, with grid, routing, DRC, power, IR
+and LVS from `signoff` (`runs/run5.rst`); the synthesis with `-nofsm` ran
+only as far as a synthesis netlist. Neither has been through a whole
+sign-off run. The macro
 figures rest on the kit's typical-only macro models.
