@@ -41,9 +41,9 @@ $(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl $(BACK_COMMON) FORCE
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
 
-# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the
-# detailed route (FINAL_FROM=9_route, the default) or the ECO on it (FINAL_FROM=9_eco).
-FINAL_FROM ?= 9_route
+# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the ECO
+# on the detailed route (FINAL_FROM=9_eco, the default) or the detailed route itself (FINAL_FROM=9_route).
+FINAL_FROM ?= 9_eco
 export FINAL_FROM
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE

@@ -226,7 +226,10 @@ foreach name $trunk_ndr_layers {
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net $trunk_nets {
+# The net from the clk pin to the first trunk buffer keeps the default rule: a double-width
+# M5 wire onto the pin made a shape that is not a rectangle (RECTONLY, three markers at the
+# pin in run 4), and the first buffer stands at the pin, so that net is short.
+foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 

@@ -127,7 +127,7 @@ lassign [macro_size [find_macro 0 u_table]] table_width table_height
 lassign [macro_size [find_macro 0 u_frc_a]] force_width force_height
 
 place_lane_pair u_pos_a $core_x0 0 MY
-place_lane_pair u_pos_b $core_x0 $position_height MY
+place_lane_pair u_pos_b $core_x0 [expr {$position_height + $bank_gap}] MY
 place_lane_pair u_table [expr {($core_x0 + $core_x1 - $table_width) / 2}] 0 MY
 place_lane_pair u_frc_b [expr {$core_x1 - $force_width}] 0 R0
 place_lane_pair u_frc_a [expr {$core_x1 - 2 * $force_width - $force_channel}] 0 MY
@@ -165,8 +165,9 @@ foreach inst [$block getInsts] {
   foreach {other other_box} $placed {
     if {[$box xMin] < [$other_box xMax] + $halo && [$other_box xMin] < [$box xMax] + $halo &&
         [$box yMin] < [$other_box yMax] + $halo && [$other_box yMin] < [$box yMax] + $halo} {
-      # Abutting banks of one column share their halo and are allowed to touch
-      if {[$box xMin] == [$other_box xMin] && ([$box yMin] == [$other_box yMax] || [$box yMax] == [$other_box yMin])} continue
+      # Stacked banks of one column share their halo and stand the bank gap apart
+      set gap [expr {round($bank_gap * $dbu)}]
+      if {[$box xMin] == [$other_box xMin] && ([$box yMin] == [$other_box yMax] + $gap || [$box yMax] + $gap == [$other_box yMin])} continue
       utl::error FLW 9 "macros $name and $other overlap or crowd each other's halo"
     }
   }

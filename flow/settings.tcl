@@ -33,6 +33,10 @@ set aspect_ratio 1.2
 set core_margin 2.16
 set macro_halo 2.0
 set macro_edge_gap 14.0
+# Stacked position banks stand one M4 track apart. Abutted, the bank's first read-data pin
+# (48 nm from its edge) lay within the 72 nm that M4 keeps from wide metal of the other
+# bank's obstruction, and the router left a spacing marker there in runs 3 and 4.
+set bank_gap 0.048
 set force_channel 16.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

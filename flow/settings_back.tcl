@@ -38,6 +38,10 @@ set skew_limit 80
 # Setup repair is bounded in passes, to keep its run time within reach while the
 # logic still misses the period by far.
 set hold_margin 10
+# Hold margin in shift, where the placement estimate is read: in run 4 the paths from the
+# control registers into the core (u_axi_regs.write_data to u_scheduler.table_data) left
+# this stage at +10 ps and read -20.2 ps at the fast corner after routing and extraction.
+set shift_hold_margin 40
 set setup_margin 0
 set setup_repair_passes 100
 # Setup margin of the repair on the extracted routed database, in ps, for the difference
@@ -49,10 +53,6 @@ set eco_setup_margin 10
 # back. Clock nets stay on M4 to M7.
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set antenna_iterations 3
-# Loss of setup WNS from the placement estimate to the routed one, in ps, beyond which
-# setup is repaired again. Detailed routing on ASAP7 gives back 20 to 45 ps of what the
-# global route estimate takes.
-set timing_moved 45
 
 # Detailed route
 set route_threads 8

@@ -84,7 +84,8 @@ The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `func`), `hold_shift` (hold repair with the `shift` constraints), 
 `route_global`, `route`, `eco` (extraction of the routed wires, repair on
 the extracted parasitics and routing of the changed nets) and `final`
-(fill, `final.odb`, `final.def`, `final.v`, `final.gds` and a picture).
+(fill, `final.odb`, `final.def`, `final.v`, `final.gds` and a picture), which
+takes the ECO's database unless `FINAL_FROM=9_route` is given.
 Each saves its database in `build/rxf_unit/` and reruns only when the
 content of an input changes. `make report` writes the placement reports.
 
