@@ -624,8 +624,23 @@ module rxf_pair_pipe #(
   for (genvar axis = 0; axis < 3; axis++) begin : g_share
     logic signed [39:0] share;
     logic signed [40:0] difference;
+    logic               from_a;
+    logic               from_b;
 
-    assign share = s9_first ? 40'sd0 : s9_b ? s11_share_b[axis] : s10_share_a[axis];
+    // One-hot selects of the share ahead of this axis's adder, registered a stage early in a
+    // process of their own: from_a is ~s9_first & ~s9_b and from_b is ~s9_first & s9_b. Each
+    // drives this axis's 40 bits only, where the shared s9_b drove 610 loads and set the
+    // worst setup path into the share registers (run 4, extracted, slow corner).
+    always_ff @(posedge clk) begin
+      from_a <= ~s8_first & (rst | ~s8_b);
+      from_b <= ~s8_first & ~rst & s8_b;
+    end
+
+    assign share = ({40{from_b}} & s11_share_b[axis]) | ({40{from_a}} & s10_share_a[axis]);
+
+    // The share is taken only for a valid pair
+    a_share_select: assert property (@(posedge clk) disable iff (rst)
+      s9_valid |-> from_a == (~s9_first & ~s9_b) && from_b == (~s9_first & s9_b));
     // share - high - low - round, as share + ~high + ~low + 1 + ~round
     assign difference = add3(41'(share), ~41'(s9_force_high[axis]), ~41'(s9_force_low[axis]), 1'b1, ~s9_round[axis]);
 
