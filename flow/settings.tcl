@@ -4,7 +4,7 @@
 set design rxf_unit
 set pipelines 2
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 4
+set threads 12
 
 # Libraries
 # LVT comes first and gives the flops, clock gates and ties. SLVT serves the logic,

@@ -55,7 +55,7 @@ set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set antenna_iterations 3
 
 # Detailed route
-set route_threads 8
+set route_threads 12
 
 # Fill
 # Only the plain fillers go in after routing. The decap cells have M1 shapes that the
