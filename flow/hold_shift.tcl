@@ -27,7 +27,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_slack 7_cts_shift_before
 
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports/7_cts_shift_check.rpt
 

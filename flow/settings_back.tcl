@@ -38,10 +38,6 @@ set skew_limit 80
 # Setup repair is bounded in passes, to keep its run time within reach while the
 # logic still misses the period by far.
 set hold_margin 10
-# Hold margin in shift, where the placement estimate is read: in run 4 the paths from the
-# control registers into the core (u_axi_regs.write_data to u_scheduler.table_data) left
-# this stage at +10 ps and read -20.2 ps at the fast corner after routing and extraction.
-set shift_hold_margin 40
 set setup_margin 0
 set setup_repair_passes 100
 # Setup margin of the repair on the extracted routed database, in ps, for the difference
