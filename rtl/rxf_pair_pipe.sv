@@ -134,7 +134,7 @@ module rxf_pair_pipe #(
   logic       s0_single, s1_single, s2_single, s3_single, s4_single, s5_single;
   logic       s6_single, s7_single, s8_single;
   logic       s0_first, s1_first, s2_first, s3_first, s4_first, s5_first;
-  logic       s6_first, s7_first, s8_first, s9_first;
+  logic       s6_first, s7_first, s8_first;
   logic       s0_last, s1_last, s2_last, s3_last, s4_last, s5_last;
   logic       s6_last, s7_last, s8_last, s9_last;
   logic       s0_active, s1_active, s2_active, s3_active;
@@ -212,7 +212,6 @@ module rxf_pair_pipe #(
     s6_first <= s5_first;
     s7_first <= s6_first;
     s8_first <= s7_first;
-    s9_first <= s8_first;
 
     s0_last <= issue_last;
     s1_last <= s0_last;
@@ -628,9 +627,10 @@ module rxf_pair_pipe #(
     logic               from_b;
 
     // One-hot selects of the share ahead of this axis's adder, registered a stage early in a
-    // process of their own: from_a is ~s9_first & ~s9_b and from_b is ~s9_first & s9_b. Each
-    // drives this axis's 40 bits only, where the shared s9_b drove 610 loads and set the
-    // worst setup path into the share registers (run 4, extracted, slow corner).
+    // process of their own: from_a is ~first & ~s9_b and from_b is ~first & s9_b, where first
+    // is the stage-9 pair's flag (s8_first a cycle earlier), which needs no register of its
+    // own. Each drives this axis's 40 bits only, where the shared s9_b drove 610 loads and set
+    // the worst setup path into the share registers (run 4, extracted, slow corner).
     always_ff @(posedge clk) begin
       from_a <= ~s8_first & (rst | ~s8_b);
       from_b <= ~s8_first & ~rst & s8_b;
@@ -640,7 +640,7 @@ module rxf_pair_pipe #(
 
     // The share is taken only for a valid pair
     a_share_select: assert property (@(posedge clk) disable iff (rst)
-      s9_valid |-> from_a == (~s9_first & ~s9_b) && from_b == (~s9_first & s9_b));
+      s9_valid |-> from_a == (~$past(s8_first) & ~s9_b) && from_b == (~$past(s8_first) & s9_b));
     // share - high - low - round, as share + ~high + ~low + 1 + ~round
     assign difference = add3(41'(share), ~41'(s9_force_high[axis]), ~41'(s9_force_low[axis]), 1'b1, ~s9_round[axis]);
 
