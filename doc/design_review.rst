@@ -96,7 +96,9 @@ the cases R12 to R14.
        list; the accumulate is split into an A and a B adder, and the
        contribution reaches it in three parts (run 2). On the routed
        database of run 4 every pipeline logic stage uses 87.3% to 96.4% of
-       the period, and the report passes
+       the period, and the report passes. The clone list also shows the
+       per-axis share selects of a1caa59 (40 loads each, in place of 610 on
+       ``s9_b``), so far on run 6's tree database only
    * - R8
      - i-force saturation depends on grouping: 32 contributions of +2^35 in
        one pipeline and 32 of -2^35 in the other give -1 with saturated

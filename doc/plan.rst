@@ -547,3 +547,20 @@ floorplan, grid and flow only. An RTL change after the freeze reruns the
 bench, coverage, mutants and the whole flow, and is recorded in the runs
 record with its reason.
 
+Changes after the freeze:
+
+- a1caa59, the pair pipeline's share selects: each axis of the i-force
+  share takes its share from a pair of one-hot select registers
+  (``g_share[axis].from_a`` and ``from_b``), set a stage early from
+  ``s8_first`` and ``s8_b``, in place of ``s9_first`` and ``s9_b``. Reason:
+  in run 4's sign-off timing at SS, 270 of the 528 failing endpoints were
+  the share registers, and the worst path (-48.2 ps) ran from ``s9_b``,
+  which drove 610 loads, through the share mux into the share adder. The
+  assertion ``a_share_select`` holds the selects to the stage-9 pair's
+  first flag and ``s9_b`` for every valid pair. The bench, coverage and
+  mutants checks of the sign-off pass on it; run 6 is its first flow run.
+- 2ce0a79 removes ``s9_first``, which the share selects
+  left without a load. Synthesis of a1caa59 had already dropped it, and
+  the stage-balance report of run 6's tree found it missing from the
+  netlist; the assertion now reads ``s8_first`` a cycle back.
+

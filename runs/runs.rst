@@ -62,3 +62,13 @@ clocks until the tree exists.
      - 0
      - 2 router markers; deck clean (drc check)
      - 93,801 cells
+   * - run 6 (``run6.rst``)
+     - adf7bf5 (RTL a1caa59)
+     - global route; its setup repair, detailed routing and sign-off had not
+       ended at the record
+     - -60.2 (global-route estimate, before its repair); -28.7 after the tree
+     - -40.2 (global-route estimate)
+     - +9.2 (shift FF, placement estimate); not judged by sign-off
+     - 0 (M2 48.0%, M3 39.2%)
+     - not routed
+     - 90,680 cells after the tree and shift hold repair

@@ -377,4 +377,16 @@ for {set pipe 0} {$pipe < $pipelines} {incr pipe} {
   }
 }
 
+# Share selects, one pair of registers per axis in place of the slot-B tag s9_b at the
+# share muxes (before: run 4, where s9_b drove 610 loads)
+for {set pipe 0} {$pipe < $pipelines} {incr pipe} {
+  set list {}
+  for {set axis 0} {$axis < 3} {incr axis} {
+    foreach register {from_a from_b} {
+      lappend list [list "pipe\[$pipe\].u_pipe.g_share\[$axis\].$register" 0]
+    }
+  }
+  lappend lines [clone_row "pipe\[$pipe\].u_pipe share selects" $list 1]
+}
+
 finish $lines

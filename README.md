@@ -14,16 +14,19 @@ replicas' temperatures. It holds ten SRAM macros and is configured over a
 routed, filled GDS, and the whole `signoff` run on it ends in SIGNOFF FAIL:
 21 checks pass, and slack, routing, IR drop, DRC and the proof against the
 RTL are open (figures below, causes in `signoff/pending`). The grid with
-M7 straps (run 5) passes the IR and DRC checks in a partial sign-off run;
-it and synthesis that keeps the RTL's state encoding have not yet been
-through a whole sign-off run.
+M7 straps (run 5) passes the IR and DRC checks in a partial sign-off run.
+Run 6 carries that grid, synthesis that keeps the RTL's state encoding, the
+share selects changed after the freeze (a1caa59; the freeze and each later
+RTL change with its reason are under "RTL freeze" in the specification) and the routing-marker
+fixes; it reached global route, with a routed estimate of -60.2 ps against
+run 4's -82.0 ps, and has not been through sign-off (`runs/run6.rst`).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | -48.2 ps extracted, 528 endpoints (sign-off slack check); -82.0 ps on the global-route estimate | run 4, 9545755 |
-| placed timing | WNS no worse than -50 ps at SS | -41.6 ps (run 4), -23.1 ps (run 3), -9.1 ps (run 2) | runs 2 to 4 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | -48.2 ps extracted, 528 endpoints (sign-off slack check); -82.0 ps on the global-route estimate (run 6: -60.2 ps there, not yet signed off) | run 4, 9545755; run 6, adf7bf5 |
+| placed timing | WNS no worse than -50 ps at SS | -23.4 ps (run 6), -41.6 ps (run 4), -23.1 ps (run 3), -9.1 ps (run 2) | runs 2 to 6 |
 | hold | slack >= 0 in every mode and corner | -2.6 ps (func, FF, 2 endpoints), -20.2 ps (shift, FF, 75 endpoints), extracted | run 4, sign-off slack check |
 | output budgets | every port within its budget | pass (run 3 missed by 18.0 ps at `s_axi_rdata`) | run 4, sign-off slack check |
 | slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 4, sign-off electrical check |
@@ -33,7 +36,7 @@ through a whole sign-off run.
 | utilization | 53% at the floorplan, 1.2:1 | 53.0% at the floorplan; 58.3% of the core less macros and halos after routing | run 4 |
 | SLVT share | at most 32% of cells | 11.24% | run 4, `make report-utilization` |
 | macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 4 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 386.9 ps at a register-file write clock, registers up to 363.8 ps; `ctl_clk` 356.3 ps | run 4, `make report-clock`, sign-off SPEF |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 386.9 ps at a register-file write clock, registers up to 363.8 ps; `ctl_clk` 356.3 ps (run 6's tree on the placement estimate: registers 383.1 ps) | run 4, `make report-clock`, sign-off SPEF; run 6, tree stage report |
 | skew | 80 ps at SS | 95.9 ps (macros included) | run 4, `make report-clock` |
 | divider budget | tap 130, divider and mux 140, control subtree 150 ps | 83.4, 117.7, 155.2 ps | run 4, `make report-clock` |
 | routing overflow | none | 0 on M2 to M7 (M2 48.0%, M3 39.1%) | run 4 |
@@ -120,3 +123,11 @@ and LVS from `signoff` (`runs/run5.rst`); the synthesis with `-nofsm` ran
 only as far as a synthesis netlist. Neither has been through a whole
 sign-off run. The macro
 figures rest on the kit's typical-only macro models.
+
+Run 6 (adf7bf5, RTL a1caa59) ran as `make signoff` in an emptied build
+folder, with `--record` given to `signoff`, and reached the setup repair of
+the global-route stage; that repair, detailed routing, the ECO stage, the
+sign-off run and the own checks on it had not ended when this record was
+made. The early sign-off and the floorplan check pass on its placed
+database. The stage-balance script's new clone group (the share selects)
+was run on its tree database only.
