@@ -35,17 +35,16 @@ if {[check_antennas]} {
 check_antennas -report_file $reports/8_route_global_antennas.txt
 
 # Repair on the routed estimate
-# Setup is repaired again whenever the routed estimate misses it: run 4 lost 40 ps from
-# the placement estimate here, stayed under the step that used to trigger this repair, and
-# ended 48 ps short after detailed routing. Only cells that repair adds or resizes are placed
-# again, and only their nets are routed again.
+# Slew, capacitance and hold are repaired here. Setup is left to the ECO stage, on the
+# extracted routed wires: in run 6 setup repair under incremental global routing ran for
+# 30 minutes on 1,936 endpoints and stopped with GRT-0228 (an edge usage of 65535, the
+# router's edge-usage underflow during repair), and run 4 ended 48 ps short without it.
+# Only cells that repair adds or resizes are placed again, and only their nets are routed
+# again.
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 46 [format "setup WNS %.1f ps placed, %.1f ps routed" $placed_setup $routed_setup]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {$routed_setup < 0} {
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
-}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_route_global_congestion_repaired.rpt
