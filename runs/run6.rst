@@ -47,10 +47,17 @@ Global route, from its log::
                         does not see)
    overflow             0 on M2 to M7 (M2 48.0%, M3 39.2%), 526,319 um
 
-Its setup repair was still running, 25 minutes in and multi-threaded, when
-this record was made; detailed routing, the ECO stage, the sign-off run
-and the own checks had not started. The stage databases up to
-``7_cts_shift.odb`` are saved.
+Its setup repair, under incremental global routing, ran for 30 minutes on
+the 1,936 endpoints without finishing a logged iteration and then stopped
+with GRT-0228: an edge usage of 65535 against a limit of 3,300, the
+router's edge-usage underflow during repair (OpenROAD's own issue "grt:
+routing congestion with 3D edge usage underflow" reports the same from
+incremental routing in repair_timing). No 8_route_global.odb was written,
+so detailed routing, the ECO stage, the sign-off run and the own checks
+did not run. The stage databases up to ``7_cts_shift.odb`` are saved.
+
+The global-route stage now repairs slew, capacitance and hold only, and
+leaves setup to the ECO stage on the extracted routed wires (7d5db42).
 
 The stage-balance script ran on the tree's database (``7_cts_shift.odb``,
 placement estimate, not the routed database it is meant for). Its clone

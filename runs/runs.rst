@@ -64,8 +64,8 @@ clocks until the tree exists.
      - 93,801 cells
    * - run 6 (``run6.rst``)
      - adf7bf5 (RTL a1caa59)
-     - global route; its setup repair, detailed routing and sign-off had not
-       ended at the record
+     - global route; its setup repair stopped with GRT-0228, so no routed
+       database
      - -60.2 (global-route estimate, before its repair); -28.7 after the tree
      - -40.2 (global-route estimate)
      - +9.2 (shift FF, placement estimate); not judged by sign-off

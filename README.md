@@ -19,7 +19,8 @@ Run 6 carries that grid, synthesis that keeps the RTL's state encoding, the
 share selects changed after the freeze (a1caa59; the freeze and each later
 RTL change with its reason are under "RTL freeze" in the specification) and the routing-marker
 fixes; it reached global route, with a routed estimate of -60.2 ps against
-run 4's -82.0 ps, and has not been through sign-off (`runs/run6.rst`).
+run 4's -82.0 ps, where setup repair stopped with a router error
+(GRT-0228), and has not been through sign-off (`runs/run6.rst`).
 
 ## Targets and results
 
@@ -126,8 +127,8 @@ figures rest on the kit's typical-only macro models.
 
 Run 6 (adf7bf5, RTL a1caa59) ran as `make signoff` in an emptied build
 folder, with `--record` given to `signoff`, and reached the setup repair of
-the global-route stage; that repair, detailed routing, the ECO stage, the
-sign-off run and the own checks on it had not ended when this record was
-made. The early sign-off and the floorplan check pass on its placed
+the global-route stage, which stopped with GRT-0228 (the router's
+edge-usage underflow during repair); detailed routing, the ECO stage, the
+sign-off run and the own checks did not run on it. The early sign-off and the floorplan check pass on its placed
 database. The stage-balance script's new clone group (the share selects)
 was run on its tree database only.
