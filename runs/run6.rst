@@ -58,6 +58,16 @@ did not run. The stage databases up to ``7_cts_shift.odb`` are saved.
 
 The global-route stage now repairs slew, capacitance and hold only, and
 leaves setup to the ECO stage on the extracted routed wires (7d5db42).
+With that change the stage ran again on run 6's ``7_cts_shift.odb``, in a
+folder of its own, and wrote its database::
+
+   routed estimate      setup WNS -60.2 ps, TNS -40.3 ns after the hold
+                        repair; 987 hold buffers, 91,668 cells, SLVT 9.5%
+   overflow             0; no antenna violation
+   clock tree           registers' insertion 377.7 ps, spread 87.7 ps,
+                        control subtree 156.5 ps (global-route estimate)
+
+Detailed routing did not run on it before this record.
 
 The stage-balance script ran on the tree's database (``7_cts_shift.odb``,
 placement estimate, not the routed database it is meant for). Its clone

@@ -64,11 +64,11 @@ clocks until the tree exists.
      - 93,801 cells
    * - run 6 (``run6.rst``)
      - adf7bf5 (RTL a1caa59)
-     - global route; its setup repair stopped with GRT-0228, so no routed
-       database
+     - global route; its setup repair stopped with GRT-0228, and the stage
+       without it (7d5db42) wrote its database; not detailed-routed
      - -60.2 (global-route estimate, before its repair); -28.7 after the tree
      - -40.2 (global-route estimate)
      - +9.2 (shift FF, placement estimate); not judged by sign-off
      - 0 (M2 48.0%, M3 39.2%)
      - not routed
-     - 90,680 cells after the tree and shift hold repair
+     - 91,668 cells after global route
