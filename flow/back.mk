@@ -1,6 +1,6 @@
 # Clock tree, routing, fill and GDS, after detailed placement (included by the Makefile)
 
-.PHONY: cts hold_shift route_global route eco final
+.PHONY: cts hold_shift route_global route eco eco_shift final
 
 BACK_COMMON := $(FLOW_COMMON) flow/settings_back.tcl flow/back_report.tcl
 
@@ -9,6 +9,7 @@ hold_shift: $(BUILD)/7_cts_shift.odb
 route_global: $(BUILD)/8_route_global.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
+eco_shift: $(BUILD)/9_eco_shift.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
@@ -17,13 +18,13 @@ $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/7_cts_shift.inputs: $(BUILD)/7_cts.odb flow/hold_shift.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
+$(BUILD)/7_cts_shift.inputs: $(BUILD)/7_cts.odb flow/hold_shift.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/7_cts_shift.odb: $(BUILD)/7_cts_shift.inputs
 	$(call run,7_cts_shift,$(OPENROAD) flow/hold_shift.tcl)
 
-$(BUILD)/8_route_global.inputs: $(BUILD)/7_cts_shift.odb flow/route_global.tcl $(BACK_COMMON) FORCE
+$(BUILD)/8_route_global.inputs: $(BUILD)/7_cts_shift.odb flow/route_global.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/8_route_global.odb: $(BUILD)/8_route_global.inputs
@@ -35,15 +36,22 @@ $(BUILD)/9_route.inputs: $(BUILD)/8_route_global.odb flow/route.tcl $(BACK_COMMO
 $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	$(call run,9_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl $(BACK_COMMON) FORCE
+$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
-	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,9_eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 
-# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the ECO
-# on the detailed route (FINAL_FROM=9_eco, the default) or the detailed route itself (FINAL_FROM=9_route).
-FINAL_FROM ?= 9_eco
+$(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
+	$(stamp)
+
+$(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
+	$(call run,9_eco_shift,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+
+# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the shift
+# ECO (FINAL_FROM=9_eco_shift, the default), the functional ECO (FINAL_FROM=9_eco) or the
+# detailed route itself (FINAL_FROM=9_route).
+FINAL_FROM ?= 9_eco_shift
 export FINAL_FROM
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE

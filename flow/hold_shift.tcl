@@ -5,11 +5,14 @@
 # between the control and core register trees have other clock arrivals at each end,
 # and only the shift constraints time them. This stage reads the tree stage's database
 # with the shift constraints alone (OpenSTA can't unset the functional port budgets,
-# which have a reference pin), repairs hold and places the new buffers.
+# which have a reference pin), repairs hold and places the new buffers. It reads the
+# timing views of flow/icg_arcs.tcl: with the kit's views, every register behind a
+# clock gate is untimed in shift, where scan_en and test_mode hold the gates' SE at 1.
 
 set fast_corner 1
 set clock_tree_built 1
 source flow/settings_back.tcl
+source flow/icg_arcs.tcl
 source flow/open.tcl
 source flow/back_report.tcl
 read_db $build/7_cts.odb
