@@ -137,6 +137,7 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-flow: $(BUILD)/6_place.odb
+	$(MAKE) flow-selftest
 	$(SIGNOFF) --early $(BUILD)/6_place.odb --out build/signoff/ci_early
 	python3 scripts/check_floorplan.py $(BUILD)/6_place.odb
 

@@ -1,6 +1,6 @@
 # Clock tree, routing, fill and GDS, after detailed placement (included by the Makefile)
 
-.PHONY: cts hold_shift route_global route eco eco_shift final
+.PHONY: cts hold_shift route_global route eco eco_shift final flow-selftest
 
 BACK_COMMON := $(FLOW_COMMON) flow/settings_back.tcl flow/back_report.tcl
 
@@ -59,3 +59,16 @@ $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py 
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs
 	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+# Self-test of the flow's timing views: the kit's library is patched, and a library
+# without the clock gates' condition is refused
+flow-selftest:
+	@mkdir -p $(BUILD)/selftest/icg_arcs
+	@if BUILD_DIR=$(BUILD)/selftest/icg_arcs $(OPENROAD) scripts/tests/icg_arcs_selftest.tcl \
+	    > $(BUILD)/selftest/icg_arcs.log 2>&1; then \
+	  echo "FAIL: icg_arcs accepted a bad library, see $(BUILD)/selftest/icg_arcs.log"; exit 1; fi
+	@grep -q '^good input' $(BUILD)/selftest/icg_arcs.log || \
+	  { echo "FAIL: icg_arcs failed on the kit's library, see $(BUILD)/selftest/icg_arcs.log"; exit 1; }
+	@grep -q 'FLW-0048' $(BUILD)/selftest/icg_arcs.log || \
+	  { echo "FAIL: icg_arcs failed without FLW-0048, see $(BUILD)/selftest/icg_arcs.log"; exit 1; }
+	@echo "flow-selftest: PASS"
