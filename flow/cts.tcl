@@ -242,6 +242,44 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -apply_ndr none
 
+# Clock pins that the builder left unconnected
+# On run 7's netlist the builder put the split gate copies on its macro tree and left
+# the clock pin of one (_140936__split3) unconnected, so its 30 registers had no clock.
+# A gate left so takes the clock net of the nearest gate with the same enable that kept
+# one, which the builder placed at the same depth. Any other clock pin left
+# unconnected, or a gate without such a sibling, stops the stage. The macro gates
+# and the divider's tap pins are off the clock on purpose until below.
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_gates $inst] >= 0 || $inst eq $divider} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    utl::error FLW 51 "the tree builder left [$inst getName]/CLK unconnected"
+  }
+  lassign [center $inst] x y
+  set best ""
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    set sibling [$iterm getInst]
+    if {$sibling eq $inst || ![string match ICG* [[$sibling getMaster] getName]]
+        || [[$iterm getMTerm] getName] ne "ENA"} continue
+    set net [[$sibling findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [center $sibling] sibling_x sibling_y
+    set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 52 "the tree builder left [$inst getName]/CLK unconnected, and no gate of its enable has a clock"
+  }
+  $clock_pin connect $best
+  utl::warn FLW 53 "the tree builder left [$inst getName]/CLK unconnected; connected to [$best getName]"
+  incr reconnected
+}
+
 # Divider tap
 set tap_net [add_buffer $tap_buffer clock_divider_tap $control_x $control_y [lindex $trunk_nets 1]]
 move_pins $tap_pins $tap_net
