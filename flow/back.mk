@@ -52,8 +52,8 @@ $(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
 # route (FINAL_FROM=9_route, the default), the functional ECO (FINAL_FROM=9_eco) or the
 # shift ECO after it (FINAL_FROM=9_eco_shift). The ECO stages are left out of the default
 # flow: on run 4's routed database, after the shift round's 241 hold buffers and 2,736
-# nets with changed pins, the ECO's detailed route took up every net of the design, with
-# 1,978,028 markers at the end of its first pass, and was stopped after 50 minutes.
+# nets with changed pins, the ECO's detailed route ended its first pass with 1,978,028
+# markers, as a route of the whole design would, and was stopped after 50 minutes.
 FINAL_FROM ?= 9_route
 export FINAL_FROM
 
