@@ -36,10 +36,11 @@ if {[check_antennas]} {
 check_antennas -report_file $reports/8_route_global_antennas.txt
 
 # Repair on the routed estimate
-# Slew, capacitance and hold are repaired here. Setup is left to the ECO stage, on the
-# extracted routed wires: in run 6 setup repair under incremental global routing ran for
+# Slew, capacitance and hold are repaired here. Setup is repaired last after the tree, on
+# the placement estimate: in run 6 setup repair under incremental global routing ran for
 # 30 minutes on 1,936 endpoints and stopped with GRT-0228 (an edge usage of 65535, the
-# router's edge-usage underflow during repair), and run 4 ended 48 ps short without it.
+# router's edge-usage underflow during repair). The ECO stage, which repairs setup on the
+# extracted routed wires, is out of the default flow (see flow/back.mk).
 # Only cells that repair adds or resizes are placed again, and only their nets are routed
 # again.
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
