@@ -72,3 +72,12 @@ clocks until the tree exists.
      - 0 (M2 48.0%, M3 39.2%)
      - not routed
      - 91,668 cells after global route
+   * - run 7 (``run7.rst``)
+     - b8bf58f flow, 493baf5 ``final`` from the detailed route (RTL 2ce0a79)
+     - routed, filled, GDS, whole sign-off run and own checks, as ``make signoff``
+     - -59.7 (extracted, sign-off); -84.3 (global-route estimate)
+     - -12.7 (extracted)
+     - +0.1 (worst of every mode and corner), extracted
+     - 0 (M2 47.7%, M3 39.1%)
+     - 0 router markers; deck clean (drc check)
+     - 12,287 (94,005 cells)

@@ -8,51 +8,49 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 4 layout](runs/run4_final.png)
+![Run 7 layout](runs/run7_final.png)
 
-**Status: not signed off.** Run 4 takes the frozen RTL (a5e3af6) to a
-routed, filled GDS, and the whole `signoff` run on it ends in SIGNOFF FAIL:
-21 checks pass, and slack, routing, IR drop, DRC and the proof against the
-RTL are open (figures below, causes in `signoff/pending`). The grid with
-M7 straps (run 5) passes the IR and DRC checks in a partial sign-off run.
-Run 6 carries that grid, synthesis that keeps the RTL's state encoding, the
-share selects changed after the freeze (a1caa59; the freeze and each later
-RTL change with its reason are under "RTL freeze" in the specification) and the routing-marker
-fixes; it reached global route, with a routed estimate of -60.2 ps against
-run 4's -82.0 ps, where setup repair stopped with a router error
-(GRT-0228), and has not been through sign-off (`runs/run6.rst`).
+**Status: not signed off.** Run 7 takes the RTL of 2ce0a79 (the frozen RTL
+with the changes after the freeze that the specification lists under "RTL
+freeze") from synthesis to a routed, filled GDS as one `make signoff`, with
+the whole `signoff` run and every own check (`runs/run7.rst`). Hold, routing,
+DRC, IR drop, LVS, equivalence and electrical checks pass. Open: setup at SS
+misses by 59.7 ps over 765 endpoints, 408 registers of the control port's
+swap log differ from the RTL in the proof against it, and the clock tree is
+over its insertion and skew limits (figures below, causes in
+`signoff/pending`).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | -48.2 ps extracted, 528 endpoints (sign-off slack check); -82.0 ps on the global-route estimate (run 6: -60.2 ps there, not yet signed off) | run 4, 9545755; run 6, adf7bf5 |
-| placed timing | WNS no worse than -50 ps at SS | -23.4 ps (run 6), -41.6 ps (run 4), -23.1 ps (run 3), -9.1 ps (run 2) | runs 2 to 6 |
-| hold | slack >= 0 in every mode and corner | -2.6 ps (func, FF, 2 endpoints), -20.2 ps (shift, FF, 75 endpoints), extracted | run 4, sign-off slack check |
-| output budgets | every port within its budget | pass (run 3 missed by 18.0 ps at `s_axi_rdata`) | run 4, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 4, sign-off electrical check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, a5e3af6 |
-| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL a5e3af6 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 78,206 at synthesis; 93,662 after the tree and repair | run 4 |
-| utilization | 53% at the floorplan, 1.2:1 | 53.0% at the floorplan; 58.3% of the core less macros and halos after routing | run 4 |
-| SLVT share | at most 32% of cells | 11.24% | run 4, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 4 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 386.9 ps at a register-file write clock, registers up to 363.8 ps; `ctl_clk` 356.3 ps (run 6's tree on the placement estimate: registers 383.1 ps) | run 4, `make report-clock`, sign-off SPEF; run 6, tree stage report |
-| skew | 80 ps at SS | 95.9 ps (macros included) | run 4, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 83.4, 117.7, 155.2 ps | run 4, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 (M2 48.0%, M3 39.1%) | run 4 |
-| routing | no violation, no open | 2 M4 spacing markers at position-bank pins, 3 M5 rectangle-only markers on `clk` at its pin | run 4, sign-off routing check |
-| DRC | deck clean | 39 of M6.W.2 at the grid's via stacks (run 4); none with the M7-strap grid | run 4; run 5, partial sign-off |
-| LVS, equivalence, gate simulation | pass | pass | run 4 |
-| proof against the RTL | pass | 1,556 `u_axi_regs` registers differ: synthesis re-encoded a state machine | run 4, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 10.0%, VSS 3.3% (run 4); VDD 1.02%, VSS 1.07% with the M7-strap grid | run 4; run 5, partial sign-off |
-| power | (figure) | 31.65 mW on the workload | run 4, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.7 mW in all | run 4, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 87.3% to 96.4% | run 4, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains, 3 lockup latches; the shift simulation passes on `final.v` | run 4, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 4, `make reset-x-sim` |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | sign-off coverage check, run 4 |
-| mutants | 85% of all, 70% of control | pass | sign-off mutants check, run 4 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | -59.7 ps extracted, 765 endpoints, TNS -12.7 ns (sign-off slack check); -84.3 ps on the global-route estimate; run 4: -48.2 ps | run 7, b8bf58f (RTL 2ce0a79) |
+| placed timing | WNS no worse than -50 ps at SS | -56.4 ps (run 7), -23.4 ps (run 6, a netlist of the same logic), -41.6 ps (run 4) | runs 4, 6 and 7 |
+| hold | slack >= 0 in every mode and corner | +0.1 ps, the worst of `func` and `shift` at every corner, extracted (run 4: -20.2 ps in `shift`) | run 7, sign-off slack check |
+| output budgets | every port within its budget | pass | run 7, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 7, sign-off electrical check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 7's sign-off |
+| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 2ce0a79 |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,859 at synthesis; 94,005 after the tree, repair and routing | run 7 |
+| utilization | 53% at the floorplan, 1.2:1 | 53.0% at the floorplan; 58.4% of the core less macros and halos after routing | run 7, `make report-utilization` |
+| SLVT share | at most 32% of cells | 10.00% | run 7, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 7 |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 402.2 ps at a register-file write clock; `ctl_clk` 359.2 ps (run 4: 386.9 ps) | run 7, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 120.4 ps at SS, 100.0 ps at TT, 90.4 ps at FF (macros included; run 4: 95.9 ps at SS) | run 7, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.1, 119.8, 154.3 ps | run 7, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 (M2 47.7%, M3 39.1%) | run 7 |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 7, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 7, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 7 |
+| proof against the RTL | pass | 408 `u_axi_regs` registers (swap log bits 3 to 26, read data) differ; cause not found | run 7, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.91%, VSS 1.01% | run 7, sign-off ir check |
+| power | (figure) | 31.30 mW on the workload (TT) | run 7, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 7, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 84.8% to 97.7% | run 7, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 7, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 7, `make reset-x-sim` |
+| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 7, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 7, sign-off mutants check |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The block is flat, so flat timing across a hierarchy does not apply.
@@ -80,16 +78,24 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that the generated cases match the model, runs the model's own
 test, runs `signoff` on the bench with coverage and mutants, runs the flow
-from synthesis through detailed placement, runs the early sign-off on the
-placed database and holds it to the floorplan and scan targets.
+from synthesis through detailed placement, runs the self-test of the
+flow's clock-gate timing views (`make flow-selftest`), runs the early
+sign-off on the placed database and holds it to the floorplan and scan
+targets.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
-`func`), `hold_shift` (hold repair with the `shift` constraints), 
-`route_global`, `route`, `eco` (extraction of the routed wires, repair on
-the extracted parasitics and routing of the changed nets) and `final`
-(fill, `final.odb`, `final.def`, `final.v`, `final.gds` and a picture), which
-takes the ECO's database unless `FINAL_FROM=9_route` is given.
+`func`), `hold_shift` (hold repair with the `shift` constraints),
+`route_global`, `route` and `final` (fill, `final.odb`, `final.def`,
+`final.v`, `final.gds` and a picture). `eco` (extraction of the routed
+wires, repair on the extracted parasitics and routing of the changed nets)
+and `eco_shift` (the same with the `shift` constraints, hold only) are out
+of the default flow, since the ECO's detailed route re-routed the whole
+block on runs 3 and 4; `FINAL_FROM=9_eco` or `FINAL_FROM=9_eco_shift`
+makes `final` take them. The hold stage in `shift`, global route and the
+ECO stages time the registers behind clock gates through run-time copies
+of the kit's sequential views (`flow/icg_arcs.tcl`; `make flow-selftest`
+shows it refusing a bad view).
 Each saves its database in `build/rxf_unit/` and reruns only when the
 content of an input changes. `make report` writes the placement reports.
 
@@ -109,26 +115,25 @@ not list, or when a listed own check passes.
 
 ## What was run and what was not
 
-Run on run 4 (flow 9545755, RTL a5e3af6): the whole flow to GDS, the
-whole `signoff` run with `--record` (`runs/signoff.csv`), and every own
-check through `make own-checks` (figures in `runs/run4.rst`). These are
-the two halves of `make signoff`, run one after the other by hand so that
-`signoff` could take `--record`; `make signoff` itself has not been run
-from a clean checkout. Not run on
-run 4: the ECO stage (`make eco`), which was tried on the run-3 routed
-database up to its detailed route (repair on the extracted parasitics took
-the failing setup endpoints from 1,273 to 244; the reroute of the whole
-block was stopped to free the machine). The grid with M7 straps is committed
-after run 4 and ran to GDS as run 5, with grid, routing, DRC, power, IR
-and LVS from `signoff` (`runs/run5.rst`); the synthesis with `-nofsm` ran
-only as far as a synthesis netlist. Neither has been through a whole
-sign-off run. The macro
-figures rest on the kit's typical-only macro models.
+Run 7 ran as `make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12
+--record'` on the committed files: synthesis to GDS, the whole `signoff`
+run and every own check (`runs/run7.rst`). It was not from an emptied build
+folder: synthesis and every later stage reran because their inputs had
+changed, but the flow was stopped and started again three times in the same
+folder: twice for flow changes (during synthesis and during the tree
+stage, which then ran again in full) and once when the tree stage stopped
+on an unclocked split gate (fixed in b8bf58f). The stages from `route` on
+ran under `make route`, then `make signoff`. `signoff` was run a second
+time on the same build, with the pending rows of routing, IR drop and DRC
+removed, since nothing failed under them any more.
 
-Run 6 (adf7bf5, RTL a1caa59) ran as `make signoff` in an emptied build
-folder, with `--record` given to `signoff`, and reached the setup repair of
-the global-route stage, which stopped with GRT-0228 (the router's
-edge-usage underflow during repair); detailed routing, the ECO stage, the
-sign-off run and the own checks did not run on it. The early sign-off and the floorplan check pass on its placed
-database. The stage-balance script's new clone group (the share selects)
-was run on its tree database only.
+Not run on run 7: the ECO stages (`make eco`, `make eco_shift`), which are
+out of the default flow. On the run-3 routed database the functional ECO's
+repair took the failing setup endpoints from 1,273 to 244 before its
+detailed route, which re-routed the whole block and was stopped; on run 4's
+routed database the shift round's 241 hold buffers led to a detailed route
+whose first pass ended with 1,978,028 markers, stopped after 50 minutes on
+three cores. The DRC deck ran on 61 of the die's 304 windows, as `signoff`
+chooses them. The macro figures rest on the kit's typical-only macro
+models. `make ci` ran in CI on each landed commit; `make flow-selftest`
+ran by hand.
