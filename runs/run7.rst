@@ -73,7 +73,15 @@ run's ``final.odb``, ``final.gds`` and ``1_synth.v``::
 ``routing``, ``ir`` and ``drc`` failed only because their pending rows had nothing
 left under them: the router markers of runs 3 and 4 (the bank gap and the ``clk``
 pin's default rule), the IR drop and the M6 width markers (the M7-strap grid) are
-gone. The rows are removed. What stays open:
+gone. The rows are removed, and the same command, run again on the same build with
+``--out build/signoff/run7_final`` and ``-j 10``, ends::
+
+   SIGNOFF OPEN rxf_unit (not signed off): 26 passed; open: rtl, slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing: 0 violations, opens or shorts. DRC: no marker in the judged rules, on the
+61 of 304 windows that the deck ran on. IR drop: VDD 0.91%, VSS 1.01%. What stays
+open:
 
 * slack: setup -59.7 ps at SS in ``func``, 765 of 20,769 endpoints, 12.7 ns in
   all. Hold passes in every mode and corner, ``shift`` included (worst +0.1 ps);
@@ -119,3 +127,7 @@ sign-off's SS parasitics:
 * scan shift simulation: pass on ``final.v``; eight chains of 1,242 and 1,243
   flops, three lockup latches, no shift, state or unload error.
 * four-state reset simulation: pass on the synthesis netlist.
+* self-tests of the reports, the gate simulations and the own-check runner: pass.
+
+``make signoff`` ended non-zero, on sign-off's FAIL verdict alone: the own checks
+reported no unlisted failure.

@@ -13,8 +13,9 @@ replicas' temperatures. It holds ten SRAM macros and is configured over a
 **Status: not signed off.** Run 7 takes the RTL of 2ce0a79 (the frozen RTL
 with the changes after the freeze that the specification lists under "RTL
 freeze") from synthesis to a routed, filled GDS as one `make signoff`, with
-the whole `signoff` run and every own check (`runs/run7.rst`). Hold, routing,
-DRC, IR drop, LVS, equivalence and electrical checks pass. Open: setup at SS
+the whole `signoff` run and every own check (`runs/run7.rst`). `signoff`
+ends in SIGNOFF OPEN: 26 checks pass, hold, routing, DRC, IR drop, LVS,
+equivalence and the electrical checks among them. Open: setup at SS
 misses by 59.7 ps over 765 endpoints, 408 registers of the control port's
 swap log differ from the RTL in the proof against it, and the clock tree is
 over its insertion and skew limits (figures below, causes in
