@@ -101,8 +101,11 @@ open:
   all 16 ``u_axi_regs.log_entry`` words and 24 bits of ``u_axi_regs.rdata``; 70
   registers and 18 inputs of the table macros are undecided. Ports, outputs,
   clocks and resets are proved equal, and equiv passes. Run 4's 1,556 registers
-  of the re-encoded ``write_state`` are gone with ``-nofsm``. The cause of the
-  log-entry difference has not been found.
+  of the re-encoded ``write_state`` are gone with ``-nofsm``. The synthesis
+  netlist has log-entry flops for bits 0 to 26 only, while bits 3 to 7 of an
+  entry are zero in the RTL: it looks as if Yosys's memory pass dropped those
+  bits and numbered the 24 above them from 3, so that the names no longer meet
+  the RTL's. This is read from the names alone and is not proved.
 
 Figures written to ``runs/signoff.csv`` by ``--record``: setup slack -0.0597 ns,
 hold slack +0.0001 ns, power 31.30 mW, cell area 12,287 um2, 77,849 synthesis
