@@ -1,9 +1,9 @@
 Run 7: the whole flow from the committed files, with the clock gates timed in shift
-==================================================================================
+===================================================================================
 
 The first run of ``make signoff`` from synthesis to the sign-off run on one set of
 committed files: RTL 2ce0a79 (the share selects of a1caa59, less ``s9_first``), the
-flow of b8bf58f and ``final`` from the detailed route (493baf5). It ran at 12 threads,
+flow of e2b757b, whose ``final`` takes the detailed route (493baf5). It ran at 12 threads,
 with ``signoff run ... -j 12 --record``.
 
 What changed against run 6

@@ -73,7 +73,7 @@ clocks until the tree exists.
      - not routed
      - 91,668 cells after global route
    * - run 7 (``run7.rst``)
-     - b8bf58f flow, 493baf5 ``final`` from the detailed route (RTL 2ce0a79)
+     - e2b757b (RTL 2ce0a79), ``final`` from the detailed route
      - routed, filled, GDS, whole sign-off run and own checks, as ``make signoff``
      - -59.7 (extracted, sign-off); -84.3 (global-route estimate)
      - -12.7 (extracted)

@@ -25,7 +25,7 @@ over its insertion and skew limits (figures below, causes in
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | -59.7 ps extracted, 765 endpoints, TNS -12.7 ns (sign-off slack check); -84.3 ps on the global-route estimate; run 4: -48.2 ps | run 7, b8bf58f (RTL 2ce0a79) |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | -59.7 ps extracted, 765 endpoints, TNS -12.7 ns (sign-off slack check); -84.3 ps on the global-route estimate; run 4: -48.2 ps | run 7, e2b757b (RTL 2ce0a79) |
 | placed timing | WNS no worse than -50 ps at SS | -56.4 ps (run 7), -23.4 ps (run 6, a netlist of the same logic), -41.6 ps (run 4) | runs 4, 6 and 7 |
 | hold | slack >= 0 in every mode and corner | +0.1 ps, the worst of `func` and `shift` at every corner, extracted (run 4: -20.2 ps in `shift`) | run 7, sign-off slack check |
 | output budgets | every port within its budget | pass | run 7, sign-off slack check |
