@@ -103,9 +103,10 @@ open:
   clocks and resets are proved equal, and equiv passes. Run 4's 1,556 registers
   of the re-encoded ``write_state`` are gone with ``-nofsm``. The synthesis
   netlist has log-entry flops for bits 0 to 26 only, while bits 3 to 7 of an
-  entry are zero in the RTL: it looks as if Yosys's memory pass dropped those
-  bits and numbered the 24 above them from 3, so that the names no longer meet
-  the RTL's. This is read from the names alone and is not proved.
+  entry are zero in the RTL. Synthesis dropped those bits and numbered the 24
+  above them from 3: the flop ``log_entry[0][k]`` takes ``step_entry[k+5]``
+  (read from the D connections of bits 3, 8 and 20 in ``1_synth.v``), so the
+  names no longer meet the RTL's and the proof pairs the wrong flops.
 
 Figures written to ``runs/signoff.csv`` by ``--record``: setup slack -0.0597 ns,
 hold slack +0.0001 ns, power 31.30 mW, cell area 12,287 um2, 77,849 synthesis

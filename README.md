@@ -43,7 +43,7 @@ over its insertion and skew limits (figures below, causes in
 | routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 7, sign-off routing check |
 | DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 7, sign-off drc check |
 | LVS, equivalence, gate simulation | pass | pass | run 7 |
-| proof against the RTL | pass | 408 `u_axi_regs` registers (swap log bits 3 to 26, read data) differ; likely a renumbering of the log's flops by synthesis, not proved | run 7, sign-off rtl check |
+| proof against the RTL | pass | 408 `u_axi_regs` registers (swap log bits 3 to 26, read data) differ; synthesis dropped the log's five zero bits and renumbered its flops, so the proof pairs the wrong ones | run 7, sign-off rtl check |
 | static IR drop | 3% per rail | VDD 0.91%, VSS 1.01% | run 7, sign-off ir check |
 | power | (figure) | 31.30 mW on the workload (TT) | run 7, sign-off power check |
 | macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 7, `make report-macro-power` |
