@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Core size
-# The core holds the measured cell and macro area at the starting utilization, on a
-# rectangle of the set aspect ratio. Width and height are rounded up to whole sites and rows.
+# The core has the fixed outline of the settings. The measured cell and macro area gives
+# the utilization, which the floorplan size report writes beside the frozen netlist's.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,14 +22,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set site [[[ord::get_db] findLib asap7sc7p5t_28_[lindex $vts 0]_1x_220121a] findSite asap7sc7p5t]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+if {$die_width * $die_height > $die_area_max} {
+  utl::error FLW 54 [format "die %.3f x %.3f um is over the outline goal of %.1f um2" $die_width $die_height $die_area_max]
+}
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
@@ -42,6 +44,7 @@ puts $handle [format "macro_area_um2 %.1f" $macro_area]
 puts $handle [format "core_um %.3f %.3f" $core_width $core_height]
 puts $handle [format "die_um %.3f %.3f" $die_width $die_height]
 puts $handle [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $handle [format "frozen_utilization %.3f" $frozen_utilization]
 close $handle
 
 # Macros

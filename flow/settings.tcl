@@ -28,7 +28,14 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
 
 # Floorplan
-set core_utilization 0.53
+# The outline is fixed at RTL freeze: the frozen netlist (run 7) at 53% starting utilization
+# on a 1.2:1 rectangle gave a core of 177.768 x 148.230 um and a die of 182.088 x 152.550 um
+# (27,777.5 um2, under the 27,800 um2 of the specification's outline goal). A later RTL
+# change moves the utilization and leaves the outline alone.
+set core_width 177.768
+set core_height 148.230
+set frozen_utilization 0.529
+set die_area_max 27800.0
 set aspect_ratio 1.2
 set core_margin 2.16
 set macro_halo 2.0

@@ -114,7 +114,9 @@ module rxf_axi_regs (
   logic        log_overflow;
   logic        log_overflow_next;
 
-  logic [31:0] log_entry [16];
+  // A swap-log word keeps only the bits that carry information: step entry bits 31 to 8
+  // and 2 to 0. Bits 7 to 3 of an entry are zero, and the read mux puts them back.
+  logic [26:0] log_entry [16];
   logic [3:0]  log_head;
   logic [4:0]  log_count;
   logic        log_pop;
@@ -237,7 +239,8 @@ module rxf_axi_regs (
       ADDR_SEED: read_value = seed_register;
       ADDR_STEP_COUNT: read_value = step_count;
       ADDR_LOG_COUNT: read_value = {27'd0, log_count};
-      ADDR_SWAP_LOG: read_value = log_count == 5'd0 ? 32'd0 : log_entry[log_head];
+      ADDR_SWAP_LOG: read_value = log_count == 5'd0 ? 32'd0
+                                     : {log_entry[log_head][26:3], 5'd0, log_entry[log_head][2:0]};
       ADDR_LABELS: read_value = {24'd0, labels};
       default: begin
         if (read_word[9:2] == 8'h03) begin
@@ -300,7 +303,7 @@ module rxf_axi_regs (
 
   always_ff @(posedge clk) begin
     if (log_push) begin
-      log_entry[log_tail] <= step_entry;
+      log_entry[log_tail] <= {step_entry[31:8], step_entry[2:0]};
     end
   end
 

@@ -15,7 +15,7 @@ except ImportError:
     sys.exit(subprocess.call(command))
 
 SETTINGS = "flow/settings.tcl"
-UTILIZATION_TOLERANCE = 0.02
+OUTLINE_TOLERANCE_UM = 0.001
 ASPECT_TOLERANCE = 0.02
 ALLOWED_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 # Orientation of each macro with its pins facing its logic, north lane then south lane
@@ -76,15 +76,29 @@ class Checker:
 
 
 def check_utilization(check, block, settings):
+    """The fixed outline of the settings, under the outline goal; utilization of the current
+    netlist beside the frozen netlist's"""
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
+    die = block.getDieArea()
     core_area = core.dx() * core.dy() / dbu / dbu
+    die_area = die.dx() * die.dy() / dbu / dbu
+    margin = float(settings["core_margin"])
+    for name, size, want in (("core width", core.dx() / dbu, float(settings["core_width"])),
+                             ("core height", core.dy() / dbu, float(settings["core_height"])),
+                             ("die width", die.dx() / dbu, float(settings["core_width"]) + 2 * margin),
+                             ("die height", die.dy() / dbu, float(settings["core_height"]) + 2 * margin)):
+        if abs(size - want) > OUTLINE_TOLERANCE_UM:
+            check.miss(f"{name} {size:.3f} um is not the fixed outline's {want:.3f} um")
+    check.note(f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, {die_area:.1f} um2 "
+               f"(goal at most {float(settings['die_area_max']):.1f} um2)")
+    if die_area > float(settings["die_area_max"]):
+        check.miss(f"die area {die_area:.1f} um2 is over {float(settings['die_area_max']):.1f} um2")
     used = sum(area(inst.getMaster(), dbu) for inst in block.getInsts() if not is_physical(inst.getMaster()))
     utilization = used / core_area
-    target = float(settings["core_utilization"])
-    check.note(f"floorplan utilization {100 * utilization:.1f}% (target {100 * target:.0f}%)")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        check.miss(f"floorplan utilization {100 * utilization:.1f}% is not within 2 points of {100 * target:.0f}%")
+    frozen = float(settings["frozen_utilization"])
+    check.note(f"floorplan utilization {100 * utilization:.1f}% of the fixed core "
+               f"(frozen netlist of run 7: {100 * frozen:.1f}%)")
     aspect = core.dx() / core.dy()
     if abs(aspect - float(settings["aspect_ratio"])) > ASPECT_TOLERANCE:
         check.miss(f"core aspect ratio {aspect:.3f} is not {settings['aspect_ratio']}")

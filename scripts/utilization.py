@@ -141,6 +141,21 @@ def main():
         f"SLVT cells {slvt}, share {100 * share:.2f} % (limit {100 * slvt_max:g} %)",
         f"slvt_share {share:.4f}",
     ]
+    # Starting utilization of the fixed outline: the current netlist's, from the floorplan
+    # stage's size report beside the database, and the frozen netlist's, from the settings
+    size_report = os.path.join(os.path.dirname(os.path.abspath(arguments.database)), "reports", "2_floorplan_size.txt")
+    starting = None
+    if os.path.exists(size_report):
+        with open(size_report) as handle:
+            for line in handle:
+                match = re.match(r"^utilization\s+([0-9.]+)\s*$", line)
+                if match:
+                    starting = float(match.group(1))
+    if starting is None or "frozen_utilization" not in settings:
+        misses.append(f"no starting utilization in {size_report} or no frozen_utilization in the settings")
+    else:
+        lines.append(f"starting utilization of the fixed outline {100 * starting:.1f} % "
+                     f"(frozen netlist of run 7: {100 * float(settings['frozen_utilization']):.1f} %)")
     if share > slvt_max:
         misses.append(f"SLVT share {100 * share:.2f} % is over {100 * slvt_max:.2f} %")
 

@@ -81,3 +81,9 @@ min = 3972.0
 [[goal]]
 figure = "macro_power_mw"
 max = 24.0
+
+# Outline fixed at RTL freeze: the frozen netlist's cells and macros at 53%
+# starting utilization on a 1.2:1 rectangle (die 182.1 x 152.5 um, 27,777.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 27800.0
