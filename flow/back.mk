@@ -48,13 +48,11 @@ $(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/icg_arcs.tcl $
 $(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
 	$(call run,9_eco_shift,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 
-# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the detailed
-# route (FINAL_FROM=9_route, the default), the functional ECO (FINAL_FROM=9_eco) or the
-# shift ECO after it (FINAL_FROM=9_eco_shift). The ECO stages are left out of the default
-# flow: on run 4's routed database, after the shift round's 241 hold buffers and 2,736
-# nets with changed pins, the ECO's detailed route ended its first pass with 1,978,028
-# markers, as a route of the whole design would, and was stopped after 50 minutes.
-FINAL_FROM ?= 9_route
+# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the shift
+# round of the ECO (FINAL_FROM=9_eco_shift, the default), the functional round
+# (FINAL_FROM=9_eco) or the detailed route (FINAL_FROM=9_route). The ECO only swaps cells
+# between LVT and SLVT twins, which share footprint and pins, so no net is routed again.
+FINAL_FROM ?= 9_eco_shift
 export FINAL_FROM
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE

@@ -154,6 +154,26 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 39 "$split_gates register clock gates split, $gate_copies copies added"
 
+# Register clock gates as leaf drivers
+# Every register gate and copy is sized to drive its registers without a buffer, and
+# the builder is told to leave its output net alone. With one tree for all sinks
+# (-no_insertion_delay below), the gate stands where a leaf buffer would, so gated
+# registers come one gate delay after their ungated neighbours. On run 7 the builder
+# had put the gates on a tree of their own, two buffer levels deep below each gate,
+# and balanced the ungated registers against it with 85 ps of delay buffers at the
+# root of their tree.
+set gate_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $macro_gates $gate] >= 0} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  if {![$gate swapMaster [$db findMaster $register_gate_cell]]} {
+    utl::error FLW 55 "[$gate getName] does not take the cell $register_gate_cell"
+  }
+  lappend gate_nets [$output getName]
+}
+utl::info FLW 56 "[llength $gate_nets] register clock gates drive their registers directly"
+
 # Divider branch
 # The divider register, its inverter and the control clock mux move to the middle of
 # the control registers, and the branch leaves the clock while the tree is built, so
@@ -237,10 +257,11 @@ foreach net [lrange $trunk_nets 1 end] {
 # The builder starts from the SDC's clocks. Naming the inner trunk nets as nets to skip
 # keeps it from buffering them again, while it still follows the clock gates below the
 # trunk end and balances their branches against the ungated registers.
-set_cts_config -skip_nets [lmap net [lrange $trunk_nets 1 end-1] {$net getName}]
+set_cts_config -skip_nets [concat [lmap net [lrange $trunk_nets 1 end-1] {$net getName}] $gate_nets]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -apply_ndr none \
+  -no_insertion_delay
 
 # Clock pins that the builder left unconnected
 # On run 7's netlist the builder put the split gate copies on its macro tree and left
@@ -289,10 +310,11 @@ assign_ndr -ndr clock_trunk -net [$tap_net getName]
 # Each gate takes the input net of the nearest leaf buffer that drives ungated
 # registers, and is upsized, since a macro clock pin loads it with 25 fF. The gate's
 # delay then stands in for the leaf buffer's, so the macro is clocked with its
-# neighbouring registers. A register file's read gate is hung the set number of
-# buffer levels higher and is a faster cell: its read data has 240 ps of clock to
-# output ahead of the accumulate adder, and on run 3 the read clock came 94 ps after
-# the registers that take the sum. The write gate stays at the leaf, where the later
+# neighbouring registers. A read gate is hung the set number of buffer levels higher
+# and is a faster cell, since read data has 240 ps of clock to output ahead of a long
+# cone. On run 7 a position bank's clock came 97 ps after the registers that take the
+# wrapped difference, and on run 3 a register file's read clock 94 ps after those that
+# take the sum. The register file's write gate stays at the leaf, where the later
 # write clock gives the write data the time it needs. A gate hung higher takes that
 # much more of its enable's setup time.
 set leaves {}
@@ -322,9 +344,15 @@ foreach gate $macro_gates {
     utl::error FLW 32 "no register tree leaf for [$gate getName]"
   }
   set cell $macro_gate_cell
-  if {[drives_pin $gate $read_clock_pin]} {
+  set levels 0
+  foreach {pin pin_levels} $read_clock_pins {
+    if {[drives_pin $gate $pin]} {
+      set levels $pin_levels
+    }
+  }
+  if {$levels > 0} {
     set cell $read_gate_cell
-    for {set level 0} {$level < $read_gate_levels} {incr level} {
+    for {set level 0} {$level < $levels} {incr level} {
       set driver [driver_of $best]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
       set input [[$driver getInst] findITerm A]

@@ -1,22 +1,19 @@
-# Timing and electrical ECO on the routed database, at the slow and fast corners
+# Setup ECO on the routed database by threshold-voltage swaps
 #
-# Detailed routing changes the slack that the global route estimate gave: long nets
-# come out slower and short ones faster. This stage extracts the routed wires, repairs
-# on the extracted parasitics, places the new and resized cells, and routes again only
-# the nets whose pins were added, removed or moved. The other wires stay as they are,
-# and the router also takes up any violation that detailed routing left.
+# An LVT cell and its SLVT twin share footprint, pins and routing obstructions, so a
+# swap between them leaves every routed wire valid and nothing is routed again. The
+# functional round (9_route to 9_eco) extracts the routed wires, swaps the LVT
+# combinational cells on the paths under the setup margin at SS to SLVT, up to the
+# SLVT share of the specification, and then swaps back any such cell that lies on a
+# path under the hold margin at FF. The shift round (9_eco to 9_eco_shift) reads the
+# database with the shift constraints alone, since OpenSTA can't unset the functional
+# port budgets, and swaps back the cells of the functional round that lie on a shift
+# hold path under the margin. Both rounds read the timing views of flow/icg_arcs.tcl,
+# in which the registers behind clock gates are timed.
 #
-# ECO_MODE selects the constraints:
-#   func   (9_route.odb to 9_eco.odb)        slew, setup and hold under the functional
-#                                             constraints
-#   shift  (9_eco.odb to 9_eco_shift.odb)    hold only, under the shift constraints
-# In shift the control registers take clk through the test clock mux, so the paths
-# between the control and core register trees have other clock arrivals at each end.
-# The tree stage repairs their hold on the placement estimate; the shift round repairs
-# it again on the extracted routed wires, after the functional round has moved cells.
-# OpenSTA can't unset the functional port budgets, which have a reference pin, so the
-# shift round reads the database with the shift constraints alone. Both rounds read the
-# timing views of flow/icg_arcs.tcl, in which the registers behind clock gates are timed.
+# The resizer's own swap move (repair_timing -sequence vt_swap) stopped with a
+# segmentation fault in the global router's database callback on run 7's routed
+# database, so the swaps are made here with replace_cell.
 
 set fast_corner 1
 set clock_tree_built 1
@@ -48,100 +45,115 @@ switch $eco_mode {
     utl::error FLW 47 "ECO_MODE is $eco_mode, not func or shift"
   }
 }
-set_thread_count $route_threads
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Extracted parasitics at both corners
 # The kit's extraction rules have one corner, which serves both timing corners.
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner [list $::corner_slow $::corner_fast] {
-    read_spef -corner $corner $::build/$name.spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/${eco_output}_extracted.spef
+foreach corner [list $corner_slow $corner_fast] {
+  read_spef -corner $corner $build/${eco_output}_extracted.spef
 }
-extract ${eco_output}_extracted
-report_slack ${eco_output}_extracted
+report_slack ${eco_output}_before
 
-# Pins of every signal net before the repair
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set box [$inst getBBox]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]:[[$inst getMaster] getName]"
+# Combinational cells of a set of paths, by instance name
+proc path_cells {paths} {
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|ICG|DLL|DHL|fake)} $master]} continue
+      dict set names [get_full_name $cell] $master
     }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
   }
-  return $pins
+  return $names
 }
-set pins_before [net_pins]
 
-# Repair
-# In func, setup first, with a margin for the difference between this extraction and
-# sign-off's, then hold, which may not break setup. In shift, hold alone: setup there
-# has the 10 ns shift period, and the functional slack of the paths that it delays is
-# read again at sign-off.
-global_route -start_incremental
+proc twin {master from to} {
+  if {![regsub "_ASAP7_75t_$from\$" $master "_ASAP7_75t_$to" name]} {
+    return ""
+  }
+  return [expr {[$::db findMaster $name] eq "NULL" ? "" : $name}]
+}
+
+proc swap_back {names reason} {
+  set count 0
+  dict for {name master} $names {
+    if {![dict exists $::swapped $name]} continue
+    replace_cell [get_cells $name] [dict get $::swapped $name]
+    dict unset ::swapped $name
+    incr count
+  }
+  utl::info FLW 57 "$count cells swapped back to LVT ($reason)"
+}
+
+set slow_scene [sta::find_scene $corner_slow]
+set fast_scene [sta::find_scene $corner_fast]
+set swapped [dict create]
+
 if {$eco_mode eq "func"} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_repair_passes
-  repair_timing -hold -hold_margin $hold_margin
+  # SLVT allowance
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set allowance [expr {int($slvt_share_max * $cells) - $slvt}]
+  utl::info FLW 58 "$cells cells, $slvt SLVT, $allowance swaps allowed"
+
+  # Swap rounds
+  # Each round takes every endpoint under the margin with its worst path, and swaps
+  # that path's LVT cells. Timing is updated between rounds.
+  for {set round 1} {$round <= $eco_rounds && $allowance > 0} {incr round} {
+    set paths [find_timing_paths -path_delay max -scene $slow_scene -slack_max $eco_setup_margin \
+      -group_path_count $eco_paths -endpoint_path_count 1]
+    set count 0
+    dict for {name master} [path_cells $paths] {
+      set target [twin $master L SL]
+      if {$target eq "" || $allowance <= 0} continue
+      replace_cell [get_cells $name] $target
+      dict set swapped $name $master
+      incr allowance -1
+      incr count
+    }
+    utl::info FLW 59 [format "round %d: %d paths under %.0f ps, %d cells swapped to SLVT" \
+      $round [llength $paths] $eco_setup_margin $count]
+    if {$count == 0} break
+  }
+
+  # Hold at the fast corner
+  set paths [find_timing_paths -path_delay min -scene $fast_scene -slack_max $hold_margin \
+    -group_path_count $eco_paths -endpoint_path_count 1]
+  swap_back [path_cells $paths] "func hold under $hold_margin ps at $corner_fast"
 } else {
-  repair_timing -hold -hold_margin $hold_margin
-}
-detailed_placement
-check_placement -verbose -report_file_name $reports/${eco_output}_check.rpt
-
-# Wires of the nets whose pins changed are removed, so that they are routed again
-set rerouted 0
-dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Swaps of the functional round
+  set handle [open $build/9_eco_swaps.txt]
+  foreach {name master} [read $handle] {
+    dict set swapped $name $master
   }
-  incr rerouted
+  close $handle
+  foreach scene [list $slow_scene $fast_scene] {
+    set paths [find_timing_paths -path_delay min -scene $scene -slack_max $hold_margin \
+      -group_path_count $eco_paths -endpoint_path_count 1]
+    swap_back [path_cells $paths] "shift hold under $hold_margin ps"
+  }
 }
-utl::info FLW 50 "$rerouted nets are routed again"
-global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
-# Detailed route and antennas, as in the route stage
-set route_arguments [list -verbose 1 -output_drc $reports/${eco_output}_drc.rpt]
-detailed_route {*}$route_arguments
-set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-  incr round
+set handle [open $build/${eco_output}_swaps.txt w]
+dict for {name master} $swapped {
+  puts $handle [list $name $master]
 }
-check_antennas -report_file $reports/${eco_output}_antennas.txt
+close $handle
+utl::info FLW 60 "[dict size $swapped] cells stand swapped to SLVT"
 
-set violations [route_violations $reports/${eco_output}_drc.rpt]
-utl::info FLW 40 "detailed route left $violations violations"
-set unrouted [unrouted_nets]
-if {[llength $unrouted]} {
-  utl::error FLW 41 "[llength $unrouted] nets are not routed, [lindex $unrouted 0] first"
-}
-write_db $build/$eco_output.odb
-
-extract $eco_output
 report_slack $eco_output
-if {$eco_mode eq "func"} {
-  report_clock_tree ${eco_output}_tree
-}
-if {$violations} {
-  utl::warn FLW 42 "$violations router violations remain, see $reports/${eco_output}_drc.rpt"
-}
+write_db $build/$eco_output.odb
