@@ -115,6 +115,7 @@ module rxf_tb;
   bit          alternate_phases = 1'b0;
   bit          random_phases = 1'b0;
   int unsigned random_state [3] = '{32'h1, 32'h2, 32'h3};
+  longint      initial_reset_edges = INITIAL_RESET_CYCLES + 1;
 
   // Bench state
   event        tick_done;
@@ -207,6 +208,7 @@ module rxf_tb;
   longint      both_rise = -1000000;
   bit          both_low = 1'b0;
   bit          last_phase = 1'b0;
+  bit          assertions_on = 1'b0;
 
   // Messages
   function automatic string where(int line);
@@ -301,7 +303,7 @@ module rxf_tb;
   task automatic fire_reset();
     string name;
     name = reset_domain == DOMAIN_CORE ? "core" : reset_domain == DOMAIN_CONTROL ? "ctl" : "both";
-    $display("cycle %0d: %s reset for %0d cycles", cycle, name, reset_cycles);
+    $display("cycle %0d: %s reset, released at cycle %0d", cycle, name, cycle + reset_cycles);
     reset_armed = 1'b0;
     reset_active = 1'b1;
     reset_fire_cycle = cycle;
@@ -643,6 +645,14 @@ module rxf_tb;
 
   // Port rules
   task automatic check_tick();
+    // The control logic is still in reset at the first two ctl_clk edges after the edge that
+    // samples ctl_rst_n high, so its registered outputs can rise at the third edge at the earliest
+    if (control_window && cycle >= control_count_from && ctl_phase) begin
+      control_edges++;
+      if (control_edges == 3)
+        control_window = 1'b0;
+    end
+
     if (cycle < RESET_ACTS)
       return;
 
@@ -666,12 +676,17 @@ module rxf_tb;
         error($sformatf("AXI output or ctl_irq high while the control logic is in reset (awready %b wready %b bvalid %b arready %b rvalid %b ctl_irq %b)",
                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, ctl_irq));
     end
-    // The control logic is still in reset at the first two ctl_clk edges after the edge that
-    // samples ctl_rst_n high, so its registered outputs can rise at the third edge at the earliest
-    if (control_window && cycle >= control_count_from && ctl_phase) begin
-      control_edges++;
-      if (control_edges == 3)
-        control_window = 1'b0;
+  endtask
+
+  // The RTL's assertions are qualified by the internal resets, which come out of the reset
+  // registers and are random at power-up. We switch the assertions on in the cycle before the
+  // first ctl_clk edge at which the control logic is out of reset, which comes after the core's
+  // release, so every edge they judge follows both internal resets.
+  task automatic assertion_tick();
+    if (!assertions_on && core_rise >= 0 && !reset_active && !control_low && !control_window) begin
+      $asserton;
+      assertions_on = 1'b1;
+      $display("cycle %0d: assertions on", cycle);
     end
   endtask
 
@@ -682,6 +697,7 @@ module rxf_tb;
       force_tick();
       control_tick();
       check_tick();
+      assertion_tick();
       last_phase = ctl_phase;
       cycle++;
       if (cycle > RUN_LIMIT)
@@ -1175,6 +1191,10 @@ module rxf_tb;
       test_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("initial_reset=%d", initial_reset_edges))
+      initial_reset_edges = INITIAL_RESET_CYCLES + 1;
+    if (initial_reset_edges == 1)
+      fatal("+initial_reset=1: give 0 for no initial reset or at least 2 clk edges");
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
 
     steady = test_name == "workload";
@@ -1190,17 +1210,26 @@ module rxf_tb;
         random_state[stream] = 32'h1;
     end
 
+    $assertoff;
     fork
       forever #(period_ns / 2.0) clk = !clk;
     join_none
 
+    // Both resets are low from time 0, so the first clk edge samples them before the first tick.
+    // With +initial_reset=0 the unit starts without any reset.
     running = 1'b1;
     context_name = "initial reset";
-    reset_domain = DOMAIN_BOTH;
-    reset_cycles = INITIAL_RESET_CYCLES;
-    reset_trigger = TRIGGER_NOW;
-    reset_armed = 1'b1;
-    wait_reset(0);
+    $display("initial reset: both resets low for %0d clk edges", initial_reset_edges);
+    if (initial_reset_edges == 0) begin
+      rst_n = 1'b1;
+      ctl_rst_n = 1'b1;
+    end else begin
+      reset_domain = DOMAIN_BOTH;
+      reset_cycles = initial_reset_edges - 1;
+      reset_trigger = TRIGGER_NOW;
+      reset_armed = 1'b1;
+      wait_reset(0);
+    end
 
     if (test_name == "")
       fatal("no +test given");
