@@ -134,6 +134,7 @@ ci: ci-function ci-flow
 ci-function:
 	python3 model/gen_cases.py --check
 	python3 -m unittest model/test_model.py
+	$(MAKE) reset-random-sim
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-flow: $(BUILD)/6_place.odb
@@ -146,6 +147,7 @@ ci-flow: $(BUILD)/6_place.odb
 # Gate-level simulations
 
 include tb/gatesim.mk
+include tb/reset_random.mk
 
 
 # ---------------------------------------------------------------------------
@@ -165,7 +167,7 @@ include scripts/reports.mk
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_balance=report-stage \
-  macro_power=report-macro-power scan_shift_sim=scan-shift-sim reset_x_sim=reset-x-sim \
+  macro_power=report-macro-power scan_shift_sim=scan-shift-sim reset_x_sim=reset-x-sim reset_random_sim=reset-random-sim \
   reports_selftest=reports-selftest gatesim_selftest=gatesim-selftest own_checks_selftest=own-checks-selftest
 
 .PHONY: signoff own-checks
