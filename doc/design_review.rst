@@ -38,7 +38,10 @@ the cases R12 to R14.
        cycles with ``pos_ready`` low, and the drain clears every word it
        reads.
      - ``+test=reset_core`` (reset in mid-compute and mid-drain, then a
-       step checked bit-exact); gate simulation from random starts
+       step checked bit-exact); ``make reset-random-sim``, Verilator on the
+       RTL from random registers and macro words, ``+test=reset_core``,
+       ``reset_ctl`` and ``reset_both`` with seeds 1 to 16 each and both
+       resets at the minimum 4 cycles from time 0: 48 of 48 runs pass
    * - R3
      - A one-cycle strobe between ``clk`` and ``ctl_clk`` is lost or seen
        twice, so about half the steps would lose their log entry and
@@ -143,7 +146,10 @@ the cases R12 to R14.
      - The core ignores control requests while the control domain's
        internal reset is active, which lasts until two ``ctl_clk`` edges
        after release.
-     - ``+test=reset_both``; gate simulation from random starts
+     - ``+test=reset_both``; ``make reset-random-sim`` (Verilator on the
+       RTL, ``+test=reset_both``, ``reset_core`` and ``reset_ctl``, seeds 1
+       to 16 each, random request registers and both resets at the minimum
+       4 cycles from time 0): 48 of 48 runs pass
    * - R14
      - A ``SEED`` or table write during a core reset alone is answered but
        lost, or hangs the port if it waits for a request that the reset

@@ -253,6 +253,18 @@ are listed in the interface document, section "Resets".
 Reset is synchronous throughout because ASAP7 has no scan flip-flop with
 an asynchronous reset.
 
+The RTL's assertions are qualified by the internal resets, and these come
+out of the reset registers, which hold random values at power-up. An
+assertion therefore judges only edges after both internal resets have been
+asserted and released. After a reset of both domains, the units' reset
+registers fall at the second ``clk`` edge after release (the first is the
+pin register's), and the control logic is out of reset at the third
+``ctl_clk`` edge after ``ctl_rst_n`` rises, which is the seventh ``clk``
+edge after release because the divider restarts from a known phase. A
+testbench keeps the assertions off from time 0 until the cycle before that
+third ``ctl_clk`` edge. Later resets, alone or together, leave them on,
+because the internal resets are known from then on.
+
 Units
 -----
 

@@ -140,6 +140,116 @@ The bench has at most twelve runs, which together take under 40 seconds.
    * - ``+test=random +seed=1``
      - random steps, sizes, positions and tables
 
+Random start states
+-------------------
+
+The unit powers up with every register and macro word at an unknown value.
+The four-state reset simulation shows that no control output stays unknown
+after reset, but not that the reset leaves the unit working. ``make
+reset-random-sim`` therefore runs the reset tests on the RTL from random
+two-state values and lets the bench's own checks judge each run. Verilator
+builds the bench with ``--x-assign unique --x-initial unique``, and each
+run draws every register, macro word and RTL ``x`` from its seed
+(``+verilator+seed+N +verilator+rand+reset+2``). Both resets are low from
+time 0 for exactly 4 ``clk`` edges, the specification's minimum
+(``+initial_reset=4``). The cases then apply their own resets, most of them
+at the minimum as well.
+
+A run counts as passed when its last bench line is ``BENCH PASS``, it
+printed no error, its initial reset had the planned length and it switched
+the assertions on. The target fails on every other run, on a missing
+simulator, bench or case file, on a log without a result, and on fewer
+than 8 seeds per test or fewer runs than planned. A run takes under 0.1 s
+and the build about 30 s.
+
+The RTL instantiates three kit cells: the clock gate, and the inverter and
+AO22 of the control clock mux. The kit's Verilog models exist only for RVT
+and carry timing checks that Verilator does not take, so
+``tb/kit_cells.sv`` gives their functions for this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 14
+
+   * - run
+     - seeds
+     - runs
+     - passed
+   * - ``+test=reset_core``
+     - 1 to 16
+     - 16
+     - 16
+   * - ``+test=reset_ctl``
+     - 1 to 16
+     - 16
+     - 16
+   * - ``+test=reset_both``
+     - 1 to 16
+     - 16
+     - 16
+
+These runs are on the RTL of commit 89cea11. No run failed, so the random
+starts found no fault in the RTL.
+
+Assertions
+~~~~~~~~~~
+
+Every run of the bench, sign-off's included, keeps the RTL's assertions off
+from time 0 until both internal resets have acted (specification, section
+"Resets"), and prints the cycle in which it switches them on (cycle 9 with
+a 4-edge initial reset). Before that the assertions read reset registers
+that have not yet sampled a reset pin. With the assertions on from time 0,
+45 of the 48 runs above stopped at 1 ns, in one of six assertions:
+``write_latency`` and ``issue_after_clear`` of ``rxf_pair_pipe``,
+``a_share_lock_step`` and ``a_share_replica`` of ``rxf_frc_out``,
+``a_fold_quiet`` of ``rxf_energy`` and ``a_seed_between`` of ``rxf_swap``.
+Only seed 6 passed.
+
+Self-test
+~~~~~~~~~
+
+``make reset-random-selftest``, which the target runs after its own runs,
+gives the runner these bad inputs and passes only when each one fails with
+the expected message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - no initial reset (``+initial_reset=0``), ``+test=reset_core``, seeds
+       1 to 8
+     - fails: seed 1 gives a wrong force beat at line 179, and seeds 2 and
+       5 read ``STATUS.PARITY`` as 1 at line 5
+   * - a bench path that does not exist
+     - fails: bench not found
+   * - ``/bin/true`` as the bench
+     - fails: 8 runs without a result
+   * - 7 seeds
+     - fails: fewer than 8 seeds
+   * - a simulator that does not exist
+     - fails: not found, before the build
+
+Without a reset, some seeds still pass, because the random values of the
+reset registers themselves assert the internal resets for a cycle. From a
+zero start (``+verilator+rand+reset+0``) all three tests pass without any
+reset, so the first input also shows that the start is random.
+
+Limits
+~~~~~~
+
+* Verilator draws one value per variable, not per array element, so every
+  word of a macro model starts with the same random word. The words differ
+  between macros.
+* The scan inputs, ``scan_en`` and ``test_mode`` stay at 0.
+* Shorter initial resets of 3 and 2 edges also pass on seeds 1 to 30 of all
+  three tests. The bench cannot tell them from the minimum, which stays as
+  the specification gives it.
+* Only the RTL is run here. Sign-off's gatesim check runs the bench on the
+  netlists from random starts, with the bench's default initial reset of
+  9 edges.
+
 What the bench cannot reach
 ---------------------------
 
