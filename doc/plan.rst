@@ -508,13 +508,56 @@ sink its output would reach the control registers about 485 ps after the
 clock pin, against a limit of 420 ps. Its budget is a tap of at most
 130 ps, 140 ps for the divider register and the mux, and 150 ps for the
 control subtree. Hold between the two domains is then repaired at the fast
-corner. The macros' clock pins are taken off the tree while it is built and
-joined to the register tree afterwards, so macros are clocked with their
-registers. A register file's read clock gate is hung two buffer levels
-higher, with a faster cell, so that the 240 ps read has its cycle; its
-write gate stays at the leaf. Clock gates with more than 30 registers are
-split into copies by location before the tree is built, so that no gated
-branch is deeper than the ungated ones.
+corner.
+
+Below the trunk the builder makes one tree for every sink. Each register
+clock gate is split by location into copies of at most 16 registers, and
+every copy is an ``ICGx3`` that drives its registers with no buffer below
+it, so a gate stands where a leaf buffer would and gated registers come one
+gate delay after their ungated neighbours. Runs 3 to 7 let the builder put
+the gates on a tree of their own, two buffer levels below each gate, and it
+then delayed the ungated registers to match. In run 7 that cost 85 ps of
+delay buffers at the root of the register tree, and every failing setup
+path was launched 20 to 126 ps later than it was captured.
+
+The macros' clock gates are taken off the clock while the tree is built and
+hung on it afterwards. A register file's write gate takes the input net of
+the nearest leaf buffer, so the macro is clocked about when the gated
+registers are. Gates that launch read data are hung higher with a faster
+cell, so that the 240 ps read has its cycle: a register file's read gate
+two levels above its leaf, and the gate of a position bank or table one
+level.
+
+The budget at SS, on the extracted routed wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - budget
+     - built as
+   * - trunk, ``clk`` pin to the tree root at the core centre
+     - 105 ps
+     - two ``BUFx16f``, double width and spacing on M4 to M7
+   * - distribution, root to the leaf inputs
+     - 170 ps, spread 40 ps
+     - ``BUFx12f`` and ``BUFx16f`` (SLVT), clusters of 30 sinks within
+       60 um
+   * - leaf buffer
+     - 30 ps
+     - ``BUFx12f``
+   * - register clock gate
+     - 40 ps
+     - ``ICGx3`` (SLVT), 16 registers at most
+   * - insertion, latest sink
+     - 345 ps of 350 ps
+     - trunk, distribution, leaf and gate
+   * - skew, every sink with the macros
+     - 80 ps of 80 ps
+     - distribution spread and one gate delay
+
+Useful skew is not used, and no branch is delayed to balance another.
 
 Scan
 ----
@@ -545,10 +588,14 @@ position read, no Booth recoding) raised synthesis to 78,333 cells and
 13,866 um2. The count is taken again at every synthesis, and the choice of
 two pipelines stands.
 
-The core is sized from the measured cell area at 53% utilization and a
-1.2:1 rectangle. In run 2, 10,013 um2 of cells after scan swap plus
-3,973 um2 of macros gave a core of 178.0 x 148.5 um inside a die of
-182.3 x 152.8 um.
+The outline is fixed at the RTL freeze. The frozen netlist of run 7
+(9,978 um2 of cells after scan swap and 3,973 um2 of macros) at 53%
+utilization on a 1.2:1 rectangle gave a core of 177.768 x 148.230 um inside
+a die of 182.088 x 152.550 um (27,777.5 um2, within the outline goal of
+27,800 um2). The floorplan takes that core as it is, so a later RTL change
+moves the utilization and not the outline. The floorplan size report and
+the utilization report give the current netlist's utilization beside the
+frozen one's 52.9%.
 
 RTL freeze
 ----------
@@ -575,4 +622,11 @@ Changes after the freeze:
   left without a load. Synthesis of a1caa59 had already dropped it, and
   the stage-balance report of run 6's tree found it missing from the
   netlist; the assertion now reads ``s8_first`` a cycle back.
+- 89cea11, the swap log of the register block: a log word holds the 27
+  bits of a step entry that carry information (31 to 8 and 2 to 0), and
+  the read mux puts back the five zero bits 7 to 3. Reason: the sign-off
+  ``rtl`` check of run 7 failed on 408 registers, because synthesis had
+  dropped the zero bits of each 32-bit word and numbered the rest from 3,
+  so that the netlist's ``log_entry[0][k]`` took ``step_entry[k+5]`` and
+  the proof paired the wrong flops. The register read value is unchanged.
 
