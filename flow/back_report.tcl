@@ -195,3 +195,17 @@ proc unrouted_nets {} {
   }
   return $names
 }
+
+# Opens a database with the shift constraints alone. OpenSTA can't unset the functional
+# port budgets, which have a reference pin, so a shift stage never reads func.sdc.
+proc load_shift_design {input} {
+  read_db $input
+  set_dont_use $::dont_use_place
+  utl::teeStringBegin
+  read_sdc sdc/shift.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
+    utl::error FLW 37 "shift constraint names nothing: $line"
+  }
+  source $::platform/setRC.tcl
+}

@@ -31,15 +31,7 @@ switch $eco_mode {
   shift {
     set eco_input 9_eco
     set eco_output 9_eco_shift
-    read_db $build/$eco_input.odb
-    set_dont_use $dont_use_place
-    utl::teeStringBegin
-    read_sdc sdc/shift.sdc
-    set messages [utl::teeStringEnd]
-    if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
-      utl::error FLW 37 "shift constraint names nothing: $line"
-    }
-    source $platform/setRC.tcl
+    load_shift_design $build/$eco_input.odb
   }
   default {
     utl::error FLW 47 "ECO_MODE is $eco_mode, not func or shift"

@@ -15,17 +15,8 @@ source flow/settings_back.tcl
 source flow/icg_arcs.tcl
 source flow/open.tcl
 source flow/back_report.tcl
-read_db $build/7_cts.odb
-set_dont_use $dont_use_place
+load_shift_design $build/7_cts.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-utl::teeStringBegin
-read_sdc sdc/shift.sdc
-set messages [utl::teeStringEnd]
-if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
-  utl::error FLW 37 "shift constraint names nothing: $line"
-}
-source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_slack 7_cts_shift_before

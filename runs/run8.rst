@@ -1,0 +1,117 @@
+Run 8: one clock tree with the gates as leaf drivers, and a swap-only ECO
+=========================================================================
+
+Run 8 starts from an emptied build folder on the fixed outline (89cea11),
+with the swap-log change under "RTL freeze" in the specification, the new
+clock tree and margins (edf5520) and the threshold-voltage ECO after
+detailed routing.
+
+Causes on run 7's routed database
+---------------------------------
+
+We read the worst path of each failing group on run 7's ``9_route.odb``
+with sign-off's SS parasitics (``read_spef`` of
+``parasitics/SS.spef``), before any change. The flow's own extraction of
+the same database gives the same worst slack (-59.7 ps) and TNS. Launch
+and capture are the clock network delays of the two ends; the last columns
+count the path's LVT and SLVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - slack (ps)
+     - launch (ps)
+     - capture (ps)
+     - LVT / SLVT
+     - startpoint
+   * - ``s1_difference``
+     - -59.7
+     - 359.8
+     - 262.6
+     - 2 / 26
+     - ``u_pos_b`` macro (``rd_out``)
+   * - ``s11_share_b``
+     - -50.9
+     - 380.2
+     - 254.0
+     - 2 / 32
+     - ``g_share[1].from_b``
+   * - ``s10_share_a``
+     - -46.0
+     - 380.2
+     - 258.7
+     - 2 / 32
+     - ``g_share[1].from_b``
+   * - ``s2_top``
+     - -45.5
+     - 333.8
+     - 286.2
+     - 14 / 13
+     - ``s1_shift``
+   * - ``s10_accumulator``
+     - -41.5
+     - 322.8
+     - 298.1
+     - 2 / 25
+     - ``u_frc_a`` macro (``rd_out``)
+   * - ``s11_forward``
+     - -42.1
+     - 381.5
+     - 301.8
+     - 16 / 15
+     - ``s10_accumulator``
+   * - ``u_energy.high``
+     - -32.5
+     - 300.0
+     - 282.1
+     - 30 / 4
+     - ``u_energy.low``
+
+Every worst path was launched later than it was captured, by 18 to
+126 ps. The capturing registers sat behind split clock gates, which the
+tree builder had put on a tree of their own (clock-gate sinks count as
+sinks with an insertion delay), two buffer levels below each gate and
+arriving at about 250 to 300 ps. It then delayed the tree of the ungated
+registers to match, with four delay buffers and a root buffer at its top
+(``delaybuf_23`` to ``delaybuf_26``, 85 ps), and overshot: the ungated
+registers came at 300 to 380 ps. The position bank's clock gate hangs on
+a leaf net of that later tree, so ``u_pos_b`` was clocked at 359.8 ps.
+
+The data paths are long but not the cause. Into ``s1_difference`` the
+position read (239.8 ps) feeds a 25-cell carry chain of ``OA211``,
+``AO221`` and ``AND2`` cells (685 ps), already SLVT throughout. The share,
+accumulator and difference paths are SLVT too, which is why the SLVT share
+stayed at 10%: ``repair_timing`` swaps only cells on violating paths, and
+those paths had nothing left to swap, while their misses came from the
+clock. ``s2_top``, ``s11_forward`` and the energy sum still have LVT cells.
+
+Global route's GRT-0228 in run 6 reads "Horizontal edge usage exceeds the
+maximum allowed. (121, 203) usage=65535 limit=3300". The usage of 65535 is
+-1 in the router's 16-bit count: a rip-up during ``repair_timing -setup``
+under ``global_route -start_incremental`` took off a segment that had not
+been counted. The message names the g-cell edge and no net. On run 7's
+routed database the resizer's own swap move (``repair_timing -sequence
+vt_swap``) stopped with a segmentation fault in the global router's
+database callback (``GRouteDbCbk::instItermsDirty``, ``addDirtyNet``),
+while ``replace_cell`` on the same database ran clean.
+
+What changed
+------------
+
+* Clock tree (attempt 5, a different structure): one tree for every sink
+  (``-no_insertion_delay``), every register clock gate split to at most
+  16 registers, sized to ``ICGx3`` SLVT and driving its registers
+  directly, the gates' output nets left to no buffering
+  (``set_cts_config -skip_nets``). Position bank and table gates hang one
+  level above their leaf. On run 7's placement the tree's estimate gave
+  252 to 346 ps at the registers (run 7 at the same point: 297 to
+  381 ps) and 251 to 276 ps at the macros (336 to 408 ps), with the gated
+  registers 33 ps after the ungated ones (median 319 against 286 ps).
+* Setup and hold margins after the tree are 15 ps (were 0 and 10).
+* ECO (``flow/eco.tcl``): the routed database is extracted, the LVT cells
+  on every path under 10 ps at SS are swapped to SLVT in up to four
+  rounds, within the 32% share, and cells on hold paths under the margin
+  are swapped back, in ``func`` and then in ``shift``. Nothing is routed
+  again. On run 7's routed database the swaps took TNS from -13.5 ns to
+  -7.1 ns at an unchanged WNS of -59.7 ps (2,020 cells, SLVT share 12.1%).
