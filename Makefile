@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/libraries.tcl sdc/func.sdc
 
-.PHONY: flow synth floorplan pdn scan place_global place report check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan pdn scan place_global place report check-floorplan picture clean-flow FORCE
 
 flow: report check-floorplan
 
@@ -115,6 +115,11 @@ CHECK_DB ?= $(BUILD)/6_place.odb
 
 check-floorplan: $(CHECK_DB)
 	python3 scripts/check_floorplan.py $(CHECK_DB)
+
+# The final stage's picture again from its DEF and netlist, without rerunning the stage
+picture:
+	klayout -zz -r flow/picture.py -rd gds=$(BUILD)/final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(BUILD)/final.png
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -8,7 +8,12 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 7 layout](runs/run7_final.png)
+![Run 7 placement by unit](runs/run7_layout.png)
+
+The picture is run 7's final placement (`make picture`), with each standard
+cell coloured by its unit or pipeline stage group and the fill and power
+grid left out. Pipeline 0 is placed north and pipeline 1 south, each with
+its own position, table and force-bank macros.
 
 **Status: not signed off.** Run 7 takes the RTL of 2ce0a79 (the frozen RTL
 with the changes after the freeze that the specification lists under "RTL
@@ -88,7 +93,8 @@ The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
 `func`), `hold_shift` (hold repair with the `shift` constraints),
 `route_global`, `route` and `final` (fill, `final.odb`, `final.def`,
-`final.v`, `final.gds` and a picture). `eco` (extraction of the routed
+`final.v`, `final.gds` and the placement picture, which `make picture`
+redraws from them). `eco` (extraction of the routed
 wires, repair on the extracted parasitics and routing of the changed nets)
 and `eco_shift` (the same with the `shift` constraints, hold only) are out
 of the default flow, since the ECO's detailed route re-routed the whole
