@@ -129,22 +129,38 @@ clean-flow:
 # Continuous integration
 # Model and cases, the bench with coverage and mutants, the flow through global
 # placement, the early sign-off on the placed database and the floorplan targets.
+# The bench part and the flow part run side by side, each with its own log.
 
 SIGNOFF := signoff run signoff/rxf_unit.toml -j 4
+CI_LOGS := build/ci
+CI_PARTS := ci-function ci-flow
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci $(CI_PARTS) $(CI_PARTS:%=%-logged)
 
-ci: ci-function ci-flow
+# Synthesis runs ahead of both parts, because gate simulations in ci-function read its
+# netlist and two makes must not build it at the same time.
+ci: $(BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory -j2 -k $(CI_PARTS:%=%-logged)
+
+$(CI_PARTS:%=%-logged): %-logged:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "$*: PASS in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$*.log"; \
+	else \
+	  echo "$*: FAIL after $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$*.log:"; \
+	  cat $(CI_LOGS)/$*.log; exit 1; \
+	fi
 
 ci-function:
 	python3 model/gen_cases.py --check
 	python3 -m unittest model/test_model.py
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-flow: $(BUILD)/6_place.odb
+ci-flow: $(BUILD)/5_place_global.odb
 	$(MAKE) flow-selftest
-	$(SIGNOFF) --early $(BUILD)/6_place.odb --out build/signoff/ci_early
-	python3 scripts/check_floorplan.py $(BUILD)/6_place.odb
+	$(SIGNOFF) --early $(BUILD)/5_place_global.odb --out build/signoff/ci_early
+	python3 scripts/check_floorplan.py $(BUILD)/5_place_global.odb --floorplan $(BUILD)/2_floorplan.odb
 
 
 # ---------------------------------------------------------------------------

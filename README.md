@@ -82,12 +82,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks that the generated cases match the model, runs the model's own
-test, runs `signoff` on the bench with coverage and mutants, runs the flow
-from synthesis through detailed placement, runs the self-test of the
-flow's clock-gate timing views (`make flow-selftest`), runs the early
-sign-off on the placed database and holds it to the floorplan and scan
-targets.
+After synthesis it runs two parts side by side, each with its own log in
+`build/ci/`, which is printed when the part fails. `ci-function` checks
+that the generated cases match the model, runs the model's own test and
+runs `signoff` on the bench with coverage and mutants. `ci-flow` runs the
+flow through global placement, the self-test of the flow's clock-gate
+timing views (`make flow-selftest`), the early sign-off on the globally
+placed database and the check of that database against the floorplan and
+scan targets. CI fails when either part fails.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
