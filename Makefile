@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/libraries.tcl sdc/func.sdc
 
-.PHONY: flow synth floorplan pdn scan place_global place report check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan pdn scan place_global place report check-floorplan picture clean-flow FORCE
 
 flow: report check-floorplan
 
@@ -116,6 +116,11 @@ CHECK_DB ?= $(BUILD)/6_place.odb
 check-floorplan: $(CHECK_DB)
 	python3 scripts/check_floorplan.py $(CHECK_DB)
 
+# The final stage's picture again from its DEF and netlist, without rerunning the stage
+picture:
+	klayout -zz -r flow/picture.py -rd gds=$(BUILD)/final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(BUILD)/final.png
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -124,12 +129,28 @@ clean-flow:
 # Continuous integration
 # Model and cases, the bench with coverage and mutants, the flow through global
 # placement, the early sign-off on the placed database and the floorplan targets.
+# The bench part and the flow part run side by side, each with its own log.
 
 SIGNOFF := signoff run signoff/rxf_unit.toml -j 4
+CI_LOGS := build/ci
+CI_PARTS := ci-function ci-flow
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci $(CI_PARTS) $(CI_PARTS:%=%-logged)
 
-ci: ci-function ci-flow
+# Synthesis runs ahead of both parts, because gate simulations in ci-function read its
+# netlist and two makes must not build it at the same time.
+ci: $(BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory -j2 -k $(CI_PARTS:%=%-logged)
+
+$(CI_PARTS:%=%-logged): %-logged:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "$*: PASS in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$*.log"; \
+	else \
+	  echo "$*: FAIL after $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$*.log:"; \
+	  cat $(CI_LOGS)/$*.log; exit 1; \
+	fi
 
 ci-function:
 	python3 model/gen_cases.py --check
@@ -137,10 +158,10 @@ ci-function:
 	$(MAKE) reset-random-sim
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-flow: $(BUILD)/6_place.odb
+ci-flow: $(BUILD)/5_place_global.odb
 	$(MAKE) flow-selftest
-	$(SIGNOFF) --early $(BUILD)/6_place.odb --out build/signoff/ci_early
-	python3 scripts/check_floorplan.py $(BUILD)/6_place.odb
+	$(SIGNOFF) --early $(BUILD)/5_place_global.odb --out build/signoff/ci_early
+	python3 scripts/check_floorplan.py $(BUILD)/5_place_global.odb --floorplan $(BUILD)/2_floorplan.odb
 
 
 # ---------------------------------------------------------------------------

@@ -8,7 +8,12 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 7 layout](runs/run7_final.png)
+![Run 7 placement by unit](runs/run7_layout.png)
+
+The picture is run 7's final placement (`make picture`), with each standard
+cell coloured by its unit or pipeline stage group and the fill and power
+grid left out. Pipeline 0 is placed north and pipeline 1 south, each with
+its own position, table and force-bank macros.
 
 **Status: not signed off.** Run 7 takes the RTL of 2ce0a79 (the frozen RTL
 with the changes after the freeze that the specification lists under "RTL
@@ -78,25 +83,25 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks that the generated cases match the model, runs the model's own
-test, runs the reset tests on the RTL from random start states (`make
-reset-random-sim`), runs `signoff` on the bench with coverage and mutants,
-runs the flow
-from synthesis through detailed placement, runs the self-test of the
-flow's clock-gate timing views (`make flow-selftest`), runs the early
-sign-off on the placed database and holds it to the floorplan and scan
-targets.
+After synthesis it runs two parts side by side, each with its own log in
+`build/ci/`, which is printed when the part fails. `ci-function` checks
+that the generated cases match the model, runs the model's own test, runs
+the reset tests on the RTL from random start states (`make
+reset-random-sim`) and runs `signoff` on the bench with coverage and
+mutants. `ci-flow` runs the flow through global placement, the self-test
+of the flow's clock-gate timing views (`make flow-selftest`), the early
+sign-off on the globally placed database and the check of that database
+against the floorplan and scan targets. CI fails when either part fails.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
 `func`), `hold_shift` (hold repair with the `shift` constraints),
 `route_global`, `route` and `final` (fill, `final.odb`, `final.def`,
-`final.v`, `final.gds` and a picture). `eco` (extraction of the routed
-wires, repair on the extracted parasitics and routing of the changed nets)
-and `eco_shift` (the same with the `shift` constraints, hold only) are out
-of the default flow, since the ECO's detailed route re-routed the whole
-block on runs 3 and 4; `FINAL_FROM=9_eco` or `FINAL_FROM=9_eco_shift`
-makes `final` take them. The hold stage in `shift`, global route and the
+`final.v`, `final.gds` and the placement picture, which `make picture`
+redraws from them). `eco` (extraction of the routed
+wires and threshold-voltage swaps on the paths under the setup margin) and
+`eco_shift` (swaps taken back on `shift` hold paths) come between `route`
+and `final`; they route nothing again. The hold stage in `shift`, global route and the
 ECO stages time the registers behind clock gates through run-time copies
 of the kit's sequential views (`flow/icg_arcs.tcl`; `make flow-selftest`
 shows it refusing a bad view).
