@@ -12,7 +12,8 @@ replicas' temperatures. It holds ten SRAM macros and is configured over a
 
 The picture is run 7's final placement (`make picture`), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
-grid left out. Pipeline 0 is placed north and pipeline 1 south, each with
+grid left out. A cell that synthesis left unnamed takes the group of the
+cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each with
 its own position, table and force-bank macros.
 
 **Status: not signed off.** Run 7 takes the RTL of 2ce0a79 (the frozen RTL
@@ -90,6 +91,12 @@ flow through global placement, the self-test of the flow's clock-gate
 timing views (`make flow-selftest`), the early sign-off on the globally
 placed database and the check of that database against the floorplan and
 scan targets. CI fails when either part fails.
+
+On a clean clone of b8fc6b8, `.ci/run` took 34 min 22 s, over the 20 minutes
+that CI aims at. Synthesis took 4.4 min, then the flow part 29.9 min
+(global placement 23.8 min, the early sign-off 3.0 min) beside the function
+part's 7.3 min. The flow ran at its 12 threads while another 12-thread flow
+shared the 15-core machine, at a load average of 4 to 20.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
