@@ -204,3 +204,9 @@ own-checks-selftest:
 	@grep -q 'insertion_skew: PASS, but' $(BUILD)/checks/selftest/listed.log || \
 	  { echo "FAIL: the runner did not name the listed check that passed"; exit 1; }
 	@echo "own-checks-selftest: PASS"
+
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+
+include flow/views.mk

@@ -20,6 +20,15 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# Hand-off views, committed and built by make views from the final database
+[[rebuilt]]
+committed = "views/rxf_unit.lef"
+built = "build/rxf_unit/views/rxf_unit.lef"
+
+[[rebuilt]]
+committed = "views/rxf_unit_*.lib"
+built = "build/rxf_unit/views/rxf_unit_*.lib"
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,110 @@
+# Hand-off views of the final database (included by the Makefile)
+#
+# make -j3 views builds them in build/rxf_unit/views/, make views-update copies the
+# LEF and the Liberty files to views/ for a commit, and make views-report says what
+# they give. Each corner takes sign-off's parasitics of the final layout, so make
+# signoff (or its parasitics check) must have run on the same final.odb. The views
+# take the final products as they are and never run a flow stage.
+
+.PHONY: views views-update views-report views-report-selftest
+
+VIEWS := $(BUILD)/views
+VIEWS_SPEF := $(SIGNOFF_OUT)/parasitics
+VIEW_CORNERS := SS TT FF
+VIEW_SCRIPTS := flow/views.tcl flow/icg_arcs.tcl flow/settings.tcl flow/settings_back.tcl flow/libraries.tcl
+VIEWS_RUN = BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/views.tcl
+COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
+
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+  $(VIEWS)/timing/check_func_SS.tsv $(VIEWS)/timing/check_func_FF.tsv \
+  $(VIEWS)/timing/check_shift_SS.tsv $(VIEWS)/timing/check_shift_FF.tsv
+	python3 scripts/views_sdc.py --compare $(VIEWS)/timing
+	@$(MAKE) --no-print-directory views-report views-report-selftest
+
+# The final database's own products
+# No view names final.gds as a prerequisite, since its rule would run the flow. The
+# final stage writes it after final.odb.
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)/%.spef $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_SPEF)/%.spef:
+	@echo "$@ does not exist: run make signoff on this final.odb first"; exit 1
+
+# LEF abstract
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(VIEW_SCRIPTS)
+	$(call run,views_lef,VIEW_TASK=lef $(VIEWS_RUN))
+
+# Liberty and the functional figures, one session per corner
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/timing/timing_func_%.tsv: $(BUILD)/final.odb $(VIEWS_SPEF)/%.spef \
+  $(VIEW_SCRIPTS) sdc/func.sdc scripts/views_liberty.py scripts/liberty_text.py
+	$(call run,views_func_$*,VIEW_TASK=timing VIEW_MODE=func VIEW_CORNER=$* $(VIEWS_RUN))
+
+$(VIEWS)/timing/timing_shift_%.tsv: $(BUILD)/final.odb $(VIEWS_SPEF)/%.spef $(VIEW_SCRIPTS) sdc/shift.sdc
+	$(call run,views_shift_$*,VIEW_TASK=timing VIEW_MODE=shift VIEW_CORNER=$* $(VIEWS_RUN))
+
+# Integration SDC
+# Maximum delays take the slow corner's clock arrivals and minimum delays the fast one's.
+$(VIEWS)/$(DESIGN)_%.sdc: sdc/%.sdc scripts/views_sdc.py $(VIEWS)/timing/timing_%_SS.tsv $(VIEWS)/timing/timing_%_FF.tsv
+	python3 scripts/views_sdc.py --sdc $< --slow $(VIEWS)/timing/timing_$*_SS.tsv \
+	  --fast $(VIEWS)/timing/timing_$*_FF.tsv --out $@
+
+# Port slack under the integration SDC, for comparison with the mode's own
+$(VIEWS)/timing/check_func_%.tsv: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_SPEF)/%.spef $(VIEW_SCRIPTS)
+	$(call run,views_check_func_$*,VIEW_TASK=check VIEW_MODE=func VIEW_CORNER=$* $(VIEWS_RUN))
+
+$(VIEWS)/timing/check_shift_%.tsv: $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS_SPEF)/%.spef $(VIEW_SCRIPTS)
+	$(call run,views_check_shift_$*,VIEW_TASK=check VIEW_MODE=shift VIEW_CORNER=$* $(VIEWS_RUN))
+
+# Committed views
+# The LEF and the Liberty files are committed, so that integration reads them from the
+# repository; sign-off's rebuilt check holds them equal to the ones built here.
+views-update: views
+	@mkdir -p views
+	cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
+	python3 scripts/views_report.py --lef views/$(DESIGN).lef --views views --sdc sdc/func.sdc \
+	  --clock-report $(BUILD)/reports/clock_report.txt --timing $(VIEWS)/timing --run "$(VIEWS_RUN_NAME)" \
+	  --rst doc/integration_figures.rst
+
+VIEWS_RUN_NAME ?= run 7
+
+# What the views give
+views-report:
+	python3 scripts/views_report.py --lef $(VIEWS)/$(DESIGN).lef --views $(VIEWS) --sdc sdc/func.sdc \
+	  --clock-report $(BUILD)/reports/clock_report.txt --timing $(VIEWS)/timing --report $(VIEWS)/report.txt
+
+# Self-test of the report
+# It passes on the built views, and fails on a Liberty file cut short and on a clock
+# report without the fast corner.
+VIEWS_SELFTEST := $(VIEWS)/selftest
+VIEWS_REPORT_ARGS = --sdc sdc/func.sdc --timing $(VIEWS)/timing
+
+views-report-selftest:
+	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)/cut
+	@python3 scripts/views_report.py --lef $(VIEWS)/$(DESIGN).lef --views $(VIEWS) $(VIEWS_REPORT_ARGS) \
+	  --clock-report $(BUILD)/reports/clock_report.txt > $(VIEWS_SELFTEST)/good.log 2>&1 || \
+	  { echo "FAIL: views_report fails on the built views, see $(VIEWS_SELFTEST)/good.log"; exit 1; }
+	@cp $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS_SELFTEST)/cut/
+	@head -n -40 $(VIEWS)/$(DESIGN)_FF.lib > $(VIEWS_SELFTEST)/cut/$(DESIGN)_FF.lib
+	@if python3 scripts/views_report.py --lef $(VIEWS)/$(DESIGN).lef --views $(VIEWS_SELFTEST)/cut $(VIEWS_REPORT_ARGS) \
+	  --clock-report $(BUILD)/reports/clock_report.txt > $(VIEWS_SELFTEST)/cut.log 2>&1; then \
+	  echo "FAIL: views_report passed a Liberty file cut short"; exit 1; fi
+	@grep -q "^views_report: FAIL: .*$(DESIGN)_FF.lib: unexpected end of file" $(VIEWS_SELFTEST)/cut.log || \
+	  { echo "FAIL: views_report failed without naming the cut file, see $(VIEWS_SELFTEST)/cut.log"; exit 1; }
+	@grep -v '^FF \|^figures FF ' $(BUILD)/reports/clock_report.txt > $(VIEWS_SELFTEST)/clock_report.txt
+	@if python3 scripts/views_report.py --lef $(VIEWS)/$(DESIGN).lef --views $(VIEWS) $(VIEWS_REPORT_ARGS) \
+	  --clock-report $(VIEWS_SELFTEST)/clock_report.txt > $(VIEWS_SELFTEST)/corner.log 2>&1; then \
+	  echo "FAIL: views_report passed a clock report without FF"; exit 1; fi
+	@grep -q "^views_report: FAIL: .*no figures for FF" $(VIEWS_SELFTEST)/corner.log || \
+	  { echo "FAIL: views_report failed without naming the missing corner, see $(VIEWS_SELFTEST)/corner.log"; exit 1; }
+	@echo "views-report-selftest: PASS"
