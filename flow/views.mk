@@ -74,14 +74,15 @@ views-update: views
 	cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
 	python3 scripts/views_report.py --lef views/$(DESIGN).lef --views views --sdc sdc/func.sdc \
 	  --clock-report $(BUILD)/reports/clock_report.txt --timing $(VIEWS)/timing --run "$(VIEWS_RUN_NAME)" \
-	  --rst doc/integration_figures.rst
+	  --signoff-report $(SIGNOFF_OUT)/report.json --rst doc/integration_figures.rst
 
 VIEWS_RUN_NAME ?= run 7
 
 # What the views give
 views-report:
 	python3 scripts/views_report.py --lef $(VIEWS)/$(DESIGN).lef --views $(VIEWS) --sdc sdc/func.sdc \
-	  --clock-report $(BUILD)/reports/clock_report.txt --timing $(VIEWS)/timing --report $(VIEWS)/report.txt
+	  --clock-report $(BUILD)/reports/clock_report.txt --timing $(VIEWS)/timing \
+	  --signoff-report $(SIGNOFF_OUT)/report.json --report $(VIEWS)/report.txt
 
 # Self-test of the report
 # It passes on the built views, and fails on a Liberty file cut short and on a clock

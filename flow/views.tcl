@@ -200,18 +200,38 @@ foreach line $drivers {
 set figures $views/timing/${task}_${mode}_$view_corner.tsv
 file mkdir [file dirname $figures]
 set handle [open $figures.new w]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  puts $handle [format "mean\t%s\t%.3f" $name [mean_clock_arrival $name]]
-}
-foreach key [array names ::clock_arrival::chosen] {
-  lassign [split $key ,] name label
-  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-  foreach side {min max} {
-    dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
-      lassign $edge clock - transition
-      if {$clock ne $name || $transition ne "rise"} continue
-      puts $handle [format "reference\t%s\t%s\t%s\t%.3f" $name $label $side [sta::time_sta_ui $time]]
+# The arrivals that the budgets count from, read with sign-off's helper; the check
+# task's plain SDC does without it.
+if {$task eq "timing"} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $handle [format "mean\t%s\t%.3f" $name [mean_clock_arrival $name]]
+  }
+  # A propagated generated clock's I/O delays count from its arrival at its own
+  # source pin, so that arrival is recorded too.
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    set name [get_name $clock]
+    foreach pin [get_property $clock sources] {
+      set vertex [lindex [$pin vertices] 0]
+      foreach side {min max} {
+        dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
+          lassign $edge found - transition
+          if {$found ne $name || $transition ne "rise"} continue
+          puts $handle [format "source\t%s\t%s\t%.3f" $name $side [sta::time_sta_ui $time]]
+        }
+      }
+    }
+  }
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] name label
+    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+    foreach side {min max} {
+      dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
+        lassign $edge clock - transition
+        if {$clock ne $name || $transition ne "rise"} continue
+        puts $handle [format "reference\t%s\t%s\t%s\t%.3f" $name $label $side [sta::time_sta_ui $time]]
+      }
     }
   }
 }

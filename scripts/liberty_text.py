@@ -61,12 +61,17 @@ def parse(text):
         position += 1
         return word, line
 
+    def peek():
+        if position >= len(stream):
+            raise LibertyError('unexpected end of file')
+        return stream[position][0]
+
     def statement(parent):
         name, line = take()
         word, _ = take()
         if word == ':':
             values = []
-            while stream[position][0] != ';':
+            while peek() != ';':
                 values.append(unquote(take()[0]))
             take(';')
             parent.attributes[name] = ' '.join(values)
@@ -74,7 +79,7 @@ def parse(text):
         if word != '(':
             raise LibertyError(f'line {line}: expected ":" or "(" after {name!r}, found {word!r}')
         args = []
-        while stream[position][0] != ')':
+        while peek() != ')':
             item = take()[0]
             if item != ',':
                 args.append(unquote(item))
@@ -86,7 +91,7 @@ def parse(text):
         if word != '{':
             raise LibertyError(f'line {line}: expected "{{" or ";" after {name}(...), found {word!r}')
         group = Group(name, args, line)
-        while stream[position][0] != '}':
+        while peek() != '}':
             statement(group)
         take('}')
         parent.groups.append(group)

@@ -296,7 +296,7 @@ def main():
         for corner in CORNERS:
             liberty[corner], latency[corner] = read_liberty(Path(options.views) / f'{DESIGN}_{corner}.lib')
             sessions[corner] = read_session(Path(options.timing) / f'timing_func_{corner}.tsv')
-            if set(liberty[corner]) != set(pins):
+            if set(liberty[corner]) - set(supplies) != set(pins):
                 missing = sorted(set(pins) ^ set(liberty[corner]))
                 raise Miss(f'{corner}: the LEF and the Liberty differ in pins, first {missing[:3]}')
             for clock in clocks:
@@ -403,7 +403,10 @@ def main():
                     margin = mean + (hold_budget or 0.0) - value - uncertainty['hold']
                     figure = 'hold'
                     side = 'min'
-                port_slacks = [slacks[name][side] for name in names if side in slacks.get(name, {})]
+                # Ports without an arc in the Liberty (unread inputs, inputs held by case
+                # analysis) have no path, and their port slack means nothing
+                port_slacks = [slacks[name][side] for name in names
+                               if side in slacks.get(name, {}) and kind in liberty[corner][name]]
                 slack = min(port_slacks) if port_slacks else float('nan')
                 short += margin < 0
                 lines.append(f'  {label:34s} {group["direction"][:3]:3s} {clock:7s} {group["value"]:6g} {corner:6s} '
@@ -433,7 +436,9 @@ def write_rst(options, width, height, pin_rows, supply_rows, drop_rows, clock_ro
            '   do not edit.', '']
     out.append(f'Figures of {options.run}. The outline is {width:g} x {height:g} um.')
     out.append('')
-    out += table(['edge', 'layer', 'pins', 'ports'], [list(row) for row in pin_rows])
+    out += table(['edge', 'layer', 'pins', 'ports'],
+                 [[edge, layer, count, re.sub(r'([A-Za-z_][\w\[\]*]*)', r'``\1``', names)]
+                  for edge, layer, count, names in pin_rows])
     out += table(['supply', 'layer', 'straps', 'width (um)', 'pitch (um)', 'first at (um)'],
                  [[name, f'{layer}, {direction}', count, f'{strap:g}', f'{pitch:g}', f'{first:g}']
                   for name, layer, direction, count, strap, pitch, first in supply_rows])
@@ -447,7 +452,8 @@ def write_rst(options, width, height, pin_rows, supply_rows, drop_rows, clock_ro
                   for row in clock_rows])
     rows = []
     for label, corner, figure, value, margin, slack, *rest in budget_rows:
-        if value is None:
+        # Setup and clock-to-output bind at SS, hold at FF
+        if value is None or corner != ('FF' if figure == 'hold' else 'SS'):
             continue
         rows.append([f'``{label}``', f'{rest[0]:g} ({rest[1]})', corner, figure, f'{value:.1f}', f'{margin:.1f}',
                      f'{slack:.1f}'])

@@ -9,6 +9,7 @@ from pathlib import Path
 HELPER = re.compile(r'^\s*source\s+/opt/signoff/sdc\.tcl\s*$')
 REFERENCE = re.compile(r'^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$')
 DELAY = re.compile(r'^(\s*set_(input|output)_delay\s+)\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+)\s+(.*)$')
+GENERATED = re.compile(r'^\s*create_generated_clock\s+-name\s+(\w+)')
 FOREIGN = re.compile(r'at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$|clock_arrival')
 
 # The binding check of each corner, as compared
@@ -24,6 +25,7 @@ def fail(text):
 def read_figures(path):
     """References {clock: {side: ps}}, means {clock: ps} and slack {(port, side): ps} of a session."""
     references, means, slacks = {}, {}, {}
+    sources = {}
     if not Path(path).is_file():
         fail(f'{path} does not exist')
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -31,6 +33,8 @@ def read_figures(path):
         try:
             if fields[0] == 'reference' and len(fields) == 5:
                 references.setdefault(fields[1], {})[fields[3]] = float(fields[4])
+            elif fields[0] == 'source' and len(fields) == 4:
+                sources.setdefault(fields[1], {})[fields[2]] = float(fields[3])
             elif fields[0] == 'mean' and len(fields) == 3:
                 means[fields[1]] = float(fields[2])
             elif fields[0] == 'slack' and len(fields) == 4:
@@ -39,6 +43,9 @@ def read_figures(path):
                 fail(f'{path}:{number}: cannot read {line!r}')
         except ValueError:
             fail(f'{path}:{number}: cannot read {line!r}')
+    for clock, sides in sources.items():
+        for side, time in sides.items():
+            references.setdefault(clock, {})[f'source_{side}'] = time
     return references, means, slacks
 
 
@@ -54,12 +61,17 @@ def write(options):
     mode = Path(options.sdc).stem
     clocks = {}
     lines = []
+    propagated = False
+    generated = set()
     for number, line in enumerate(Path(options.sdc).read_text().splitlines(), 1):
         if HELPER.match(line):
             continue
         if line.startswith('# Port budgets'):
             lines.append('# Port budgets, as delays on the clock edge at the clk pin')
             continue
+        match = GENERATED.match(line)
+        if match:
+            generated.add(match.group(1))
         match = REFERENCE.match(line)
         if match:
             clocks[match.group(1)] = match.group(2)
@@ -73,39 +85,49 @@ def write(options):
 
             # An input arrives its delay after the reference register's clock; an output's
             # delay is taken off that clock's arrival. Maximum delays bind at the slow corner
-            # and minimum delays at the fast one, and each takes the side of the reference
-            # arrival that sign-off's timer takes there.
-            if side == 'max':
-                reference = arrival(slow, clock, 'max' if direction == 'input' else 'min', options.slow)
-            else:
-                reference = arrival(fast, clock, 'min' if direction == 'input' else 'max', options.fast)
+            # and minimum delays at the fast one, with the late and the early arrival as
+            # sign-off's timer takes them. A generated clock's delays already count from its
+            # arrival at its own source pin, which is taken off.
+            figures, path = (slow, options.slow) if side == 'max' else (fast, options.fast)
+            reference = arrival(figures, clock, side, path)
+            if clock in generated:
+                reference -= arrival(figures, clock, f'source_{side}', path)
             delay = float(value) + reference if direction == 'input' else float(value) - reference
             lines.append(f'{head}-clock {clock} -{side} {delay:.1f} {ports}')
             continue
+        if line.startswith('set_clock_uncertainty') and not propagated:
+            # Sign-off's helper propagates the clocks once the tree is built; the plain
+            # file must say it itself.
+            lines += ['# The block\'s clock tree is built', 'set_propagated_clock [all_clocks]', '']
+            propagated = True
         if FOREIGN.search(line):
             fail(f'{options.sdc}:{number}: cannot write {line.strip()!r} as plain SDC')
         lines.append(line)
 
     if not clocks:
         fail(f'{options.sdc}: no at_mean_arrival reference')
+    if not propagated:
+        fail(f'{options.sdc}: no set_clock_uncertainty line to put set_propagated_clock before')
     if lines and lines[0].startswith('# rxf_unit'):
         lines.pop(0)
     while lines and not lines[0].strip():
         lines.pop(0)
     summary = []
     for clock in sorted(set(clocks.values())):
-        summary.append(f'#   {clock}: {arrival(slow, clock, "max", options.slow):.1f} ps late and '
-                       f'{arrival(slow, clock, "min", options.slow):.1f} ps early at SS, '
-                       f'{arrival(fast, clock, "max", options.fast):.1f} and '
-                       f'{arrival(fast, clock, "min", options.fast):.1f} ps at FF '
-                       f'(mean {slow_means.get(clock, float("nan")):.1f} and {fast_means.get(clock, float("nan")):.1f} ps)')
+        text = (f'#   {clock}: {arrival(slow, clock, "max", options.slow):.1f} ps late at SS, '
+                f'{arrival(fast, clock, "min", options.fast):.1f} ps early at FF')
+        if clock in generated:
+            text += (f', less its arrival at its source pin, {arrival(slow, clock, "source_max", options.slow):.1f} '
+                     f'and {arrival(fast, clock, "source_min", options.fast):.1f} ps')
+        summary.append(text)
     header = [f'# rxf_unit, {mode} mode, for integration (ps, fF)',
               f'# Generated by scripts/views_sdc.py (make views) from sdc/{mode}.sdc and the final',
               '# layout\'s clock arrivals; do not edit.',
               '#',
-              '# Port delays count from the clock edge at the clk pin. Each budget counts from the',
-              '# clock arrival at the registers, so that arrival is added to input delays and taken',
-              '# off output delays: the slow corner\'s for -max, the fast corner\'s for -min.',
+              '# Port delays count from the clock edge at the clk pin, or for a generated clock at',
+              '# its source pin. Each budget counts from the clock arrival at a register near the',
+              '# mean, so that arrival is added to input delays and taken off output delays: the',
+              '# late arrival at the slow corner for -max, the early one at the fast corner for -min.',
               '# Arrivals at the reference register:'] + summary + ['']
     Path(options.out).write_text('\n'.join(header + lines) + '\n')
     print(f'views_sdc: {options.out}')

@@ -114,6 +114,15 @@ signoff/rxf_unit.toml` in full, then every own check and self-test
 when `signoff` fails, when an own check fails that `signoff/pending` does
 not list, or when a listed own check passes.
 
+`make -j3 views` writes the hand-off views from the final database and
+sign-off's parasitics into `build/rxf_unit/views/` (GDS, LEF, Liberty and
+SPEF per corner, netlist, and an SDC per mode for integration), compares
+the integration SDC's port slack with the modes' own, and runs
+`views-report` and its self-test. `make -j3 views-update` also copies the
+LEF and the Liberty views to `views/` for a commit and writes the figures
+of the integration notes. Both take the flow's products as they are and
+run no flow stage, so `make signoff` comes first.
+
 ## What was run and what was not
 
 Run 7 ran as `make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12
