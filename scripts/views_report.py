@@ -262,7 +262,7 @@ def read_session(path):
                 means[fields[1]] = float(fields[2])
             elif fields[0] == 'slack' and len(fields) == 4:
                 slacks[fields[1]][fields[2]] = float(fields[3])
-            elif fields[0] != 'reference':
+            elif fields[0] not in ('reference', 'source'):
                 raise ValueError
         except ValueError:
             raise Miss(f'{path}:{number}: cannot read {line!r}')

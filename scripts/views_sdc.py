@@ -144,8 +144,12 @@ def compare(directory):
             ports = {port for port, kind in own if kind == side}
             if not ports:
                 fail(f'timing_{mode}_{corner}.tsv: no {side} port slack')
-            if ports != {port for port, kind in plain if kind == side}:
-                misses.append(f'{mode} {corner}: the two SDCs constrain different ports')
+            # An unread input has no path; the mode's own constraints leave its slack
+            # infinite, while the plain delay gives it a number. Only the own ports count.
+            lost = ports - {port for port, kind in plain if kind == side}
+            if lost:
+                misses.append(f'{mode} {corner}: no {side} slack under the integration SDC at {sorted(lost)[0]}'
+                              f' and {len(lost) - 1} more')
                 continue
             for port in sorted(ports):
                 difference = plain[(port, side)] - own[(port, side)]
