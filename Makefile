@@ -181,7 +181,8 @@ include scripts/reports.mk
 # ---------------------------------------------------------------------------
 # Sign-off
 # make signoff builds the flow to GDS (a stage reruns only when the content of an
-# input changed), runs the sign-off command in full, and then the project's own checks
+# input changed) and the LEF and Liberty views that sign-off holds equal to the
+# committed ones, runs the sign-off command in full, and then the project's own checks
 # and their self-tests on what it judged. The command exits non-zero when a failed
 # check is not on its pending list; signoff_checks.sh does the same for the own checks
 # with signoff/pending. Either failure fails the target, after both have run.
@@ -194,6 +195,7 @@ OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_b
 .PHONY: signoff own-checks
 
 signoff: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory -j3 $(REBUILT_VIEWS)
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -2,18 +2,23 @@
 #
 # make -j3 views builds them in build/rxf_unit/views/, make views-update copies the
 # LEF and the Liberty files to views/ for a commit, and make views-report says what
-# they give. Each corner takes sign-off's parasitics of the final layout, so make
-# signoff (or its parasitics check) must have run on the same final.odb. The views
-# take the final products as they are and never run a flow stage.
+# they give. Each corner takes sign-off's parasitics of the final layout, from a run of
+# its parasitics check alone into a folder of its own, which the whole sign-off run
+# does not empty. make signoff builds the LEF and the Liberty files ahead of the whole
+# run, so that its rebuilt check compares them with the committed ones. The report
+# reads the whole run's report and the clock report, so make views comes after make
+# signoff. The views take the final products as they are and never run a flow stage.
 
 .PHONY: views views-update views-report views-report-selftest
 
 VIEWS := $(BUILD)/views
-VIEWS_SPEF := $(SIGNOFF_OUT)/parasitics
+VIEWS_SIGNOFF := build/signoff/views
+VIEWS_SPEF := $(VIEWS_SIGNOFF)/parasitics
 VIEW_CORNERS := SS TT FF
 VIEW_SCRIPTS := flow/views.tcl flow/icg_arcs.tcl flow/settings.tcl flow/settings_back.tcl flow/libraries.tcl
 VIEWS_RUN = BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/views.tcl
 COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
+REBUILT_VIEWS := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
@@ -38,8 +43,11 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)/%.spef $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_SPEF)/%.spef:
-	@echo "$@ does not exist: run make signoff on this final.odb first"; exit 1
+$(VIEWS_SIGNOFF)/report.json: $(BUILD)/final.odb
+	$(SIGNOFF) --only parasitics --out $(VIEWS_SIGNOFF)
+
+$(VIEWS_SPEF)/%.spef: $(VIEWS_SIGNOFF)/report.json
+	@test -s $@ || { echo "$@ was not written by the parasitics check"; exit 1; }
 
 # LEF abstract
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(VIEW_SCRIPTS)
