@@ -8,7 +8,7 @@ and what its ports need. The ports and their behaviour are in the interface
 document, and the budgets behind the timing in the specification.
 
 Every figure below comes from the views of one run, in the table at the
-end, which ``make views-update`` writes. The figures are those of run 7
+end, which ``make integration-figures`` writes. The figures are those of run 7
 until the release run replaces them.
 
 Outline and pins
@@ -170,22 +170,23 @@ Views and how to rebuild them
      - no
 
 The views are made from the final database of the flow and the parasitics
-that sign-off extracts from it, so a run first goes through sign-off and
-the clock report:
+that sign-off extracts from it. The LEF and the Liberty views come first,
+because the whole sign-off run holds the committed ones equal to them, and
+the figures come last, because they read the sign-off and clock reports:
 
 .. code-block:: sh
 
+   make final
+   make -j3 views-update
+   git add views && git commit
    make signoff
-   make -j3 views-update VIEWS_RUN_NAME="run 8"
-   signoff run signoff/rxf_unit.toml --only rebuilt --out build/signoff/rebuilt
-   git add views doc/integration_figures.rst
+   make -j3 views
+   make integration-figures VIEWS_RUN_NAME="run 8"
+   git add doc/integration_figures.rst
 
-``make -j3 views`` alone builds every view in ``build/rxf_unit/views/``,
-checks the integration SDC against the modes' own constraints, and writes
-the report below (``build/rxf_unit/views/report.txt``). ``make
-views-update`` also copies the LEF and the Liberty views to ``views/`` and
-writes the table. Sign-off's ``rebuilt`` check holds the committed views
-equal to the built ones.
+``make -j3 views`` builds every view in ``build/rxf_unit/views/``, checks
+the integration SDC against the modes' own constraints, and writes the
+report below (``build/rxf_unit/views/report.txt``).
 
 Figures
 -------

@@ -1,15 +1,15 @@
 # Hand-off views of the final database (included by the Makefile)
 #
 # make -j3 views builds them in build/rxf_unit/views/, make views-update copies the
-# LEF and the Liberty files to views/ for a commit, and make views-report says what
-# they give. Each corner takes sign-off's parasitics of the final layout, from a run of
+# LEF and the Liberty files to views/ for a commit, make integration-figures writes the
+# figures of the integration notes, and make views-report says what the views give. Each corner takes sign-off's parasitics of the final layout, from a run of
 # its parasitics check alone into a folder of its own, which the whole sign-off run
 # does not empty. make signoff builds the LEF and the Liberty files ahead of the whole
 # run, so that its rebuilt check compares them with the committed ones. The report
 # reads the whole run's report and the clock report, so make views comes after make
 # signoff. The views take the final products as they are and never run a flow stage.
 
-.PHONY: views views-update views-report views-report-selftest
+.PHONY: views views-update integration-figures views-report views-report-selftest
 
 VIEWS := $(BUILD)/views
 VIEWS_SIGNOFF := build/signoff/views
@@ -77,9 +77,14 @@ $(VIEWS)/timing/check_shift_%.tsv: $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS_SPEF)/%.
 # Committed views
 # The LEF and the Liberty files are committed, so that integration reads them from the
 # repository; sign-off's rebuilt check holds them equal to the ones built here.
-views-update: views
+# views-update copies them and needs only the parasitics, so that it can run ahead of the
+# whole sign-off run. integration-figures writes the figures table of the integration
+# notes from the views, the clock report and the whole run's report.
+views-update: $(REBUILT_VIEWS)
 	@mkdir -p views
-	cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
+	cp $(REBUILT_VIEWS) views/
+
+integration-figures: views
 	python3 scripts/views_report.py --lef views/$(DESIGN).lef --views views --sdc sdc/func.sdc \
 	  --clock-report $(BUILD)/reports/clock_report.txt --timing $(VIEWS)/timing --run "$(VIEWS_RUN_NAME)" \
 	  --signoff-report $(SIGNOFF_OUT)/report.json --rst doc/integration_figures.rst

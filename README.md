@@ -134,10 +134,13 @@ not list, or when a listed own check passes.
 sign-off's parasitics into `build/rxf_unit/views/` (GDS, LEF, Liberty and
 SPEF per corner, netlist, and an SDC per mode for integration), compares
 the integration SDC's port slack with the modes' own, and runs
-`views-report` and its self-test. `make -j3 views-update` also copies the
-LEF and the Liberty views to `views/` for a commit and writes the figures
-of the integration notes. Both take the flow's products as they are and
-run no flow stage, so `make signoff` comes first.
+`views-report` and its self-test. `make -j3 views-update` copies the LEF
+and the Liberty views to `views/` for a commit, and `make
+integration-figures` writes the figures of the integration notes. None of
+them runs a flow stage. `make signoff` builds the LEF and the Liberty views
+itself before the whole `signoff` run, whose `rebuilt` check holds the
+committed ones equal to them, and `make views` comes after it, since its
+report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
