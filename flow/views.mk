@@ -43,11 +43,14 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)/%.spef $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_SIGNOFF)/report.json: $(BUILD)/final.odb
-	$(SIGNOFF) --only parasitics --out $(VIEWS_SIGNOFF)
+# One run writes the three corners' parasitics. They are kept, since make would
+# otherwise delete them as intermediate files of the views.
+$(VIEW_CORNERS:%=$(VIEWS_SPEF)/%.spef) &: $(BUILD)/final.odb
+	signoff run signoff/rxf_unit.toml -j 4 --only parasitics --out $(VIEWS_SIGNOFF)
+	@for file in $(VIEW_CORNERS:%=$(VIEWS_SPEF)/%.spef); do \
+	  test -s $$file || { echo "$$file was not written by the parasitics check"; exit 1; }; done
 
-$(VIEWS_SPEF)/%.spef: $(VIEWS_SIGNOFF)/report.json
-	@test -s $@ || { echo "$@ was not written by the parasitics check"; exit 1; }
+.PRECIOUS: $(VIEW_CORNERS:%=$(VIEWS_SPEF)/%.spef)
 
 # LEF abstract
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(VIEW_SCRIPTS)

@@ -115,3 +115,57 @@ What changed
   are swapped back, in ``func`` and then in ``shift``. Nothing is routed
   again. On run 7's routed database the swaps took TNS from -13.5 ns to
   -7.1 ns at an unchanged WNS of -59.7 ps (2,020 cells, SLVT share 12.1%).
+* The outline is fixed at run 7's die, and the swap-log words keep their
+  27 informative bits (89cea11). Synthesis now names the log flops as the
+  RTL does: ``log_entry[0][8]`` takes ``step_entry[13]``.
+
+Stage figures
+-------------
+
+From the stage reports and logs, at 12 threads, with other jobs on the
+machine during placement (SS unless named; the flow's own estimates up to
+detailed routing, then its extraction)::
+
+   synthesis            77,471 cells, 13,809 um2 (run 7: 77,859)
+   floorplan            fixed die 182.088 x 152.550 um, 52.9% utilization
+   global placement     1,464 s; detailed placement 900 s
+   detailed placement   setup WNS -54.7 ps, 48 endpoints under the margin
+                        after repair (run 7: -56.4 ps, 944)
+   clock tree           2,821 s; registers 251 to 342 ps (spread 90 ps),
+                        macros 251 to 275 ps, control subtree 163 ps;
+                        setup WNS -48.3 ps, TNS -2.1 ns (run 7: -54.8 ps,
+                        -7.7 ns); 364 hold buffers; 89,830 cells
+   shift hold repair    171 s; FF hold -23.2 ps before, +9.6 ps after,
+                        747 hold buffers
+   global route         1,052 s; setup WNS -49.3 ps placed, -72.9 ps
+                        routed (run 7: -84.3 ps), 0 overflow, 523,257 um;
+                        543 hold buffers; 91,123 cells
+   detailed route       2,049 s; 0 violations
+   ECO, func            188 s; extracted setup WNS -34.6 ps, TNS -2.7 ns
+                        before the swaps and -34.6 ps, -1.6 ns after; 461
+                        swaps in the first round, 10 in three more, 22
+                        swapped back on hold; 449 cells SLVT by the ECO,
+                        share 10.5%
+   ECO, shift           148 s; no swap taken back; hold WNS -3.2 ps at SS
+                        and -1.9 ps at FF on the extraction
+   final                92 s
+
+The ECO's swaps ended where the remaining paths had no LVT cell left. The
+worst two groups after it, on the flow's extraction:
+
+* ``s_axi_rdata`` and ``s_axi_rvalid`` (-34.6 ps): the response masks are
+  launched by ``u_clock_reset.ctl_data_enable`` and ``ctl_out_enable``,
+  ``clk`` registers behind a register clock gate (arrival 294.7 ps), and
+  the port budget counts from the ``ctl_clk`` reference register
+  ``u_axi_regs.arready`` (about 210 ps). The 170 ps that the budget leaves
+  inside assumed the two at the same time. Moving that one gate's clock
+  pin two tree levels up, tried on this run's tree database, took the
+  worst setup slack through the mask registers from -50.0 ps to +16.5 ps
+  on the placement estimate, and its hold at FF from -35.4 ps to -71.8 ps
+  on the flow's two-corner estimate, which is pessimistic for the divided
+  clock. That needs sign-off's single-corner hold before it is taken.
+* ``pipe[0].u_pipe.s10_accumulator[1]`` (-19.4 ps): from the force bank's
+  read data (read gate at 235.0 ps, two levels above its leaf) through a
+  25-cell adder and saturation cone, all SLVT, to registers clocked at
+  235.2 ps. Clock and VT have nothing left here; the cone's placement and
+  structure do.
