@@ -40,6 +40,7 @@ $(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl flow/icg_arcs.tcl $(BAC
 	$(stamp)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
+	$(call run,9_eco_extract,ECO_MODE=extract $(OPENROAD) flow/eco.tcl)
 	$(call run,9_eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE

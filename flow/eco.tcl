@@ -2,7 +2,7 @@
 #
 # An LVT cell and its SLVT twin share footprint, pins and routing obstructions, so a
 # swap between them leaves every routed wire valid and nothing is routed again. The
-# functional round (9_route to 9_eco) extracts the routed wires, swaps the LVT
+# functional round (9_route to 9_eco) reads the routed wires' parasitics, swaps the LVT
 # combinational cells on the paths under the setup margin at SS to SLVT, up to the
 # SLVT share of the specification, and then swaps back any such cell that lies on a
 # path under the hold margin at FF. The shift round (9_eco to 9_eco_shift) reads the
@@ -22,7 +22,11 @@ source flow/icg_arcs.tcl
 source flow/open.tcl
 source flow/back_report.tcl
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set spef $build/9_eco_extracted.spef
 switch $eco_mode {
+  extract {
+    load_design $build/9_route.odb
+  }
   func {
     set eco_input 9_route
     set eco_output 9_eco
@@ -34,19 +38,26 @@ switch $eco_mode {
     load_shift_design $build/$eco_input.odb
   }
   default {
-    utl::error FLW 47 "ECO_MODE is $eco_mode, not func or shift"
+    utl::error FLW 47 "ECO_MODE is $eco_mode, not extract, func or shift"
   }
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Extracted parasitics at both corners
-# The kit's extraction rules have one corner, which serves both timing corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${eco_output}_extracted.spef
+# Extracted parasitics
+# The extraction runs in a session of its own, which writes only the SPEF: it re-encodes
+# the routed wires in the database, and on run 8 a database written after it lost
+# wires and line-end extensions (21,434 V1 enclosure markers in the DRC deck, 11 wires
+# missing from the GDS). The kit's extraction rules have one corner, which serves both
+# timing corners, and the swaps change no wire.
+if {$eco_mode eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
 foreach corner [list $corner_slow $corner_fast] {
-  read_spef -corner $corner $build/${eco_output}_extracted.spef
+  read_spef -corner $corner $spef
 }
 report_slack ${eco_output}_before
 
