@@ -84,10 +84,12 @@ the cases R12 to R14.
        balancing, with a written budget.
      - insertion and skew report (``scripts/clock_report.tcl``), one
        session per corner, with the tap, the divider and mux, and the
-       control subtree reported apart. On run 7 after routing, at SS: ``ctl_clk``
-       359.2 ps against 420 ps, tap 85.1 ps, divider and mux 119.8 ps
-       (within budget) and control subtree 154.3 ps (4 ps over its
-       150 ps budget, listed as open; run 4: 155.2 ps)
+       control subtree reported apart. On run 8 after routing, at SS: ``ctl_clk``
+       356.3 ps against 420 ps, tap 85.8 ps, divider and mux 107.5 ps
+       (within budget) and control subtree 162.9 ps (13 ps over its
+       150 ps budget, listed as open; run 7: 154.3 ps), since the control
+       tree's gated registers now come one gate delay after its ungated
+       ones
    * - R7
      - The slot B accumulate stage is short, about 61% of the period,
        while every logic stage must use at least 70% on the routed
@@ -98,10 +100,10 @@ the cases R12 to R14.
      - stage-balance report (``scripts/stage_balance.tcl``) with the clone
        list; the accumulate is split into an A and a B adder, and the
        contribution reaches it in three parts (run 2). On the routed
-       database of run 7 every pipeline logic stage uses 84.8% to 97.7% of
-       the period, and the report passes (run 4: 87.3% to 96.4%). The clone
+       database of run 8 every pipeline logic stage uses 79.9% to 95.6% of
+       the period, and the report passes (run 7: 84.8% to 97.7%). The clone
        list shows the per-axis share selects of a1caa59 at 40 loads each,
-       and ``s9_b`` at 372 (610 on run 4)
+       and ``s9_b`` at 369 and 371 (610 on run 4)
    * - R8
      - i-force saturation depends on grouping: 32 contributions of +2^35 in
        one pipeline and 32 of -2^35 in the other give -1 with saturated

@@ -169,3 +169,124 @@ worst two groups after it, on the flow's extraction:
   25-cell adder and saturation cone, all SLVT, to registers clocked at
   235.2 ps. Clock and VT have nothing left here; the cone's placement and
   structure do.
+
+The ECO's database and the GDS
+------------------------------
+
+The first ECO wrote its database in the session that had run
+``extract_parasitics``, and the extraction re-encodes the routed wires in
+place: the detailed router's separate segments of a net came back as one
+path, for example for ``_000042_``::
+
+   9_route.odb   ROUTED M2 ( 137925 119493 ) ( 138429 * )
+                 NEW M3 ( 137925 119493 ) ( * 120105 ) ...
+   9_eco.odb     ROUTED M1 ( 137349 120105 ) VIA12 ( 137925 * ) VIA23 ...
+
+Sign-off on that GDS failed routing, DRC and LVS, none of which had failed
+on run 7's GDS from the detailed route::
+
+   FAIL lvs    gds/wires: 11 wires, vias or pins of the database are missing
+               from the GDS
+   FAIL drc    V1.M2.EN.2: 21434, M3.S.6: 955, M2.S.6: 138, V1.S.3: 5,
+               M4.S.2: 2
+   FAIL routing  Corner_Spacing on M2 to M7: 5,316 in all
+
+The markers sat at the pins of every kind of cell across the die. The
+extraction now runs in a session of its own that writes only the SPEF,
+and the swap rounds read it into the routed database as it is (993a305).
+The swaps and slacks came out the same, and ``final``, the views and the
+sign-off run were made again on that database.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12 --record'``
+on 38c42f9, on this run's ``final.odb``, ``final.gds`` and ``1_synth.v``::
+
+   SIGNOFF OPEN rxf_unit (not signed off): 27 passed; open: slack, clocks;
+   not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, SS unless named)
+     - run 7
+     - run 8
+   * - setup WNS, ``func``
+     - -59.7 ps, 765 endpoints
+     - -19.4 ps, 40 endpoints
+   * - setup TNS
+     - -12.7 ns
+     - -0.55 ns
+   * - hold WNS, every mode and corner
+     - +0.1 ps
+     - -2.9 ps (``shift`` SS), -2.1 ps (``shift`` FF); ``func`` +3.5 ps
+   * - ``rtl``
+     - 408 registers differ
+     - pass
+   * - clock insertion, registers and macros
+     - 402.2 ps
+     - 328.5 ps
+   * - clock skew, SS / TT / FF
+     - 120.4 / 100.0 / 90.4 ps
+     - 95.2 / 77.0 / 69.1 ps
+   * - control subtree
+     - 154.3 ps
+     - 162.9 ps
+   * - cells after routing
+     - 94,005
+     - 91,123
+   * - SLVT share
+     - 10.00%
+     - 10.54%
+   * - power (TT, workload)
+     - 31.30 mW
+     - 31.62 mW
+   * - IR drop, VDD / VSS
+     - 0.91% / 1.01%
+     - 0.80% / 0.94%
+
+What stays open:
+
+* slack: the 40 setup endpoints are all ``pipe[0].u_pipe.s10_accumulator[1]``
+  (worst ``rdata_out[40]`` of ``u_frc_a`` to bit 18). The two hold misses
+  are the scan inputs ``scan_in[0]`` into ``u_pos_in.entry[0][72]`` and
+  ``scan_in[1]`` into ``u_scheduler.issue_atom_a[198]``, the first flops
+  of their chains, which sit behind register clock gates about 70 ps after
+  the mean arrival that the ports' budgets count from. The shift hold stage
+  had left them above its 15 ps margin on the placement estimate.
+* clocks: clock slew at TT is 68.8 ps against 60 ps on 17 of 9,946 clock
+  pins, the registers of ``u_energy.high[0]`` behind one ``ICGx3`` copy
+  that drives them with no buffer. SS and FF pass, and so does port skew.
+
+The ``func`` response masks, which the flow's extraction put at -34.6 ps
+against its own port reference, pass in sign-off at +40.2 ps.
+
+``rtl`` now proves every port, output, clock, reset and all 1,030 macro
+inputs, and 9,994 of 10,002 registers. The other 8 compare points
+(``pipe[0].u_pipe.s6_energy_low[27]`` and ``[28]``,
+``s6_force_low[27]`` and five more) rest on 20,000 random cycles, in which
+no difference was found; run 7's 70 undecided registers and 18 undecided
+table-macro inputs are decided. Figures went to ``runs/signoff.csv`` with
+``--record``.
+
+Own checks
+----------
+
+From ``make own-checks`` in the same ``make signoff``, on sign-off's SS
+parasitics:
+
+* utilization: 57.2% of the core less macros and halos, 91,123 cells,
+  SLVT share 10.54% (limit 32%), starting utilization 52.9% on the fixed
+  outline: pass.
+* insertion and skew: fail, listed. Insertion 328.5 ps is within 350 ps,
+  ``ctl_clk`` 356.3 ps, tap 85.8 ps and divider and mux 107.5 ps are within
+  budget; skew 95.2 ps at SS (from ``pipe[0].u_pipe.s3_cross[0][16]`` at
+  233.3 ps to ``pipe[1].u_pipe.s11_share_b[0][22]`` at 328.5 ps) and the
+  control subtree 162.9 ps are over. The gate delay between gated and
+  ungated registers (about 35 ps) comes on top of the builder's 50 to
+  60 ps spread of leaf arrivals, and the control tree's gated registers
+  arrive about 50 ps after its ungated ones.
+* stage balance: pass; every pipeline logic stage uses 79.9% to 95.6% of
+  the period.
+* macro power: pass; 0.43 to 0.98 mW per macro, 7.74 mW in all.

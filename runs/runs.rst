@@ -81,3 +81,15 @@ clocks until the tree exists.
      - 0 (M2 47.7%, M3 39.1%)
      - 0 router markers; deck clean (drc check)
      - 12,287 (94,005 cells)
+   * - run 8 (``run8.rst``)
+     - 38c42f9 (RTL 89cea11), ``final`` from the ECO's shift round
+     - routed, filled, GDS, whole sign-off run and own checks, from an
+       emptied build folder; release 1.0
+     - -19.4 (extracted, sign-off), 40 endpoints; -72.9 (global-route
+       estimate)
+     - -0.55 (extracted)
+     - -2.9 (shift SS) and -2.1 (shift FF), one scan-in path each; func
+       +3.5, extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 12,020 (91,123 cells)
