@@ -8,8 +8,8 @@ and what its ports need. The ports and their behaviour are in the interface
 document, and the budgets behind the timing in the specification.
 
 Every figure below comes from the views of one run, in the table at the
-end, which ``make integration-figures`` writes. The figures are those of run 7
-until the release run replaces them.
+end, which ``make integration-figures`` writes. They are those of run 8,
+the run of release 1.0.
 
 Outline and pins
 ----------------

@@ -24,7 +24,8 @@ views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
   $(VIEWS)/timing/check_func_SS.tsv $(VIEWS)/timing/check_func_FF.tsv \
-  $(VIEWS)/timing/check_shift_SS.tsv $(VIEWS)/timing/check_shift_FF.tsv
+  $(VIEWS)/timing/check_shift_SS.tsv $(VIEWS)/timing/check_shift_FF.tsv \
+  $(foreach mode,func shift,$(VIEWS)/timing/timing_$(mode)_SS.tsv $(VIEWS)/timing/timing_$(mode)_FF.tsv)
 	python3 scripts/views_sdc.py --compare $(VIEWS)/timing
 	@$(MAKE) --no-print-directory views-report views-report-selftest
 

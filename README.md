@@ -8,60 +8,85 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 7 placement by unit](runs/run7_layout.png)
+![Run 8 placement by unit](runs/run8_layout.png)
 
-The picture is run 7's final placement (`make picture`), with each standard
+The picture is run 8's final placement (`make picture`), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
-cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each with
-its own position, table and force-bank macros.
+cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
+with its own position banks (west), table (middle, against the outer edge)
+and force banks (east).
 
-**Status: not signed off.** Run 7 takes the RTL of 2ce0a79 (the frozen RTL
-with the changes after the freeze that the specification lists under "RTL
-freeze") from synthesis to a routed, filled GDS as one `make signoff`, with
-the whole `signoff` run and every own check (`runs/run7.rst`). `signoff`
-ends in SIGNOFF OPEN: 26 checks pass, hold, routing, DRC, IR drop, LVS,
-equivalence and the electrical checks among them. Open: setup at SS
-misses by 59.7 ps over 765 endpoints, 408 registers of the control port's
-swap log differ from the RTL in the proof against it, and the clock tree is
-over its insertion and skew limits (figures below, causes in
-`signoff/pending`).
+**Status: release 1.0, not signed off.** Run 8 (`runs/run8.rst`) takes the
+frozen RTL with its listed changes from synthesis to a routed, filled GDS
+on the fixed outline. `signoff` ends in SIGNOFF OPEN: every check passes
+except the slack check (setup -19.4 ps at SS over 40 endpoints of one
+accumulator, hold -2.9 ps and -2.1 ps on two scan-in paths in `shift`) and
+the clocks check (clock slew at TT on 17 pins), which `signoff/pending`
+lists with their causes. Of the project's own checks,
+only the clock tree's skew and control subtree are over their limits
+(skew 95.2 ps against 80 ps at SS, control subtree 162.9 ps against 150 ps).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | -59.7 ps extracted, 765 endpoints, TNS -12.7 ns (sign-off slack check); -84.3 ps on the global-route estimate; run 4: -48.2 ps | run 7, e2b757b (RTL 2ce0a79) |
-| placed timing | WNS no worse than -50 ps at SS | -56.4 ps (run 7), -23.4 ps (run 6, a netlist of the same logic), -41.6 ps (run 4) | runs 4, 6 and 7 |
-| hold | slack >= 0 in every mode and corner | +0.1 ps, the worst of `func` and `shift` at every corner, extracted (run 4: -20.2 ps in `shift`) | run 7, sign-off slack check |
-| output budgets | every port within its budget | pass | run 7, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 7, sign-off electrical check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 7's sign-off |
-| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 2ce0a79 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,859 at synthesis; 94,005 after the tree, repair and routing | run 7 |
-| utilization | 53% at the floorplan, 1.2:1 | 53.0% at the floorplan; 58.4% of the core less macros and halos after routing | run 7, `make report-utilization` |
-| SLVT share | at most 32% of cells | 10.00% | run 7, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 7 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 402.2 ps at a register-file write clock; `ctl_clk` 359.2 ps (run 4: 386.9 ps) | run 7, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 120.4 ps at SS, 100.0 ps at TT, 90.4 ps at FF (macros included; run 4: 95.9 ps at SS) | run 7, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.1, 119.8, 154.3 ps | run 7, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 (M2 47.7%, M3 39.1%) | run 7 |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 7, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 7, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass | run 7 |
-| proof against the RTL | pass | 408 `u_axi_regs` registers (swap log bits 3 to 26, read data) differ; synthesis dropped the log's five zero bits and renumbered its flops, so the proof pairs the wrong ones | run 7, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.91%, VSS 1.01% | run 7, sign-off ir check |
-| power | (figure) | 31.30 mW on the workload (TT) | run 7, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 7, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 84.8% to 97.7% | run 7, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 7, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 7, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each) | RTL of 89cea11, `make reset-random-sim` |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 7, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 7, sign-off mutants check |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | -19.4 ps extracted, 40 of 20,894 endpoints, all `pipe[0].u_pipe.s10_accumulator[1]`, TNS -0.55 ns (sign-off slack check); -72.9 ps on the global-route estimate; run 7: -59.7 ps over 765 endpoints | run 8, 38c42f9 |
+| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (run 8), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 8 |
+| hold | slack >= 0 in every mode and corner | `func` +3.5 ps (worst corner); `shift` -2.9 ps at SS and -2.1 ps at FF, one scan-in path each | run 8, sign-off slack check |
+| output budgets | every port within its budget | pass (the response masks +40.2 ps at SS) | run 8, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 8, sign-off electrical check |
+| clock slew | sign-off's clock limits | 68.8 ps at TT against 60 ps on 17 clock pins behind one gate copy; SS and FF pass | run 8, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 8's sign-off |
+| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 89cea11 |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,123 after the tree, repair and routing | run 8 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 8, sign-off goals check |
+| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.2% of the core less macros and halos after routing | run 8, `make report-utilization` |
+| SLVT share | at most 32% of cells | 10.54% (449 cells swapped by the ECO) | run 8, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 8 |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 328.5 ps at SS (`pipe[1].u_pipe.s11_share_b`), macros 318.8 ps; `ctl_clk` 356.3 ps (run 7: 402.2 ps and 359.2 ps) | run 8, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 95.2 ps at SS, 77.0 ps at TT, 69.1 ps at FF, macros included (run 7: 120.4, 100.0, 90.4 ps) | run 8, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.8, 107.5, 162.9 ps | run 8, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 | run 8 |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 8, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 8, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 8 |
+| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,994 of 10,002 registers proved and 8 compare points held over 20,000 random cycles | run 8, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.80%, VSS 0.94% | run 8, sign-off ir check |
+| power | (figure) | 31.62 mW on the workload (TT) | run 8, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 8, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 79.9% to 95.6% | run 8, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 8, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 8, `make reset-x-sim` |
+| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` |
+| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 8, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 8, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 8, sign-off rebuilt check |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The block is flat, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 of `rxf_unit` is built from commit 38c42f9 (run 8). The build
+folder was emptied at 89cea11 and the flow ran from synthesis; every stage's
+inputs are those of the release commit, whose stamps matched, so `make
+signoff` on it ran no flow stage again. The release was made as:
+
+    make final
+    make -j3 views-update            # LEF and Liberty views, committed
+    make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12 --record'
+    make -j3 views
+    make integration-figures VIEWS_RUN_NAME="run 8"
+
+What passed: 27 of the 29 checks that apply, among them hold in `func`, routing, DRC, LVS, the proof against the RTL, equivalence, IR drop, power, the electrical checks, the goals and the rebuilt views; the own checks of utilization and SLVT share, stage balance, macro power, scan shift, four-state reset and random-start resets. What is open: setup at SS in `func` (-19.4 ps, 40 endpoints,
+one group of the force-bank accumulate), hold in `shift` at SS and FF
+(-2.9 ps and -2.1 ps, the first flop of two scan chains), clock slew at TT on 17 pins
+behind one gate copy, the clock tree's skew at
+SS and its control subtree (own check). The block is therefore not signed
+off. To rebuild: empty `build/`, check out the release commit and run the
+commands above; `make views` writes every hand-off view into
+`build/rxf_unit/views/`.
 
 ## Documents
 
@@ -144,25 +169,20 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 7 ran as `make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12
---record'` on the committed files: synthesis to GDS, the whole `signoff`
-run and every own check (`runs/run7.rst`). It was not from an emptied build
-folder: synthesis and every later stage reran because their inputs had
-changed, but the flow was stopped and started again three times in the same
-folder: twice for flow changes (during synthesis and during the tree
-stage, which then ran again in full) and once when the tree stage stopped
-on an unclocked split gate (fixed in b8bf58f). The stages from `route` on
-ran under `make route`, then `make signoff`. `signoff` was run a second
-time on the same build, with the pending rows of routing, IR drop and DRC
-removed, since nothing failed under them any more.
+Run 8 ran on the committed files from an emptied build folder: `make route`
+from synthesis, then `make final` through the two ECO rounds, the views and
+`make signoff` as in the release section, at 12 threads. The ECO stage was
+run twice: its first version wrote the database in the session that had
+extracted it, and the extraction re-encoded the routed wires, so that
+sign-off found 11 wires missing from the GDS and thousands of DRC and
+routing markers. The ECO, `final`, the views and `make signoff` ran again
+after that fix (993a305), on the same detailed route. Global placement and
+the tree stage shared the machine with CI measurements and the views'
+development runs, which slowed them but does not change their results at a
+fixed thread count.
 
-Not run on run 7: the ECO stages (`make eco`, `make eco_shift`), which are
-out of the default flow. On the run-3 routed database the functional ECO's
-repair took the failing setup endpoints from 1,273 to 244 before its
-detailed route, which re-routed the whole block and was stopped; on run 4's
-routed database the shift round's 241 hold buffers led to a detailed route
-whose first pass ended with 1,978,028 markers, stopped after 50 minutes on
-three cores. The DRC deck ran on 61 of the die's 304 windows, as `signoff`
-chooses them. The macro figures rest on the kit's typical-only macro
-models. `make ci` ran in CI on each landed commit; `make flow-selftest`
-ran by hand.
+Not run: a second flow run on the changes that run 8 points to (the
+response-mask registers' clock, the accumulate cone), and flat timing with
+the top level. The DRC deck ran on 61 of the die's 304 windows, as
+`signoff` chooses them. The macro figures rest on the kit's typical-only
+macro models. `make ci` runs in CI on each landed commit.
