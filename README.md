@@ -71,7 +71,10 @@ The block is flat, so flat timing across a hierarchy does not apply.
 Release 1.0 of `rxf_unit` is built from commit 38c42f9 (run 8). The build
 folder was emptied at 89cea11 and the flow ran from synthesis; every stage's
 inputs are those of the release commit, whose stamps matched, so `make
-signoff` on it ran no flow stage again. The release was made as:
+signoff` on it ran no flow stage again. `make views` and `make
+integration-figures` ran after it, with the views' makefile of 6560511,
+which only keeps the timing tables that the SDC comparison reads. The
+release was made as:
 
     make final
     make -j3 views-update            # LEF and Liberty views, committed
