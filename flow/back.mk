@@ -1,6 +1,6 @@
 # Clock tree, routing, fill and GDS, after detailed placement (included by the Makefile)
 
-.PHONY: cts hold_shift route_global route eco eco_shift final flow-selftest
+.PHONY: cts hold_shift route_global route eco eco_shift eco_route final flow-selftest
 
 BACK_COMMON := $(FLOW_COMMON) flow/settings_back.tcl flow/back_report.tcl
 
@@ -10,6 +10,7 @@ route_global: $(BUILD)/8_route_global.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 eco_shift: $(BUILD)/9_eco_shift.odb
+eco_route: $(BUILD)/9_eco_route.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
@@ -49,11 +50,29 @@ $(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/icg_arcs.tcl $
 $(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
 	$(call run,9_eco_shift,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 
+# Routed ECO: read gates, clock drivers and port hold buffers, with the touched nets
+# routed again; its extraction runs in a session of its own
+$(BUILD)/9_eco_route.inputs: $(BUILD)/9_eco_shift.odb flow/eco_route.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/9_eco_route.odb: $(BUILD)/9_eco_route.inputs
+	$(call run,9_eco_route,ECO_MODE=edit $(OPENROAD) flow/eco_route.tcl)
+	$(call run,9_eco_route_extract,ECO_MODE=extract $(OPENROAD) flow/eco_route.tcl)
+
+# The flow's last estimate, one mode and corner a session (make -j6 eco-report)
+ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/reports/9_eco_route_$(mode)_$(corner).txt))
+.PHONY: eco-report
+eco-report: $(ECO_REPORTS)
+
+$(ECO_REPORTS): $(BUILD)/reports/9_eco_route_%.txt: $(BUILD)/9_eco_route.odb flow/eco_report.tcl flow/icg_arcs.tcl \
+  flow/settings.tcl flow/libraries.tcl sdc/func.sdc sdc/shift.sdc
+	$(call run,9_eco_route_report_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/eco_report.tcl)
+
 # final.tcl also writes final.odb, final.def, final.v and the picture. It takes the shift
 # round of the ECO (FINAL_FROM=9_eco_shift, the default), the functional round
-# (FINAL_FROM=9_eco) or the detailed route (FINAL_FROM=9_route). The ECO only swaps cells
-# between LVT and SLVT twins, which share footprint and pins, so no net is routed again.
-FINAL_FROM ?= 9_eco_shift
+# (FINAL_FROM=9_eco) or the detailed route (FINAL_FROM=9_route).
+FINAL_FROM ?= 9_eco_route
 export FINAL_FROM
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE

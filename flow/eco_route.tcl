@@ -1,0 +1,290 @@
+# Routed ECO: fixes that place a cell or change a clock connection, and route only the
+# nets that they touch
+#
+# The stage reads the shift round of the swap ECO (9_eco_shift) with the extracted wires
+# of the detailed route (the swaps changed no wire), and makes three kinds of edit, each
+# chosen by a rule from the timing of that session:
+#
+# 1. Read gates one level up. A macro read gate hangs two tree levels above the nearest
+#    leaf (one for a position bank or the table), so that its macro launches read data
+#    early. Where the paths that its macro launches still miss the ECO setup margin at
+#    the slow corner, the gate's clock input moves to the net that feeds its driver,
+#    provided that the gate's enable and the paths that its macro captures on that clock
+#    keep eco_rehang_room of setup slack. On run 8 the force bank pipe[0].u_frc_a launched
+#    at 238.8 ps through a gate of 85 ps, whose input slew was 111 ps on a level buffer
+#    with eight loads, and missed by 19.4 ps.
+# 2. Clock drivers with sharp edges. A buffer or gate that drives register clock pins
+#    whose slew at the slow corner is over eco_clock_slew_max is resized to the next cell
+#    of eco_clock_upsize. Sign-off holds the clock slew to 60 ps at TT; on run 8 the
+#    registers of one leaf read 68.8 ps there and 79.0 ps at SS.
+# 3. Hold buffers at input ports. Where a path from an input port misses
+#    eco_port_hold_margin at either corner, a buffer goes in front of its endpoint pin.
+#    On run 8 the scan inputs of two chains reached the first flop 2.9 ps (shift, SS) and
+#    2.1 ps (shift, FF) short of hold, with no cell between the port and the flop.
+#
+# Placement then legalises the new and resized cells alone, with every other cell locked,
+# the router's incremental mode routes the touched nets globally, their wires are taken
+# off, and the detailed router routes them again.
+#
+# ECO_MODE=edit writes 9_eco_route.odb. ECO_MODE=extract extracts that database's wires
+# in a session of its own, which writes only the SPEF, and reports the slack on them.
+
+# Settings of this stage
+# Room in ps that a read gate's enable and its macro's captured paths keep after the
+# move, against the 70 ps that the move gained in a trial on run 8's database
+set eco_rehang_room 100
+# Register clock slew at the slow corner above which a clock driver is resized: on run 8
+# TT read 0.87 times SS on the same pins, so 65 ps at SS stands about 3 ps under the 60 ps
+# that sign-off allows at TT
+set eco_clock_slew_max 65
+set eco_clock_upsize {
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+}
+# Hold slack in ps under which a path from an input port gets a buffer: the 5 ps that
+# the block keeps for the top level and 5 ps for the difference to sign-off
+set eco_port_hold_margin 10
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+
+set fast_corner 1
+set clock_tree_built 1
+source flow/settings_back.tcl
+source flow/icg_arcs.tcl
+source flow/open.tcl
+source flow/back_report.tcl
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "edit"}]
+set spef_in $build/9_eco_extracted.spef
+set spef_out $build/9_eco_route_extracted.spef
+
+if {$eco_mode eq "extract"} {
+  load_design $build/9_eco_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_out
+  foreach corner [list $corner_slow $corner_fast] {
+    read_spef -corner $corner $spef_out
+  }
+  report_slack 9_eco_route
+  report_clock_tree 9_eco_route_tree
+  exit
+}
+if {$eco_mode ne "edit"} {
+  utl::error FLW 61 "ECO_MODE is $eco_mode, not edit or extract"
+}
+
+load_design $build/9_eco_shift.odb
+set block [ord::get_db_block]
+foreach corner [list $corner_slow $corner_fast] {
+  read_spef -corner $corner $spef_in
+}
+set slow_scene [sta::find_scene $corner_slow]
+set fast_scene [sta::find_scene $corner_fast]
+report_slack 9_eco_route_before
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Worst slack of the paths that find_timing_paths gives, in ps, or "" for none. The
+# path objects last only until the next search, so each is read at once.
+proc worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc db_inst {name} {
+  return [sta::sta_to_db_inst [get_cells $name]]
+}
+
+# Instances placed again and nets routed again
+set moved {}
+set touched {}
+proc touch {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
+  lappend ::touched $net
+}
+
+global_route -start_incremental
+
+# 1. Read gates
+set rehung 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $macros} continue
+  set macro [get_cells [$inst getName]]
+  foreach {pin levels} $read_clock_pins {
+    set clock_pin [$inst findITerm $pin]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} continue
+    set launched [worst -path_delay max -scene $slow_scene -from $macro]
+    if {$launched eq "" || $launched >= $eco_setup_margin} continue
+    set gate_name [$gate getName]
+    set enable [worst -path_delay max -scene $slow_scene -to [get_pins $gate_name/ENA]]
+    # Paths that the macro captures on this clock pin, its other clock left aside
+    set captured ""
+    foreach path [find_timing_paths -path_delay max -scene $slow_scene \
+        -to [get_pins -filter "direction == input" [$inst getName]/*] -group_path_count 10000 -endpoint_path_count 1] {
+      if {[get_full_name [get_property $path endpoint_clock_pin]] ne "[$inst getName]/$pin"} continue
+      set slack [get_property $path slack]
+      if {$captured eq "" || $slack < $captured} {
+        set captured $slack
+      }
+    }
+    set gate_clock [$gate findITerm CLK]
+    set driver ""
+    foreach iterm [[$gate_clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 62 "$gate_name: its clock driver is no buffer, left in place"
+      continue
+    }
+    set room [tcl::mathfunc::min [expr {$enable eq "" ? 1e9 : $enable}] [expr {$captured eq "" ? 1e9 : $captured}]]
+    if {$room < $eco_rehang_room} {
+      utl::warn FLW 63 [format "%s: launch slack %.1f ps, but only %.1f ps of room on its enable and captures; left in place" \
+        $gate_name $launched $room]
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    touch [$gate_clock getNet]
+    touch $parent
+    $gate_clock disconnect
+    $gate_clock connect $parent
+    incr rehung
+    utl::info FLW 64 [format "%s: launch slack %.1f ps at %s, room %.1f ps; clock moved from %s to %s" \
+      $gate_name $launched $corner_slow $room [$driver getName] [$parent getName]]
+  }
+}
+
+# 2. Clock drivers
+# Register clock pins: flops and macros, without the clock gates' own inputs
+set resized 0
+set drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew <= $eco_clock_slew_max} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  dict set drivers [get_full_name $driver] [expr {max($slew, [dict exists $drivers [get_full_name $driver]] ? [dict get $drivers [get_full_name $driver]] : 0)}]
+}
+dict for {name slew} $drivers {
+  set inst [db_inst $name]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $eco_clock_upsize $master]} {
+    utl::warn FLW 65 [format "%s (%s): register clock slew %.1f ps, no larger cell listed" $name $master $slew]
+    continue
+  }
+  set target [dict get $eco_clock_upsize $master]
+  replace_cell [get_cells $name] $target
+  lappend moved $inst
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  incr resized
+  utl::info FLW 66 [format "%s: register clock slew %.1f ps at %s, %s to %s" $name $slew $corner_slow $master $target]
+}
+
+# 3. Hold buffers at input ports
+set buffered 0
+foreach port [all_inputs -no_clocks] {
+  set port_name [get_full_name $port]
+  set endpoints {}
+  foreach scene [list $slow_scene $fast_scene] {
+    foreach path [find_timing_paths -path_delay min -scene $scene -from $port -slack_max $eco_port_hold_margin \
+        -group_path_count 100 -endpoint_path_count 1] {
+      dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+  }
+  dict for {endpoint slack} $endpoints {
+    set pin [get_pins $endpoint]
+    set iterm [[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    set box [[$iterm getInst] getBBox]
+    set index [incr buffered]
+    touch [$iterm getNet]
+    # The resizer appends a number to the names given
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index]]
+    lappend moved $buffer
+    foreach iterm [$buffer getITerms] {
+      touch [$iterm getNet]
+    }
+    utl::info FLW 67 [format "%s to %s: hold slack %.1f ps, buffer %s" $port_name $endpoint $slack [$buffer getName]]
+  }
+}
+utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $buffered hold buffers"
+
+# Placement of the new and resized cells alone
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $moved} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set before [dict create]
+foreach inst $moved {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose -report_file_name $reports/9_eco_route_check.rpt
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  utl::info FLW 69 "[$inst getName] ([[$inst getMaster] getName]) from [dict get $before [$inst getName]] to [$inst getLocation]"
+}
+
+# Routing of the touched nets
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 70 "[llength $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/9_eco_route_congestion.rpt
+set_thread_count $route_threads
+set route_arguments [list -verbose 1 -output_drc $reports/9_eco_route_drc.rpt -drc_report_iter_step 5]
+detailed_route {*}$route_arguments
+set round 0
+while {[check_antennas] && $round < $antenna_iterations} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr round
+}
+check_antennas -report_file $reports/9_eco_route_antennas.txt
+set violations [route_violations $reports/9_eco_route_drc.rpt]
+utl::info FLW 71 "the ECO's detailed route left $violations violations"
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  utl::error FLW 72 "[llength $unrouted] nets are not routed, [lindex $unrouted 0] first"
+}
+if {$violations} {
+  utl::error FLW 73 "$violations router violations remain, see $reports/9_eco_route_drc.rpt"
+}
+write_db $build/9_eco_route.odb
