@@ -1,6 +1,6 @@
 # Clock tree, routing, fill and GDS, after detailed placement (included by the Makefile)
 
-.PHONY: cts hold_shift route_global route eco eco_shift eco_route final flow-selftest
+.PHONY: cts hold_shift route_global route eco eco_shift eco_route eco_hold final flow-selftest
 
 BACK_COMMON := $(FLOW_COMMON) flow/settings_back.tcl flow/back_report.tcl
 
@@ -11,6 +11,7 @@ route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 eco_shift: $(BUILD)/9_eco_shift.odb
 eco_route: $(BUILD)/9_eco_route.odb
+eco_hold: $(BUILD)/9_eco_hold.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
@@ -59,20 +60,29 @@ $(BUILD)/9_eco_route.odb: $(BUILD)/9_eco_route.inputs
 	$(call run,9_eco_route,ECO_MODE=edit $(OPENROAD) flow/eco_route.tcl)
 	$(call run,9_eco_route_extract,ECO_MODE=extract $(OPENROAD) flow/eco_route.tcl)
 
+# Hold round of the routed ECO, for register endpoints that the clock edits left under
+# the hold margin
+$(BUILD)/9_eco_hold.inputs: $(BUILD)/9_eco_route.odb flow/eco_hold.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/9_eco_hold.odb: $(BUILD)/9_eco_hold.inputs
+	$(call run,9_eco_hold,ECO_MODE=edit $(OPENROAD) flow/eco_hold.tcl)
+	$(call run,9_eco_hold_extract,ECO_MODE=extract $(OPENROAD) flow/eco_hold.tcl)
+
 # The flow's last estimate, one mode and corner a session (make -j6 eco-report)
-ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/reports/9_eco_route_$(mode)_$(corner).txt))
+ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/reports/9_eco_hold_$(mode)_$(corner).txt))
 .PHONY: eco-report
 eco-report: $(ECO_REPORTS)
 
-$(ECO_REPORTS): $(BUILD)/reports/9_eco_route_%.txt: $(BUILD)/9_eco_route.odb flow/eco_report.tcl flow/icg_arcs.tcl \
+$(ECO_REPORTS): $(BUILD)/reports/9_eco_hold_%.txt: $(BUILD)/9_eco_hold.odb flow/eco_report.tcl flow/icg_arcs.tcl \
   flow/settings.tcl flow/libraries.tcl sdc/func.sdc sdc/shift.sdc
-	$(call run,9_eco_route_report_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(call run,9_eco_hold_report_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) flow/eco_report.tcl)
 
-# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the shift
-# round of the ECO (FINAL_FROM=9_eco_shift, the default), the functional round
-# (FINAL_FROM=9_eco) or the detailed route (FINAL_FROM=9_route).
-FINAL_FROM ?= 9_eco_route
+# final.tcl also writes final.odb, final.def, final.v and the picture. It takes the hold
+# round of the routed ECO (FINAL_FROM=9_eco_hold, the default), or an earlier stage's
+# database, for example 9_eco_route, 9_eco_shift or 9_route.
+FINAL_FROM ?= 9_eco_hold
 export FINAL_FROM
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE

@@ -2,7 +2,7 @@
 # nets that they touch
 #
 # The stage reads the shift round of the swap ECO (9_eco_shift) with the extracted wires
-# of the detailed route (the swaps changed no wire), and makes three kinds of edit, each
+# of the detailed route (the swaps changed no wire), and makes four kinds of edit, each
 # chosen by a rule from the timing of that session:
 #
 # 1. Read gates one level up. A macro read gate hangs two tree levels above the nearest
@@ -15,16 +15,32 @@
 #    with eight loads, and missed by 19.4 ps.
 # 2. Clock drivers with sharp edges. A buffer or gate that drives register clock pins
 #    whose slew at the slow corner is over eco_clock_slew_max is resized to the next cell
-#    of eco_clock_upsize. Sign-off holds the clock slew to 60 ps at TT; on run 8 the
-#    registers of one leaf read 68.8 ps there and 79.0 ps at SS.
+#    of eco_clock_upsize; a buffer over eco_clock_split_slew is split instead: a copy of
+#    it on the same input takes the half of its loads that lies away from it, along the
+#    longer side of their box. Sign-off holds the clock slew to 60 ps at TT; on run 8 the
+#    registers of one leaf read 68.8 ps there and 79.0 ps at SS, and a first ECO that
+#    resized that leaf from BUFx12f to BUFx16f left 64.6 ps at TT on 9 of its pins,
+#    since most of the slew came from the length of its net.
 # 3. Hold buffers at input ports. Where a path from an input port misses
 #    eco_port_hold_margin at either corner, a buffer goes in front of its endpoint pin.
 #    On run 8 the scan inputs of two chains reached the first flop 2.9 ps (shift, SS) and
 #    2.1 ps (shift, FF) short of hold, with no cell between the port and the flop.
 #
+# 4. Hold buffers taken out of input port paths that miss setup. Where a path from an
+#    input port misses the ECO setup margin at the slow corner and runs through buffers
+#    that the flow's hold repair put in (named hold*), such buffers are taken out from the
+#    port end for as long as the port's worst hold slack, less the fast-corner delays
+#    taken out, stays at eco_unbuffer_hold_margin or more. A buffer costs
+#    about twice as much at SS as it gives at FF. On run 8 after the first three edits,
+#    ctl_rst_n reached its reset synchroniser through four hold buffers and the input
+#    buffer, and sign-off read its setup at SS at -13.5 ps and the flow's hold at FF at
+#    +18.3 ps.
+#
 # Placement then legalises the new and resized cells alone, with every other cell locked,
 # the router's incremental mode routes the touched nets globally, their wires are taken
 # off, and the detailed router routes them again.
+#
+# Edits 1 to 3 come first, and edit 4 reads the timing that they leave.
 #
 # ECO_MODE=edit writes 9_eco_route.odb. ECO_MODE=extract extracts that database's wires
 # in a session of its own, which writes only the SPEF, and reports the slack on them.
@@ -37,6 +53,9 @@ set eco_rehang_room 100
 # TT read 0.87 times SS on the same pins, so 65 ps at SS stands about 3 ps under the 60 ps
 # that sign-off allows at TT
 set eco_clock_slew_max 65
+# A buffer whose register clock slew at SS is over this is split in two rather than
+# resized: 79.0 ps at SS came down only to 64.6 ps at TT when resized
+set eco_clock_split_slew 75
 set eco_clock_upsize {
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -46,6 +65,11 @@ set eco_clock_upsize {
 # the block keeps for the top level and 5 ps for the difference to sign-off
 set eco_port_hold_margin 10
 set eco_hold_buffer BUFx2_ASAP7_75t_L
+# Hold slack in ps that a port path keeps at the fast corner when hold buffers are taken
+# out of it: the 5 ps for the top level. On run 8 sign-off read the port paths' hold at
+# FF 5.8 ps (func) and 14.6 ps (shift) better than the flow, whose register-to-register
+# figures equalled sign-off's.
+set eco_unbuffer_hold_margin 5
 
 set fast_corner 1
 set clock_tree_built 1
@@ -183,9 +207,83 @@ foreach pin [all_registers -clock_pins] {
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
   dict set drivers [get_full_name $driver] [expr {max($slew, [dict exists $drivers [get_full_name $driver]] ? [dict get $drivers [get_full_name $driver]] : 0)}]
 }
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits a clock buffer: a copy on the same input net drives the half of the loads that
+# lies away from the buffer, along the longer side of the loads' box, from their centre
+proc split_driver {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    lappend loads [list $iterm {*}[center [$iterm getInst]]]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set here [lindex [center $inst] [expr {$axis - 1}]]
+  set mid [lindex [lindex $sorted $half] $axis]
+  set far [expr {$here < $mid ? $high : $low}]
+  set name [$inst getName]_split
+  set clone [odb::dbInst_create $::block [$inst getMaster] $name]
+  set clone_net [odb::dbNet_create $::block [$net getName]_split]
+  $clone_net setSigType [$net getSigType]
+  foreach iterm [$clone getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $clone_net
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect [$input getNet]
+    }
+  }
+  set x 0
+  set y 0
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $clone_net
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  touch [$input getNet]
+  touch $net
+  touch $clone_net
+  return [list $clone [llength $far] [llength $loads]]
+}
+
+set split 0
 dict for {name slew} $drivers {
   set inst [db_inst $name]
   set master [[$inst getMaster] getName]
+  if {$slew > $eco_clock_split_slew && [string match BUF* $master]} {
+    lassign [split_driver $inst] clone moved_loads all_loads
+    lappend moved $clone
+    incr split
+    utl::info FLW 78 [format "%s: register clock slew %.1f ps at %s, split: %s takes %d of its %d loads" \
+      $name $slew $corner_slow [$clone getName] $moved_loads $all_loads]
+    continue
+  }
   if {![dict exists $eco_clock_upsize $master]} {
     utl::warn FLW 65 [format "%s (%s): register clock slew %.1f ps, no larger cell listed" $name $master $slew]
     continue
@@ -228,7 +326,77 @@ foreach port [all_inputs -no_clocks] {
     utl::info FLW 67 [format "%s to %s: hold slack %.1f ps, buffer %s" $port_name $endpoint $slack [$buffer getName]]
   }
 }
-utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $buffered hold buffers"
+
+# 4. Hold buffers out of port paths that miss setup
+set unbuffered 0
+foreach port [all_inputs -no_clocks] {
+  set port_name [get_full_name $port]
+  set setup [worst -path_delay max -scene $slow_scene -from $port]
+  if {$setup eq "" || $setup >= $eco_setup_margin} continue
+  set hold ""
+  foreach scene [list $slow_scene $fast_scene] {
+    set slack [worst -path_delay min -scene $scene -from $port]
+    if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+      set hold $slack
+    }
+  }
+  # The hold buffers of the worst setup path, from the port end, with their fast-corner
+  # delays on the worst hold path at the fast corner
+  set buffers {}
+  foreach point [get_property [lindex [find_timing_paths -path_delay max -scene $slow_scene -from $port \
+      -group_path_count 1] 0] points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+    if {[get_full_name $cell] ni $buffers} {
+      lappend buffers [get_full_name $cell]
+    }
+  }
+  set delays [dict create]
+  foreach point [get_property [lindex [find_timing_paths -path_delay min -scene $fast_scene -from $port \
+      -group_path_count 1] 0] points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    set direction [get_property $pin direction]
+    dict set delays $name $direction [get_property $point arrival]
+  }
+  set taken {}
+  set room [expr {$hold - $eco_unbuffer_hold_margin}]
+  foreach name $buffers {
+    if {![dict exists $delays $name input] || ![dict exists $delays $name output]} break
+    set delay [expr {[dict get $delays $name output] - [dict get $delays $name input]}]
+    if {$delay > $room} break
+    set room [expr {$room - $delay}]
+    lappend taken $name
+  }
+  if {![llength $taken]} {
+    utl::warn FLW 76 [format "%s: setup slack %.1f ps at %s, hold slack %.1f ps, %d hold buffers; none taken out" \
+      $port_name $setup $corner_slow $hold [llength $buffers]]
+    continue
+  }
+  # The nets of the buffers' neighbours, which remain after the buffers are removed
+  set neighbours {}
+  foreach name $taken {
+    foreach iterm [[db_inst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ni [lmap buffer $taken {db_inst $buffer}]} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+  remove_buffers [get_cells $taken]
+  foreach iterm $neighbours {
+    touch [$iterm getNet]
+  }
+  incr unbuffered [llength $taken]
+  utl::info FLW 77 [format "%s: setup slack %.1f ps at %s, hold slack %.1f ps; %s taken out, %.1f ps of hold room left" \
+    $port_name $setup $corner_slow $hold [join $taken ", "] $room]
+}
+utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $split split, $buffered hold buffers put in, $unbuffered taken out"
 
 # Placement of the new and resized cells alone
 set status [dict create]
