@@ -93,3 +93,13 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 12,020 (91,123 cells)
+   * - run 9 (``run9.rst``)
+     - b777927 (RTL 89cea11): run 8's stages to ``9_eco_shift``, then the
+       routed ECO ``9_eco_route`` and its hold round ``9_eco_hold``
+     - routed, filled, GDS, whole sign-off run and own checks; release 1.1
+     - +2.4 (extracted, sign-off; ``ctl_rst_n``), +5.3 between registers
+     - 0 (extracted)
+     - +5.7 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 12,022 (91,148 cells)

@@ -8,88 +8,91 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 8 placement by unit](runs/run8_layout.png)
+![Run 9 placement by unit](runs/run9_layout.png)
 
-The picture is run 8's final placement (`make picture`), with each standard
+The picture is run 9's final placement (`make picture`), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
 cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.0, not signed off.** Run 8 (`runs/run8.rst`) takes the
-frozen RTL with its listed changes from synthesis to a routed, filled GDS
-on the fixed outline. `signoff` ends in SIGNOFF OPEN: every check passes
-except the slack check (setup -19.4 ps at SS over 40 endpoints of one
-accumulator, hold -2.9 ps and -2.1 ps on two scan-in paths in `shift`) and
-the clocks check (clock slew at TT on 17 pins), which `signoff/pending`
-lists with their causes. Of the project's own checks,
-only the clock tree's skew and control subtree are over their limits
-(skew 95.2 ps against 80 ps at SS, control subtree 162.9 ps against 150 ps).
+**Status: release 1.1, not signed off.** Run 9 (`runs/run9.rst`) takes
+run 8's routed database of the frozen RTL through a routed ECO (clock
+edits, port paths and a hold round, each chosen by a rule from the
+extracted timing) to a filled GDS on the fixed outline. `signoff` ends in
+SIGNOFF OPEN: every check passes, setup and hold included (setup +2.4 ps
+at SS, hold +5.7 ps at FF), except the clocks check, whose clock slew at
+TT is 62.6 ps against 60 ps on 9 pins of one leaf, which `signoff/pending`
+lists with its cause. Of the project's own checks, only the clock tree's
+skew and control subtree are over their limits (skew 126.7 ps against
+80 ps at SS, control subtree 162.9 ps against 150 ps).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | -19.4 ps extracted, 40 of 20,894 endpoints, all `pipe[0].u_pipe.s10_accumulator[1]`, TNS -0.55 ns (sign-off slack check); -72.9 ps on the global-route estimate; run 7: -59.7 ps over 765 endpoints | run 8, 38c42f9 |
-| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (run 8), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 8 |
-| hold | slack >= 0 in every mode and corner | `func` +3.5 ps (worst corner); `shift` -2.9 ps at SS and -2.1 ps at FF, one scan-in path each | run 8, sign-off slack check |
-| output budgets | every port within its budget | pass (the response masks +40.2 ps at SS) | run 8, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 8, sign-off electrical check |
-| clock slew | sign-off's clock limits | 68.8 ps at TT against 60 ps on 17 clock pins behind one gate copy; SS and FF pass | run 8, sign-off clocks check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 8's sign-off |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.4 ps extracted (`ctl_rst_n` into its reset synchroniser), +5.3 ps between registers, 0 of 20,894 endpoints under 0 (sign-off slack check); the flow's last estimate +5.3 ps, against the +10 ps aimed at; run 8: -19.4 ps over 40 endpoints | run 9, b777927 |
+| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (run 8, whose placement run 9 keeps), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 8 |
+| hold | slack >= 0 in every mode and corner | +5.7 ps at FF, which keeps the 5 ps that the block leaves to the top level (a scan hop with an ECO buffer), +16.1 ps at TT, +29.6 ps at SS, the same in `func` and `shift`; run 8: -2.9 ps | run 9, sign-off slack check |
+| output budgets | every port within its budget | pass (the response masks +36.4 ps at SS) | run 9, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 9, sign-off electrical check |
+| clock slew | sign-off's clock limits | 62.6 ps at TT against 60 ps on 9 clock pins of one leaf (run 8: 68.8 ps on 17); SS and FF pass | run 9, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 9's sign-off |
 | j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 89cea11 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,123 after the tree, repair and routing | run 8 |
-| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 8, sign-off goals check |
-| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.2% of the core less macros and halos after routing | run 8, `make report-utilization` |
-| SLVT share | at most 32% of cells | 10.54% (449 cells swapped by the ECO) | run 8, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 8 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 328.5 ps at SS (`pipe[1].u_pipe.s11_share_b`), macros 318.8 ps; `ctl_clk` 356.3 ps (run 7: 402.2 ps and 359.2 ps) | run 8, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 95.2 ps at SS, 77.0 ps at TT, 69.1 ps at FF, macros included (run 7: 120.4, 100.0, 90.4 ps) | run 8, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.8, 107.5, 162.9 ps | run 8, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 | run 8 |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 8, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 8, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass | run 8 |
-| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,994 of 10,002 registers proved and 8 compare points held over 20,000 random cycles | run 8, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.80%, VSS 0.94% | run 8, sign-off ir check |
-| power | (figure) | 31.62 mW on the workload (TT) | run 8, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 8, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 79.9% to 95.6% | run 8, `make report-stage` |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,148 after the tree, repair, routing and the ECO | run 9 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 9, sign-off goals check |
+| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.2% of the core less macros and halos after routing | run 9, `make report-utilization` |
+| SLVT share | at most 32% of cells | 10.53% (449 cells swapped by the swap ECO; the routed ECO's buffers are LVT) | run 9, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 9 |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 336.8 ps at SS (`pipe[0].u_pipe.s11_share_b`), macros 325.0 ps; `ctl_clk` 356.3 ps (run 8: 328.5 ps and 356.3 ps) | run 9, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 126.7 ps at SS, 99.6 ps at TT, 86.7 ps at FF, macros included, from the read clock of `pipe[0].u_pipe.u_frc_a`, which the ECO moved early for setup (run 8: 95.2, 77.0, 69.1 ps) | run 9, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.8, 107.5, 162.9 ps | run 9, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 | run 8's global route, run 9's incremental routes |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 9, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 9, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 9 |
+| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,994 of 10,002 registers proved and 8 compare points held over 64 random runs of 20,000 cycles | run 9, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.80%, VSS 0.95% | run 9, sign-off ir check |
+| power | (figure) | 31.62 mW on the workload (TT) | run 9, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 9, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 79.9% to 95.6% | run 9, `make report-stage` |
 | scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 8, `make scan-shift-sim` |
 | four-state reset | no unknown control output after reset | passes | synthesis netlist of run 8, `make reset-x-sim` |
 | resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 8, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 8, sign-off mutants check |
-| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 8, sign-off rebuilt check |
+| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 9, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 9, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 9, sign-off rebuilt check |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The block is flat, so flat timing across a hierarchy does not apply.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of `rxf_unit` is built from commit 38c42f9 (run 8). The build
-folder was emptied at 89cea11 and the flow ran from synthesis; every stage's
-inputs are those of the release commit, whose stamps matched, so `make
-signoff` on it ran no flow stage again. `make views` and `make
-integration-figures` ran after it, with the views' makefile of 6560511,
-which only keeps the timing tables that the SDC comparison reads. The
-release was made as:
+Release 1.1 of `rxf_unit` is built from commit b777927 (run 9); release
+1.0 (38c42f9, run 8) is superseded. Its stages up to `9_eco_shift` are run
+8's, built from an emptied build folder at 89cea11 with inputs equal in
+content to the release commit's, so `make` ran only the routed ECO and what
+follows it. The release was made as:
 
-    make final
+    make final                       # 9_eco_route, 9_eco_hold and final
     make -j3 views-update            # LEF and Liberty views, committed
     make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12 --record'
     make -j3 views
-    make integration-figures VIEWS_RUN_NAME="run 8"
+    make integration-figures VIEWS_RUN_NAME="run 9"
 
-What passed: 27 of the 29 checks that apply, among them hold in `func`, routing, DRC, LVS, the proof against the RTL, equivalence, IR drop, power, the electrical checks, the goals and the rebuilt views; the own checks of utilization and SLVT share, stage balance, macro power, scan shift, four-state reset and random-start resets. What is open: setup at SS in `func` (-19.4 ps, 40 endpoints,
-one group of the force-bank accumulate), hold in `shift` at SS and FF
-(-2.9 ps and -2.1 ps, the first flop of two scan chains), clock slew at TT on 17 pins
-behind one gate copy, the clock tree's skew at
-SS and its control subtree (own check). The block is therefore not signed
-off. To rebuild: empty `build/`, check out the release commit and run the
-commands above; `make views` writes every hand-off view into
-`build/rxf_unit/views/`.
+What passed: 28 of the 29 checks that apply, among them setup and hold in
+both modes at every corner, routing, DRC, LVS, the proof against the RTL,
+equivalence, gate simulation, IR drop, power, the electrical checks, the
+goals and the rebuilt views; the own checks of utilization and SLVT share,
+stage balance, macro power, scan shift, four-state reset and random-start
+resets, and their self-tests. What is open: clock slew at TT (62.6 ps
+against 60 ps on 9 pins of one leaf), and the clock tree's skew at SS
+(126.7 ps, against 80 ps, with one force bank's read clock moved early for
+setup) and its control subtree (162.9 ps against 150 ps), own check. The
+block is therefore not signed off. To rebuild: empty `build/`, check out
+the release commit and run `make route` and then the commands above; `make
+views` writes every hand-off view into `build/rxf_unit/views/`.
 
 ## Documents
 
@@ -122,11 +125,15 @@ of the flow's clock-gate timing views (`make flow-selftest`), the early
 sign-off on the globally placed database and the check of that database
 against the floorplan and scan targets. CI fails when either part fails.
 
-On a clean clone of b8fc6b8, `.ci/run` took 34 min 22 s, over the 20 minutes
-that CI aims at. Synthesis took 4.4 min, then the flow part 29.9 min
-(global placement 23.8 min, the early sign-off 3.0 min) beside the function
-part's 7.3 min. The flow ran at its 12 threads while another 12-thread flow
-shared the 15-core machine, at a load average of 4 to 20.
+CI took 30 min 36 s on a clean clone of e6e54ae, against the 20 minutes
+that it aims at, and 34 min 22 s on b8fc6b8. Global placement sets it: measured alone on run 8's `4_scan.odb`
+(`runs/run9.rst`), it takes 834 s at 12 threads, of which the first
+timing-driven iteration's `repair_design` takes 686 s whatever the thread
+count (624 s at 3 threads), and stitching the scan chains another 106 s;
+synthesis takes 211 s and the floorplan, grid and scan swap 136 s, and the
+function part 464 s beside them. A later first timing-driven iteration or
+fewer of them would change the placement of every later stage, so it waits
+for a whole flow run; until then CI stays near 30 minutes.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
@@ -136,7 +143,13 @@ The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 redraws from them). `eco` (extraction of the routed
 wires and threshold-voltage swaps on the paths under the setup margin) and
 `eco_shift` (swaps taken back on `shift` hold paths) come between `route`
-and `final`; they route nothing again. The hold stage in `shift`, global route and the
+and `final` and route nothing again; `eco_route` (read gates moved up where
+their macros' paths miss setup, clock drivers resized or split where the
+register clock slew is high, hold buffers at input ports and hold buffers
+taken out of port paths that miss setup) and `eco_hold` (hold buffers at
+register endpoints that those edits left under 8 ps) place only their new
+or resized cells and route only the nets that they touch. `make -j6
+eco-report` times the last of them one mode and one corner a session. The hold stage in `shift`, global route and the
 ECO stages time the registers behind clock gates through run-time copies
 of the kit's sequential views (`flow/icg_arcs.tcl`; `make flow-selftest`
 shows it refusing a bad view).
@@ -172,20 +185,19 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 8 ran on the committed files from an emptied build folder: `make route`
-from synthesis, then `make final` through the two ECO rounds, the views and
-`make signoff` as in the release section, at 12 threads. The ECO stage was
-run twice: its first version wrote the database in the session that had
-extracted it, and the extraction re-encoded the routed wires, so that
-sign-off found 11 wires missing from the GDS and thousands of DRC and
-routing markers. The ECO, `final`, the views and `make signoff` ran again
-after that fix (993a305), on the same detailed route. Global placement and
-the tree stage shared the machine with CI measurements and the views'
-development runs, which slowed them but does not change their results at a
-fixed thread count.
+Run 9 used run 8's databases up to `9_eco_shift`: run 8 built them from an
+emptied build folder at 89cea11, and their stages' inputs are unchanged in
+content, so `make` ran none of them again. On them ran `9_eco_route`
+(twice: its first version, fb0a884, resized the bad leaf and took no hold
+buffer out, and sign-off then read -13.5 ps of setup on `ctl_rst_n` and
+64.6 ps of clock slew), `9_eco_hold`, `final`, the views and `make signoff`
+as in the release section, at 12 threads. The first whole sign-off run on
+the final database failed only because the pending list still named the
+slack check, which passed; with that row removed it ran again.
 
-Not run: a second flow run on the changes that run 8 points to (the
-response-mask registers' clock, the accumulate cone), and flat timing with
-the top level. The DRC deck ran on 61 of the die's 304 windows, as
+Not run: the whole flow from an emptied build folder on the release commit
+(its stages before the routed ECO are run 8's), flat timing with the top
+level, and a tree stage with a cluster of its own for the registers behind
+the slow leaf. The DRC deck ran on 61 of the die's 304 windows, as
 `signoff` chooses them. The macro figures rest on the kit's typical-only
 macro models. `make ci` runs in CI on each landed commit.
