@@ -83,7 +83,18 @@ $(BUILD)/4_scan.inputs: $(BUILD)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FOR
 $(BUILD)/4_scan.odb: $(BUILD)/4_scan.inputs
 	$(call run,4_scan,$(OPENROAD) flow/scan_swap.tcl)
 
-$(BUILD)/5_place_global.inputs: $(BUILD)/4_scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+# CI places without the timing-driven iterations (PLACE_TIMING_DRIVEN=0). The mode is
+# kept in a file of its own, so that a change of mode places the design again.
+PLACE_TIMING_DRIVEN ?= 1
+export PLACE_TIMING_DRIVEN
+
+$(BUILD)/place_global.mode: FORCE
+	@mkdir -p $(@D)
+	@echo "timing_driven $(PLACE_TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/5_place_global.inputs: $(BUILD)/4_scan.odb $(BUILD)/place_global.mode flow/place_global.tcl flow/scan_stitch.tcl \
+  $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/5_place_global.odb: $(BUILD)/5_place_global.inputs
@@ -158,7 +169,8 @@ ci-function:
 	$(MAKE) reset-random-sim
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-flow: $(BUILD)/5_place_global.odb
+ci-flow:
+	$(MAKE) --no-print-directory PLACE_TIMING_DRIVEN=0 $(BUILD)/5_place_global.odb
 	$(MAKE) flow-selftest
 	$(SIGNOFF) --early $(BUILD)/5_place_global.odb --out build/signoff/ci_early
 	python3 scripts/check_floorplan.py $(BUILD)/5_place_global.odb --floorplan $(BUILD)/2_floorplan.odb

@@ -53,7 +53,7 @@ $(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
 
 # Routed ECO: read gates, clock drivers and port hold buffers, with the touched nets
 # routed again; its extraction runs in a session of its own
-$(BUILD)/9_eco_route.inputs: $(BUILD)/9_eco_shift.odb flow/eco_route.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
+$(BUILD)/9_eco_route.inputs: $(BUILD)/9_eco_shift.odb flow/eco_route.tcl flow/eco_edit.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco_route.odb: $(BUILD)/9_eco_route.inputs
@@ -62,7 +62,7 @@ $(BUILD)/9_eco_route.odb: $(BUILD)/9_eco_route.inputs
 
 # Hold round of the routed ECO, for register endpoints that the clock edits left under
 # the hold margin
-$(BUILD)/9_eco_hold.inputs: $(BUILD)/9_eco_route.odb flow/eco_hold.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
+$(BUILD)/9_eco_hold.inputs: $(BUILD)/9_eco_route.odb flow/eco_hold.tcl flow/eco_edit.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco_hold.odb: $(BUILD)/9_eco_hold.inputs

@@ -24,53 +24,15 @@ set eco_register_hold_margin 8
 set eco_register_setup_room 30
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 
-set fast_corner 1
-set clock_tree_built 1
-source flow/settings_back.tcl
-source flow/icg_arcs.tcl
-source flow/open.tcl
-source flow/back_report.tcl
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "edit"}]
-set spef_in $build/9_eco_route_extracted.spef
-set spef_out $build/9_eco_hold_extracted.spef
-
+source flow/eco_edit.tcl
 if {$eco_mode eq "extract"} {
-  load_design $build/9_eco_hold.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_out
-  foreach corner [list $corner_slow $corner_fast] {
-    read_spef -corner $corner $spef_out
-  }
-  report_slack 9_eco_hold
-  report_clock_tree 9_eco_hold_tree
+  eco_extract 9_eco_hold
   exit
 }
 if {$eco_mode ne "edit"} {
   utl::error FLW 79 "ECO_MODE is $eco_mode, not edit or extract"
 }
-
-load_design $build/9_eco_route.odb
-set block [ord::get_db_block]
-foreach corner [list $corner_slow $corner_fast] {
-  read_spef -corner $corner $spef_in
-}
-set slow_scene [sta::find_scene $corner_slow]
-set fast_scene [sta::find_scene $corner_fast]
-report_slack 9_eco_hold_before
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set moved {}
-set touched {}
-proc touch {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
-  lappend ::touched $net
-}
-
-global_route -start_incremental
+eco_open 9_eco_hold 9_eco_route $build/9_eco_route_extracted.spef
 
 # Endpoints under the margin, with the path's clocks, its startpoint and the setup
 # slack at the endpoint; the path objects last only until the next search
@@ -116,61 +78,4 @@ dict for {endpoint slack} $candidates {
 }
 utl::info FLW 87 "$buffered hold buffers at register endpoints"
 
-# Placement of the new and resized cells alone
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {$inst in $moved} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set before [dict create]
-foreach inst $moved {
-  dict set before [$inst getName] [$inst getLocation]
-}
-detailed_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
-}
-check_placement -verbose -report_file_name $reports/9_eco_hold_check.rpt
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-  utl::info FLW 81 "[$inst getName] ([[$inst getMaster] getName]) from [dict get $before [$inst getName]] to [$inst getLocation]"
-}
-
-# Routing of the touched nets
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 82 "[llength $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/9_eco_hold_congestion.rpt
-set_thread_count $route_threads
-set route_arguments [list -verbose 1 -output_drc $reports/9_eco_hold_drc.rpt -drc_report_iter_step 5]
-detailed_route {*}$route_arguments
-set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-  incr round
-}
-check_antennas -report_file $reports/9_eco_hold_antennas.txt
-set violations [route_violations $reports/9_eco_hold_drc.rpt]
-utl::info FLW 83 "the ECO's detailed route left $violations violations"
-set unrouted [unrouted_nets]
-if {[llength $unrouted]} {
-  utl::error FLW 84 "[llength $unrouted] nets are not routed, [lindex $unrouted 0] first"
-}
-if {$violations} {
-  utl::error FLW 85 "$violations router violations remain, see $reports/9_eco_hold_drc.rpt"
-}
-write_db $build/9_eco_hold.odb
+eco_place_and_route 9_eco_hold

@@ -17,10 +17,13 @@
 #    whose slew at the slow corner is over eco_clock_slew_max is resized to the next cell
 #    of eco_clock_upsize; a buffer over eco_clock_split_slew is split instead: a copy of
 #    it on the same input takes the half of its loads that lies away from it, along the
-#    longer side of their box. Sign-off holds the clock slew to 60 ps at TT; on run 8 the
-#    registers of one leaf read 68.8 ps there and 79.0 ps at SS, and a first ECO that
-#    resized that leaf from BUFx12f to BUFx16f left 64.6 ps at TT on 9 of its pins,
-#    since most of the slew came from the length of its net.
+#    longer side of their box, and each of the two moves to the centre of its own half.
+#    Sign-off holds the clock slew to 60 ps at TT; on run 8 the registers of one leaf
+#    read 68.8 ps there and 79.0 ps at SS, and a first ECO that resized that leaf from
+#    BUFx12f to BUFx16f left 64.6 ps at TT on 9 of its pins, since most of the slew came
+#    from the length of its net. Split with the buffer left where it stood, at the west
+#    end of the half that it kept, it still read 62.6 ps at TT on registers 11 to 19 um
+#    east of it, while the copy's half read 18 to 21 ps.
 # 3. Hold buffers at input ports. Where a path from an input port misses
 #    eco_port_hold_margin at either corner, a buffer goes in front of its endpoint pin.
 #    On run 8 the scan inputs of two chains reached the first flop 2.9 ps (shift, SS) and
@@ -71,44 +74,15 @@ set eco_hold_buffer BUFx2_ASAP7_75t_L
 # figures equalled sign-off's.
 set eco_unbuffer_hold_margin 5
 
-set fast_corner 1
-set clock_tree_built 1
-source flow/settings_back.tcl
-source flow/icg_arcs.tcl
-source flow/open.tcl
-source flow/back_report.tcl
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "edit"}]
-set spef_in $build/9_eco_extracted.spef
-set spef_out $build/9_eco_route_extracted.spef
-
+source flow/eco_edit.tcl
 if {$eco_mode eq "extract"} {
-  load_design $build/9_eco_route.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_out
-  foreach corner [list $corner_slow $corner_fast] {
-    read_spef -corner $corner $spef_out
-  }
-  report_slack 9_eco_route
-  report_clock_tree 9_eco_route_tree
+  eco_extract 9_eco_route
   exit
 }
 if {$eco_mode ne "edit"} {
   utl::error FLW 61 "ECO_MODE is $eco_mode, not edit or extract"
 }
-
-load_design $build/9_eco_shift.odb
-set block [ord::get_db_block]
-foreach corner [list $corner_slow $corner_fast] {
-  read_spef -corner $corner $spef_in
-}
-set slow_scene [sta::find_scene $corner_slow]
-set fast_scene [sta::find_scene $corner_fast]
-report_slack 9_eco_route_before
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+eco_open 9_eco_route 9_eco_shift $build/9_eco_extracted.spef
 
 # Worst slack of the paths that find_timing_paths gives, in ps, or "" for none. The
 # path objects last only until the next search, so each is read at once.
@@ -123,16 +97,6 @@ proc worst {args} {
 proc db_inst {name} {
   return [sta::sta_to_db_inst [get_cells $name]]
 }
-
-# Instances placed again and nets routed again
-set moved {}
-set touched {}
-proc touch {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
-  lappend ::touched $net
-}
-
-global_route -start_incremental
 
 # 1. Read gates
 set rehung 0
@@ -213,7 +177,18 @@ proc center {inst} {
 }
 
 # Splits a clock buffer: a copy on the same input net drives the half of the loads that
-# lies away from the buffer, along the longer side of the loads' box, from their centre
+# lies away from the buffer, along the longer side of the loads' box. Each of the two
+# then stands at the centre of its own loads.
+proc centre_of {loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
 proc split_driver {inst} {
   set input ""
   set output ""
@@ -242,6 +217,7 @@ proc split_driver {inst} {
   set here [lindex [center $inst] [expr {$axis - 1}]]
   set mid [lindex [lindex $sorted $half] $axis]
   set far [expr {$here < $mid ? $high : $low}]
+  set near [expr {$here < $mid ? $low : $high}]
   set name [$inst getName]_split
   set clone [odb::dbInst_create $::block [$inst getMaster] $name]
   set clone_net [odb::dbNet_create $::block [$net getName]_split]
@@ -254,18 +230,13 @@ proc split_driver {inst} {
       $iterm connect [$input getNet]
     }
   }
-  set x 0
-  set y 0
   foreach load $far {
     [lindex $load 0] disconnect
     [lindex $load 0] connect $clone_net
-    set x [expr {$x + [lindex $load 1]}]
-    set y [expr {$y + [lindex $load 2]}]
   }
-  set x [expr {$x / [llength $far]}]
-  set y [expr {$y / [llength $far]}]
-  $clone setLocation $x $y
+  $clone setLocation {*}[centre_of $far]
   $clone setPlacementStatus PLACED
+  $inst setLocation {*}[centre_of $near]
   touch [$input getNet]
   touch $net
   touch $clone_net
@@ -278,7 +249,7 @@ dict for {name slew} $drivers {
   set master [[$inst getMaster] getName]
   if {$slew > $eco_clock_split_slew && [string match BUF* $master]} {
     lassign [split_driver $inst] clone moved_loads all_loads
-    lappend moved $clone
+    lappend moved $clone $inst
     incr split
     utl::info FLW 78 [format "%s: register clock slew %.1f ps at %s, split: %s takes %d of its %d loads" \
       $name $slew $corner_slow [$clone getName] $moved_loads $all_loads]
@@ -398,61 +369,4 @@ foreach port [all_inputs -no_clocks] {
 }
 utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $split split, $buffered hold buffers put in, $unbuffered taken out"
 
-# Placement of the new and resized cells alone
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {$inst in $moved} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set before [dict create]
-foreach inst $moved {
-  dict set before [$inst getName] [$inst getLocation]
-}
-detailed_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
-}
-check_placement -verbose -report_file_name $reports/9_eco_route_check.rpt
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-  utl::info FLW 69 "[$inst getName] ([[$inst getMaster] getName]) from [dict get $before [$inst getName]] to [$inst getLocation]"
-}
-
-# Routing of the touched nets
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 70 "[llength $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/9_eco_route_congestion.rpt
-set_thread_count $route_threads
-set route_arguments [list -verbose 1 -output_drc $reports/9_eco_route_drc.rpt -drc_report_iter_step 5]
-detailed_route {*}$route_arguments
-set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-  incr round
-}
-check_antennas -report_file $reports/9_eco_route_antennas.txt
-set violations [route_violations $reports/9_eco_route_drc.rpt]
-utl::info FLW 71 "the ECO's detailed route left $violations violations"
-set unrouted [unrouted_nets]
-if {[llength $unrouted]} {
-  utl::error FLW 72 "[llength $unrouted] nets are not routed, [lindex $unrouted 0] first"
-}
-if {$violations} {
-  utl::error FLW 73 "$violations router violations remain, see $reports/9_eco_route_drc.rpt"
-}
-write_db $build/9_eco_route.odb
+eco_place_and_route 9_eco_route

@@ -8,7 +8,13 @@ load_design $build/4_scan.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Timing-driven global placement
-global_placement -timing_driven -density $place_density
+# The first timing-driven iteration rebuffers every net, which takes 10 to 11 minutes
+# whatever the thread count. CI, whose checks do not depend on it, places without it.
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
 
 source flow/scan_stitch.tcl
 
