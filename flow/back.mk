@@ -38,14 +38,14 @@ $(BUILD)/9_route.inputs: $(BUILD)/8_route_global.odb flow/route.tcl $(BACK_COMMO
 $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	$(call run,9_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
+$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/eco.tcl flow/eco_swap.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 	$(call run,9_eco_extract,ECO_MODE=extract $(OPENROAD) flow/eco.tcl)
 	$(call run,9_eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
+$(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/eco_swap.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
@@ -62,7 +62,7 @@ $(BUILD)/9_eco_route.odb: $(BUILD)/9_eco_route.inputs
 
 # Hold round of the routed ECO, for register endpoints that the clock edits left under
 # the hold margin
-$(BUILD)/9_eco_hold.inputs: $(BUILD)/9_eco_route.odb flow/eco_hold.tcl flow/eco_edit.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
+$(BUILD)/9_eco_hold.inputs: $(BUILD)/9_eco_route.odb flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_swap.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco_hold.odb: $(BUILD)/9_eco_hold.inputs

@@ -1,5 +1,6 @@
-# Hold round of the routed ECO: buffers ahead of register endpoints that the clock
-# edits of 9_eco_route left under the hold margin, with their nets routed again
+# Hold round of the routed ECO: threshold-voltage swaps on paths that the clock edits of
+# 9_eco_route left under the setup margin, and buffers ahead of register endpoints that
+# they left under the hold margin, with the buffers' nets routed again
 #
 # The clock edits of 9_eco_route move clock arrivals, and their own effect on hold shows
 # only on the extracted routed wires. On run 9 the split of clkbuf_leaf_27, which also
@@ -33,6 +34,22 @@ if {$eco_mode ne "edit"} {
   utl::error FLW 79 "ECO_MODE is $eco_mode, not edit or extract"
 }
 eco_open 9_eco_hold 9_eco_route $build/9_eco_route_extracted.spef
+
+# Setup swaps
+# The clock edits also move capture clocks earlier: on run 9 the resized leaf took 5.8 ps
+# from u_energy.high[0][94], which kept +5.3 ps. Paths under the ECO setup margin at SS
+# get their LVT cells swapped to SLVT, as in the swap ECO, and a swap that lies on a
+# path under the hold margin at either corner is undone.
+source flow/eco_swap.tcl
+set db [ord::get_db]
+set swapped [dict create]
+swap_setup [slvt_allowance]
+foreach scene [list $slow_scene $fast_scene] {
+  set paths [find_timing_paths -path_delay min -scene $scene -slack_max $hold_margin \
+    -group_path_count $eco_paths -endpoint_path_count 1]
+  swap_back [path_cells $paths] "hold under $hold_margin ps"
+}
+utl::info FLW 88 "[dict size $swapped] cells swapped to SLVT"
 
 # Endpoints under the margin, with the path's clocks, its startpoint and the setup
 # slack at the endpoint; the path objects last only until the next search
