@@ -23,6 +23,7 @@
 # wires.
 set eco_register_hold_margin 8
 set eco_register_setup_room 30
+set eco_hold_rounds 3
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 
 source flow/eco_edit.tcl
@@ -51,47 +52,58 @@ foreach scene [list $slow_scene $fast_scene] {
 }
 utl::info FLW 88 "[dict size $swapped] cells swapped to SLVT"
 
-# Endpoints under the margin, with the path's clocks, its startpoint and the setup
-# slack at the endpoint; the path objects last only until the next search
-set candidates [dict create]
-foreach scene [list $slow_scene $fast_scene] {
-  foreach path [find_timing_paths -path_delay min -scene $scene -slack_max $eco_register_hold_margin \
-      -group_path_count 10000 -endpoint_path_count 1] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    set start [get_property $path startpoint]
-    set slack [get_property $path slack]
-    set launch [get_full_name [get_property $path startpoint_clock]]
-    set capture [get_full_name [get_property $path endpoint_clock]]
-    set from_port [expr {[get_ports -quiet [get_full_name $start]] ne ""}]
-    if {$from_port || $launch ne "clk" || $capture ne "clk"} continue
-    if {![dict exists $candidates $endpoint] || $slack < [dict get $candidates $endpoint]} {
-      dict set candidates $endpoint $slack
+# Hold buffers
+# Each round takes the endpoints under the margin, with the path's clocks, its startpoint
+# and the setup slack at the endpoint, and puts a buffer in front of each. An endpoint
+# that one buffer leaves under the margin gets another in the next round: on run 8's
+# database with the split leaf moved, one buffer took u_energy.high[1][4]/SI from
+# -11.0 ps to -1.6 ps at FF. The path objects last only until the next search.
+set buffered 0
+set skipped {}
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+  set candidates [dict create]
+  foreach scene [list $slow_scene $fast_scene] {
+    foreach path [find_timing_paths -path_delay min -scene $scene -slack_max $eco_register_hold_margin \
+        -group_path_count 10000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set start [get_property $path startpoint]
+      set slack [get_property $path slack]
+      set launch [get_full_name [get_property $path startpoint_clock]]
+      set capture [get_full_name [get_property $path endpoint_clock]]
+      set from_port [expr {[get_ports -quiet [get_full_name $start]] ne ""}]
+      if {$from_port || $launch ne "clk" || $capture ne "clk" || $endpoint in $skipped} continue
+      if {![dict exists $candidates $endpoint] || $slack < [dict get $candidates $endpoint]} {
+        dict set candidates $endpoint $slack
+      }
     }
   }
-}
-set buffered 0
-dict for {endpoint slack} $candidates {
-  set pin [get_pins $endpoint]
-  set setup [lindex [find_timing_paths -path_delay max -scene $slow_scene -to $pin -group_path_count 1] 0]
-  set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
-  if {$setup_slack < $eco_register_setup_room} {
-    utl::warn FLW 80 [format "%s: hold slack %.1f ps, but setup slack %.1f ps at %s; no buffer" \
-      $endpoint $slack $setup_slack $corner_slow]
-    continue
+  set count 0
+  dict for {endpoint slack} $candidates {
+    set pin [get_pins $endpoint]
+    set setup [lindex [find_timing_paths -path_delay max -scene $slow_scene -to $pin -group_path_count 1] 0]
+    set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+    if {$setup_slack < $eco_register_setup_room} {
+      utl::warn FLW 80 [format "%s: hold slack %.1f ps, but setup slack %.1f ps at %s; no buffer" \
+        $endpoint $slack $setup_slack $corner_slow]
+      lappend skipped $endpoint
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    set box [[$iterm getInst] getBBox]
+    touch [$iterm getNet]
+    incr buffered
+    incr count
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name eco_reg_hold_$buffered -net_name eco_reg_hold_net_$buffered]]
+    lappend moved $buffer
+    foreach net_iterm [$buffer getITerms] {
+      touch [$net_iterm getNet]
+    }
+    utl::info FLW 86 [format "round %d, %s: hold slack %.1f ps, setup slack %.1f ps at %s, buffer %s" \
+      $round $endpoint $slack $setup_slack $corner_slow [$buffer getName]]
   }
-  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-  set box [[$iterm getInst] getBBox]
-  touch [$iterm getNet]
-  incr buffered
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
-    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-    -buffer_name eco_reg_hold_$buffered -net_name eco_reg_hold_net_$buffered]]
-  lappend moved $buffer
-  foreach net_iterm [$buffer getITerms] {
-    touch [$net_iterm getNet]
-  }
-  utl::info FLW 86 [format "%s: hold slack %.1f ps, setup slack %.1f ps at %s, buffer %s" \
-    $endpoint $slack $setup_slack $corner_slow [$buffer getName]]
+  if {$count == 0} break
 }
 utl::info FLW 87 "$buffered hold buffers at register endpoints"
 

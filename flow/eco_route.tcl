@@ -52,10 +52,11 @@
 # Room in ps that a read gate's enable and its macro's captured paths keep after the
 # move, against the 70 ps that the move gained in a trial on run 8's database
 set eco_rehang_room 100
-# Register clock slew at the slow corner above which a clock driver is resized: on run 8
-# TT read 0.87 times SS on the same pins, so 65 ps at SS stands about 3 ps under the 60 ps
-# that sign-off allows at TT
-set eco_clock_slew_max 65
+# Register clock slew at the slow corner above which a clock driver is resized. TT read
+# 0.87 times SS on the leaf of u_energy.high[0] (run 8), but 0.90 times on the registers
+# of pipe[0].u_pipe.s0_atom_i (59.3 ps at TT, 65.6 ps at SS), so 62 ps at SS stands
+# about 4 ps under the 60 ps that sign-off allows at TT.
+set eco_clock_slew_max 62
 # A buffer whose register clock slew at SS is over this is split in two rather than
 # resized: 79.0 ps at SS came down only to 64.6 ps at TT when resized
 set eco_clock_split_slew 75
