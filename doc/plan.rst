@@ -562,14 +562,16 @@ read clock of the macros, and the routed ECO (``flow/eco_route.tcl``) takes
 it one step further where a macro's read paths still miss setup at SS: the
 read gate then hangs on the net one level above its driver, provided that
 its enable and the paths that its macro captures on that clock keep 100 ps
-of slack. In run 9 that was the read gate of ``pipe[0].u_frc_a``, whose
+of slack. In runs 9 and 10 that was the read gate of ``pipe[0].u_frc_a``, whose
 gate of 85 ps sat on a level buffer with eight loads and an input slew of
 111 ps; its read clock now arrives at 210.0 ps at SS, the earliest clock
 pin of the block, so that the skew over every sink, macros included, reads
 126.7 ps against the 80 ps of the table above (95.2 ps in run 8 without
-it). The same ECO resizes or splits a clock driver whose register clock
-pins' slew at SS is over 65 ps, which stands about 3 ps under sign-off's
-60 ps at TT.
+it). The same ECO resizes a clock driver whose register clock pins' slew
+at SS is over 62 ps, which stands about 4 ps under sign-off's 60 ps at TT,
+since TT reads up to 0.90 times SS on the same pins. A buffer over 75 ps
+is split instead, and the two halves each stand at the centre of their
+own loads.
 
 Scan
 ----

@@ -125,15 +125,20 @@ of the flow's clock-gate timing views (`make flow-selftest`), the early
 sign-off on the globally placed database and the check of that database
 against the floorplan and scan targets. CI fails when either part fails.
 
-CI took 30 min 36 s on a clean clone of e6e54ae, against the 20 minutes
-that it aims at, and 34 min 22 s on b8fc6b8. Global placement sets it: measured alone on run 8's `4_scan.odb`
-(`runs/run9.rst`), it takes 834 s at 12 threads, of which the first
-timing-driven iteration's `repair_design` takes 686 s whatever the thread
-count (624 s at 3 threads), and stitching the scan chains another 106 s;
-synthesis takes 211 s and the floorplan, grid and scan swap 136 s, and the
-function part 464 s beside them. A later first timing-driven iteration or
-fewer of them would change the placement of every later stage, so it waits
-for a whole flow run; until then CI stays near 30 minutes.
+CI places the design without the timing-driven iterations of global
+placement (`PLACE_TIMING_DRIVEN=0`), since none of its checks (constraints,
+taps, floorplan, pin sides, chains and layers) depends on them, while the
+first of them rebuffers every net in 10 to 11 minutes whatever the thread
+count. `make` and `make signoff` keep them: without them run 8's netlist
+entered the placement stage's setup repair at -202.9 ps of WNS and
+-182.3 ns of endpoint TNS, against -82.7 ps and -45.9 ns with them
+(`runs/run10.rst`). CI took 17 min 13 s on a clean clone of 0f7d7b0
+(synthesis 200 s, floorplan, grid and scan 187 s, global placement and
+stitching 430 s, the early sign-off 204 s, and the function part 647 s
+beside the flow part), against 30 min 36 s on e6e54ae with the
+timing-driven placement. That run shared the machine with two flow runs
+(a load of 17 to 30 on 15 cores), and global placement alone took 190 s
+on a quieter machine.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
