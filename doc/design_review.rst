@@ -84,11 +84,11 @@ the cases R12 to R14.
        balancing, with a written budget.
      - insertion and skew report (``scripts/clock_report.tcl``), one
        session per corner, with the tap, the divider and mux, and the
-       control subtree reported apart. On run 9 after routing, at SS (the
-       same as run 8, since the routed ECO left the control tree alone):
-       ``ctl_clk`` 356.3 ps against 420 ps, tap 85.8 ps, divider and mux
-       107.5 ps (within budget) and control subtree 162.9 ps (13 ps over
-       its 150 ps budget, listed as open; run 7: 154.3 ps), since the
+       control subtree reported apart. On run 10 after routing, at SS:
+       ``ctl_clk`` 355.8 ps against 420 ps, tap 85.3 ps, divider and mux
+       107.5 ps (within budget) and control subtree 163.0 ps (13 ps over
+       its 150 ps budget, listed as open; run 9: 162.9 ps, run 7:
+       154.3 ps), since the
        control tree's gated registers come one gate delay after its
        ungated ones
    * - R7
@@ -101,8 +101,8 @@ the cases R12 to R14.
      - stage-balance report (``scripts/stage_balance.tcl``) with the clone
        list; the accumulate is split into an A and a B adder, and the
        contribution reaches it in three parts (run 2). On the routed
-       database of run 9 every pipeline logic stage uses 79.9% to 95.6% of
-       the period, as on run 8, and the report passes (run 7: 84.8% to
+       database of run 10 every pipeline logic stage uses 79.9% to 95.5% of
+       the period (run 9: 79.9% to 95.6%), and the report passes (run 7: 84.8% to
        97.7%). The clone
        list shows the per-axis share selects of a1caa59 at 40 loads each,
        and ``s9_b`` at 369 and 371 (610 on run 4)

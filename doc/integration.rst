@@ -8,8 +8,8 @@ and what its ports need. The ports and their behaviour are in the interface
 document, and the budgets behind the timing in the specification.
 
 Every figure below comes from the views of one run, in the table at the
-end, which ``make integration-figures`` writes. They are those of run 9,
-the run of release 1.1.
+end, which ``make integration-figures`` writes. They are those of run 10,
+the run of release 1.2.
 
 Outline and pins
 ----------------
@@ -181,7 +181,7 @@ the figures come last, because they read the sign-off and clock reports:
    git add views && git commit
    make signoff
    make -j3 views
-   make integration-figures VIEWS_RUN_NAME="run 9"
+   make integration-figures VIEWS_RUN_NAME="run 10"
    git add doc/integration_figures.rst
 
 ``make -j3 views`` builds every view in ``build/rxf_unit/views/``, checks

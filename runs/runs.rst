@@ -103,3 +103,13 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 12,022 (91,148 cells)
+   * - run 10 (``run10.rst``)
+     - 56de428 (RTL 89cea11), from an emptied build folder
+     - routed, filled, GDS, whole sign-off run and own checks; SIGNOFF
+       PASS; release 1.2
+     - +2.3 (extracted, sign-off; ``ctl_rst_n``), +8.7 between registers
+     - 0 (extracted)
+     - +8.1 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 12,023 (91,159 cells)

@@ -8,91 +8,93 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 9 placement by unit](runs/run9_layout.png)
+![Run 10 placement by unit](runs/run10_layout.png)
 
-The picture is run 9's final placement (`make picture`), with each standard
+The picture is run 10's final placement (`make picture`), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
 cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.1, not signed off.** Run 9 (`runs/run9.rst`) takes
-run 8's routed database of the frozen RTL through a routed ECO (clock
-edits, port paths and a hold round, each chosen by a rule from the
-extracted timing) to a filled GDS on the fixed outline. `signoff` ends in
-SIGNOFF OPEN: every check passes, setup and hold included (setup +2.4 ps
-at SS, hold +5.7 ps at FF), except the clocks check, whose clock slew at
-TT is 62.6 ps against 60 ps on 9 pins of one leaf, which `signoff/pending`
-lists with its cause. Of the project's own checks, only the clock tree's
-skew and control subtree are over their limits (skew 126.7 ps against
-80 ps at SS, control subtree 162.9 ps against 150 ps).
+**Status: release 1.2, SIGNOFF PASS, not signed off as a whole.** Run 10
+(`runs/run10.rst`) builds the frozen RTL from an emptied build folder,
+through the routed ECO, to a filled GDS on the fixed outline, and
+`signoff` ends in SIGNOFF PASS with all 29 checks that apply passed (setup
++2.3 ps at SS, hold +8.1 ps at FF, clock slew 59.3 ps at TT). Of the
+project's own checks, only the clock tree's skew and its control subtree
+are over their limits (skew 125.2 ps against 80 ps at SS, control subtree
+163.0 ps against 150 ps), after five different trees; they stay
+in `signoff/pending` with their cause, so the block is not signed off.
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.4 ps extracted (`ctl_rst_n` into its reset synchroniser), +5.3 ps between registers, 0 of 20,894 endpoints under 0 (sign-off slack check); the flow's last estimate +5.3 ps, against the +10 ps aimed at; run 8: -19.4 ps over 40 endpoints | run 9, b777927 |
-| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (run 8, whose placement run 9 keeps), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 8 |
-| hold | slack >= 0 in every mode and corner | +5.7 ps at FF, which keeps the 5 ps that the block leaves to the top level (a scan hop with an ECO buffer), +16.1 ps at TT, +29.6 ps at SS, the same in `func` and `shift`; run 8: -2.9 ps | run 9, sign-off slack check |
-| output budgets | every port within its budget | pass (the response masks +36.4 ps at SS) | run 9, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 9, sign-off electrical check |
-| clock slew | sign-off's clock limits | 62.6 ps at TT against 60 ps on 9 clock pins of one leaf (run 8: 68.8 ps on 17); SS and FF pass | run 9, sign-off clocks check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 9's sign-off |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.3 ps extracted (`ctl_rst_n` into its reset synchroniser), +8.7 ps between registers (`pipe[0].u_pipe.s9_force_high[0][72]`), sign-off slack check; the flow's last estimate +8.7 ps, against the +10 ps aimed at; run 9: +2.4 and +5.3 ps | run 10, 56de428 |
+| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (runs 8 and 10), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 10 |
+| hold | slack >= 0 in every mode and corner | +8.1 ps at FF, which keeps the 5 ps that the block leaves to the top level (`u_scheduler.queue_atom_b[0][64]` into `issue_atom_b[168]`), +16.1 ps at TT, +29.7 ps at SS, the same in `func` and `shift`; run 9: +5.7 ps | run 10, sign-off slack check |
+| output budgets | every port within its budget | pass | run 10, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 10, sign-off electrical check |
+| clock slew | sign-off's clock limits | 59.3 ps at TT against 60 ps (`pipe[0].u_pipe.s0_atom_i[96]`), no pin over; run 9: 62.6 ps on 9 pins | run 10, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 10's sign-off |
 | j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 89cea11 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,148 after the tree, repair, routing and the ECO | run 9 |
-| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 9, sign-off goals check |
-| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.2% of the core less macros and halos after routing | run 9, `make report-utilization` |
-| SLVT share | at most 32% of cells | 10.53% (449 cells swapped by the swap ECO; the routed ECO's buffers are LVT) | run 9, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 9 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 336.8 ps at SS (`pipe[0].u_pipe.s11_share_b`), macros 325.0 ps; `ctl_clk` 356.3 ps (run 8: 328.5 ps and 356.3 ps) | run 9, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 126.7 ps at SS, 99.6 ps at TT, 86.7 ps at FF, macros included, from the read clock of `pipe[0].u_pipe.u_frc_a`, which the ECO moved early for setup (run 8: 95.2, 77.0, 69.1 ps) | run 9, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.8, 107.5, 162.9 ps | run 9, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 | run 8's global route, run 9's incremental routes |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 9, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules, on the 61 of 304 windows that the deck ran on | run 9, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass | run 9 |
-| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,994 of 10,002 registers proved and 8 compare points held over 64 random runs of 20,000 cycles | run 9, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.80%, VSS 0.95% | run 9, sign-off ir check |
-| power | (figure) | 31.62 mW on the workload (TT) | run 9, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 9, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 79.9% to 95.6% | run 9, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 8, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 8, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 9, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 9, sign-off mutants check |
-| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 9, sign-off rebuilt check |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,159 after the tree, repair, routing and the ECO | run 10 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 10, sign-off goals check |
+| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.2% of the core less macros and halos after routing | run 10, `make report-utilization` |
+| SLVT share | at most 32% of cells | 10.56% (462 cells swapped by the swap ECO and 13 by the hold round; the routed ECO's buffers are LVT) | run 10, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 10 |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 334.7 ps at SS (`pipe[0].u_pipe.s11_share_b`), macros 323.6 ps; `ctl_clk` 355.8 ps (run 9: 336.8 ps and 356.3 ps) | run 10, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 125.2 ps at SS, 98.2 ps at TT, 85.4 ps at FF, macros included, from the read clock of `pipe[0].u_pipe.u_frc_a`, which the ECO moved early for setup (run 8: 95.2, 77.0, 69.1 ps); listed after five trees | run 10, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.3, 107.5, 163.0 ps; the control subtree is listed | run 10, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 | run 10's global route and incremental routes |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 10, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 10, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 10 |
+| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,994 of 10,002 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 10, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.80%, VSS 0.94% | run 10, sign-off ir check |
+| power | (figure) | 31.63 mW on the workload (TT) | run 10, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 10, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 79.9% to 95.5% | run 10, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 10, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 10, `make reset-x-sim` |
+| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` in run 10's sign-off |
+| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 10, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 10, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 10, sign-off rebuilt check |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The block is flat, so flat timing across a hierarchy does not apply.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 of `rxf_unit` is built from commit b777927 (run 9); release
-1.0 (38c42f9, run 8) is superseded. Its stages up to `9_eco_shift` are run
-8's, built from an emptied build folder at 89cea11 with inputs equal in
-content to the release commit's, so `make` ran only the routed ECO and what
-follows it. The release was made as:
+Release 1.2 of `rxf_unit` is built from commit 56de428 (run 10), and the
+commit after it records the run's figures and documents; releases
+1.1 (b777927, run 9) and 1.0 (38c42f9, run 8) are superseded. The whole
+flow ran from an emptied build folder, and the release was made as:
 
-    make final                       # 9_eco_route, 9_eco_hold and final
+    make build/rxf_unit/final.gds    # every stage, the routed ECO included
     make -j3 views-update            # LEF and Liberty views, committed
     make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12 --record'
     make -j3 views
-    make integration-figures VIEWS_RUN_NAME="run 9"
+    make integration-figures VIEWS_RUN_NAME="run 10"
 
-What passed: 28 of the 29 checks that apply, among them setup and hold in
-both modes at every corner, routing, DRC, LVS, the proof against the RTL,
-equivalence, gate simulation, IR drop, power, the electrical checks, the
-goals and the rebuilt views; the own checks of utilization and SLVT share,
-stage balance, macro power, scan shift, four-state reset and random-start
-resets, and their self-tests. What is open: clock slew at TT (62.6 ps
-against 60 ps on 9 pins of one leaf), and the clock tree's skew at SS
-(126.7 ps, against 80 ps, with one force bank's read clock moved early for
-setup) and its control subtree (162.9 ps against 150 ps), own check. The
-block is therefore not signed off. To rebuild: empty `build/`, check out
-the release commit and run `make route` and then the commands above; `make
-views` writes every hand-off view into `build/rxf_unit/views/`.
+What passed: all 29 checks of `signoff` that apply (SIGNOFF PASS), among
+them setup and hold in both modes at every corner, the clock checks,
+routing, DRC, LVS, the proof against the RTL, equivalence, gate
+simulation, IR drop, power, the electrical checks, the goals and the
+rebuilt views; the own checks of utilization and SLVT share, stage
+balance, macro power, scan shift, four-state reset and random-start
+resets, and their self-tests. What is open: the clock tree's skew at SS
+(125.2 ps against 80 ps, with one force bank's read clock moved early for
+setup) and its control subtree (163.0 ps against 150 ps), own check, after
+five trees; and the flow's last setup estimate between registers, +8.7 ps
+against the +10 ps aimed at. The block is therefore not signed off as a
+whole. To rebuild: empty `build/`, check out the release commit and run
+the commands above; `make views` writes every hand-off view into
+`build/rxf_unit/views/`. A rebuild can differ from run 10 in detail, since
+the placement stage's mirroring is not repeatable to the byte
+(`runs/run10.rst`).
 
 ## Documents
 
@@ -151,9 +153,10 @@ wires and threshold-voltage swaps on the paths under the setup margin) and
 and `final` and route nothing again; `eco_route` (read gates moved up where
 their macros' paths miss setup, clock drivers resized or split where the
 register clock slew is high, hold buffers at input ports and hold buffers
-taken out of port paths that miss setup) and `eco_hold` (hold buffers at
-register endpoints that those edits left under 8 ps) place only their new
-or resized cells and route only the nets that they touch. `make -j6
+taken out of port paths that miss setup) and `eco_hold` (threshold-voltage
+swaps on paths that those edits left under the setup margin, then hold
+buffers at register endpoints that they left under 8 ps) place only their
+new, moved or resized cells and route only the nets that they touch. `make -j6
 eco-report` times the last of them one mode and one corner a session. The hold stage in `shift`, global route and the
 ECO stages time the registers behind clock gates through run-time copies
 of the kit's sequential views (`flow/icg_arcs.tcl`; `make flow-selftest`
@@ -190,19 +193,15 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 9 used run 8's databases up to `9_eco_shift`: run 8 built them from an
-emptied build folder at 89cea11, and their stages' inputs are unchanged in
-content, so `make` ran none of them again. On them ran `9_eco_route`
-(twice: its first version, fb0a884, resized the bad leaf and took no hold
-buffer out, and sign-off then read -13.5 ps of setup on `ctl_rst_n` and
-64.6 ps of clock slew), `9_eco_hold`, `final`, the views and `make signoff`
-as in the release section, at 12 threads. The first whole sign-off run on
-the final database failed only because the pending list still named the
-slack check, which passed; with that row removed it ran again.
+Run 10 ran the whole flow from an emptied build folder at 12 threads,
+then the views and `make signoff` as in the release section. Before it,
+the changed ECO stages ran on a copy of run 8's routed database as a
+trial, and a global placement without the timing-driven iterations ran
+from run 8's `4_scan.odb` up to the start of the placement stage's setup
+repair (`runs/run10.rst`).
 
-Not run: the whole flow from an emptied build folder on the release commit
-(its stages before the routed ECO are run 8's), flat timing with the top
-level, and a tree stage with a cluster of its own for the registers behind
-the slow leaf. The DRC deck ran on 61 of the die's 304 windows, as
-`signoff` chooses them. The macro figures rest on the kit's typical-only
+Not run: flat timing with the top level, a tree stage with a cluster of
+its own for the registers of the slowest leaves, and a split of leaf 40,
+whose registers pass the clock slew limit by 0.7 ps. The DRC deck ran on 61 windows of the die, as `signoff`
+chooses them. The macro figures rest on the kit's typical-only
 macro models. `make ci` runs in CI on each landed commit.
