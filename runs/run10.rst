@@ -13,7 +13,8 @@ Causes on run 9's database
 
 * Clock slew at TT (62.6 ps on 9 pins): run 9's ECO split the leaf
   ``clkbuf_leaf_27_clock_trunk_1_y`` by location, and the copy, placed at
-  the centre of the half that it took, drives it at 18 to 21 ps. The
+  the centre of the half that it took, clocks that half at 18 to 21 ps of
+  slew. The
   buffer itself stayed where the tree builder had put it, at x = 47.3 um,
   the west end of the half that it kept, whose registers of
   ``u_energy.high[0]`` stand 11 to 19 um east of it::
@@ -40,8 +41,9 @@ The fixes
    its copy does (``flow/eco_route.tcl``, edit 2).
 2. Clock drivers are resized from 62 ps of register clock slew at SS
    instead of 65 ps: TT read 0.87 times SS on leaf 27, but 0.90 times on
-   the registers of ``pipe[0].u_pipe.s0_atom_i`` on leaf 40 (59.7 ps at
-   TT), so 65 ps at SS stood only about 1 ps under the limit.
+   the registers of ``pipe[0].u_pipe.s0_atom_i`` on leaf 40 after its
+   resize (59.3 ps at TT, 65.6 ps at SS, on the trial below), so 65 ps at
+   SS stood only about 1 ps under the limit.
 3. The hold round (``flow/eco_hold.tcl``) first swaps the LVT cells of the
    paths under the 10 ps setup margin at SS to SLVT, with the swap ECO's
    procedures, now in ``flow/eco_swap.tcl``, and undoes a swap that lies
@@ -67,8 +69,9 @@ endpoint and the resize from 65 ps, left ``u_energy.high[1][4]/SI`` at
 -1.6 ps of hold at FF. The moved buffer now stands 12 um east of the
 register gate ``_140147_``, which it drives and which clocks
 ``u_energy.high[1][4]``, so that register is clocked later, and the scan
-hop into it comes from ``pipe[0].u_pipe.s4_active`` on the copy. Fixes 2 and 3 in full then gave, in
-the flow's one-corner report (``make eco-report``):
+hop into it comes from ``pipe[0].u_pipe.s4_active`` on the copy. Fixes
+2 and 3 in full then gave, in the flow's one-corner report (``make
+eco-report``):
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +108,9 @@ The whole run
 ``make build/rxf_unit/final.gds`` ran from an emptied build folder on
 6c2a988 and was restarted once, at the start of the placement stage, on
 29e5538, which changed only the ECO stages' scripts; fixes 2 and 3 in full
-(0f7d7b0) were committed before the run reached the routed ECO. It took
-10,420 s. ``make -j3 views-update`` then rebuilt the LEF and the Liberty
+(0f7d7b0) were committed before the run reached the routed ECO.
+Synthesis to global placement took 2,367 s, and the restarted part
+10,420 s, on a machine that ran the trial and CI beside it. ``make -j3 views-update`` then rebuilt the LEF and the Liberty
 views (6a90894), the clock slew row left the pending list (56de428), and
 ``make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12
 --record'`` ran on 56de428, where every stage was up to date::
