@@ -191,7 +191,11 @@ The layout picture is ``run10_layout.png``.
 CI
 --
 
-CI took 17 min 13 s on a clean clone of 0f7d7b0 (``.ci/run``), of which
+CI took 10 min 31 s on a clean clone of e207641 (``.ci/run``) with the
+machine otherwise idle: synthesis 173 s, floorplan, grid and scan 122 s,
+global placement and stitching 189 s, the early sign-off 136 s, the flow
+part 452 s and the function part 372 s beside it. Earlier, a clean clone
+of 0f7d7b0 took 17 min 13 s, of which
 synthesis 200 s, floorplan, grid and scan 187 s, global placement and
 stitching 430 s and the early sign-off 204 s, with the function part
 (647 s) beside the flow part (829 s). The machine ran the trial's ECO and

@@ -134,13 +134,12 @@ first of them rebuffers every net in 10 to 11 minutes whatever the thread
 count. `make` and `make signoff` keep them: without them run 8's netlist
 entered the placement stage's setup repair at -202.9 ps of WNS and
 -182.3 ns of endpoint TNS, against -82.7 ps and -45.9 ns with them
-(`runs/run10.rst`). CI took 17 min 13 s on a clean clone of 0f7d7b0
-(synthesis 200 s, floorplan, grid and scan 187 s, global placement and
-stitching 430 s, the early sign-off 204 s, and the function part 647 s
-beside the flow part), against 30 min 36 s on e6e54ae with the
-timing-driven placement. That run shared the machine with two flow runs
-(a load of 17 to 30 on 15 cores), and global placement alone took 190 s
-on a quieter machine.
+(`runs/run10.rst`). CI took 10 min 31 s on a clean clone of e207641 on
+an otherwise idle machine (synthesis 173 s, floorplan, grid and scan
+122 s, global placement and stitching 189 s, the early sign-off 136 s, the
+flow part 452 s in all and the function part 372 s beside it), against
+30 min 36 s on e6e54ae with the timing-driven placement; a clean clone of
+0f7d7b0 took 17 min 13 s while two flow runs shared the machine.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place`, `cts` (the tree and repair at SS and FF in
