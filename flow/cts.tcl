@@ -154,6 +154,58 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 39 "$split_gates register clock gates split, $gate_copies copies added"
 
+# Ungated registers behind always-enabled gates
+# Gated registers come one gate delay after ungated ones where a gate stands below a
+# leaf buffer and an ungated register does not (35 ps at SS on run 10, 50 ps in the
+# control tree). Each group of nearby ungated registers of clk and of the control clock
+# therefore gets a gate of the register gates' cell, with its enable and test enable
+# tied high, so that every register stands one gate below the builder's leaves and a
+# gate's delay at each corner is the same on every branch. Groups are found by halving
+# along the longer side, as for the split gates, down to the split limit.
+set leaf_gate_count 0
+if {$leaf_gates} {
+  set control_net [[$block findInst u_clock_reset.u_ctl_clock_mux.u_mux] findITerm Y]
+  set control_net [$control_net getNet]
+  foreach source [list [[$block findBTerm clk] getNet] $control_net] {
+    set sinks {}
+    foreach iterm [$source getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || ![string match SDFH* [$master getName]]} continue
+      lassign [center [$iterm getInst]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    foreach group [split_sinks $sinks $gate_split_limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set name clock_leaf_gate_$leaf_gate_count
+      set gate [odb::dbInst_create $block [$db findMaster $register_gate_cell] $name]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_high 0]] ${name}_tie]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set high [odb::dbNet_create $block ${name}_enable]
+      [$tie findITerm [lindex $tie_high 1]] connect $high
+      [$gate findITerm ENA] connect $high
+      [$gate findITerm SE] connect $high
+      [$gate findITerm CLK] connect $source
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      move_pins [lmap sink $group {lindex $sink 0}] $net
+      incr leaf_gate_count
+    }
+  }
+}
+utl::info FLW 74 "$leaf_gate_count always-enabled gates put in front of ungated registers"
+
 # Register clock gates as leaf drivers
 # Every register gate and copy is sized to drive its registers without a buffer, and
 # the builder is told to leave its output net alone. With one tree for all sinks
@@ -323,7 +375,8 @@ foreach inst [$block getInsts] {
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || ![below [[$inst findITerm A] getNet] $core_net]} continue
   foreach iterm [$output getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master] || ($leaf_gates && [string match ICG* $master])} {
       lappend leaves [list $inst {*}[center $inst]]
       break
     }
@@ -336,7 +389,9 @@ foreach gate $macro_gates {
     lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [[$inst findITerm A] getNet]
+      # With every register one gate below a leaf, a macro gate takes the leaf's output;
+      # otherwise it stands beside the leaf buffer, on its input
+      set best [[$inst findITerm [expr {$leaf_gates ? "Y" : "A"}]] getNet]
       set best_distance $distance
     }
   }

@@ -23,6 +23,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL}
 # register gate gets a cell that drives that many registers with no buffer below it
 set gate_split_limit 16
 set register_gate_cell ICGx3_ASAP7_75t_SL
+# Ungated registers are grouped behind gates of the same cell with the enable tied high,
+# so that every register stands one gate below a leaf of the tree
+set leaf_gates 1
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set cluster_size 30
 set cluster_diameter 60
