@@ -52,6 +52,9 @@
 # Room in ps that a read gate's enable and its macro's captured paths keep after the
 # move, against the 70 ps that the move gained in a trial on run 8's database
 set eco_rehang_room 100
+# Room in ps that a moved read clock keeps inside the skew limit, for the difference
+# between the flow's extraction and sign-off's
+set eco_rehang_skew_room 5
 # Register clock slew at the slow corner above which a clock driver is resized. TT read
 # 0.87 times SS on the leaf of u_energy.high[0] (run 8), but 0.90 times on the registers
 # of pipe[0].u_pipe.s0_atom_i (59.3 ps at TT, 65.6 ps at SS), so 62 ps at SS stands
@@ -101,6 +104,7 @@ proc db_inst {name} {
 
 # 1. Read gates
 set rehung 0
+set latest_register [lindex [register_arrival clk $corner_slow] 3]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $macros} continue
@@ -148,7 +152,18 @@ foreach inst [$block getInsts] {
         $gate_name $launched $room]
       continue
     }
+    # The move takes the driver's delay off the macro's clock; it must leave the macro
+    # inside the skew limit of the latest register clock
     set parent [[$driver findITerm A] getNet]
+    set driver_input [get_pins [$driver getName]/A]
+    set gain [expr {[clock_arrival [get_pins $gate_name/CLK] clk $corner_slow] - [clock_arrival $driver_input clk $corner_slow]}]
+    set macro_clock [clock_arrival [get_pins [$inst getName]/$pin] clk $corner_slow]
+    set earliest [expr {$latest_register - $skew_limit + $eco_rehang_skew_room}]
+    if {$macro_clock - $gain < $earliest} {
+      utl::warn FLW 75 [format "%s: launch slack %.1f ps, but its clock would arrive at %.1f ps, before %.1f ps; left in place" \
+        $gate_name $launched [expr {$macro_clock - $gain}] $earliest]
+      continue
+    }
     touch [$gate_clock getNet]
     touch $parent
     $gate_clock disconnect
