@@ -73,9 +73,23 @@ that ends on a rising edge of ``ctl_clk``. The top level either times its
 AXI master from a clock that it divides the same way, or launches each
 transfer from ``clk`` in a cycle in which ``ctl_phase`` is high. In the
 Liberty views the control port's setup and hold checks are arcs to
-``clk``, counted from the ``clk`` edges that are ``ctl_clk`` edges, so
-paths into the control port take a multicycle of two ``clk`` cycles for
-setup at the top level.
+``clk``, counted from the ``clk`` edges that are ``ctl_clk`` edges, and
+only ``ctl_clk`` registers capture the control inputs, so paths into the
+control port take a multicycle of two ``clk`` cycles for setup at the top
+level.
+
+Paths out of the control port take no multicycle. The outputs
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+``s_axi_rvalid``, the response fields and ``ctl_irq`` are masked by
+``ctl_out_enable`` and ``ctl_data_enable``, which are ``clk`` registers
+and change on the ``clk`` edge between two ``ctl_clk`` edges, after a
+control reset. Such a change has one ``clk`` cycle to reach the AXI
+master before the next ``ctl_clk`` edge, and the views' clock-to-output
+arcs, related to ``clk``, include it. The block meets the 800 ps output
+budget for both kinds of path, as its own constraints time both, so the
+top level must time the control outputs as single-cycle ``clk`` paths.
+With a multicycle of two it would read the masks' paths one ``clk`` cycle
+too optimistically.
 
 Resets
 ------

@@ -86,6 +86,9 @@ def bus(name):
 
 # SDC budgets
 
+# The clock of the views' port arcs
+ARC_CLOCK = 'clk'
+
 def read_budgets(path):
     """Clocks {name: (period, port clock)}, uncertainty and budget lines in sdc/func.sdc."""
     text = read(path)
@@ -371,7 +374,10 @@ def main():
         hold_budget = next((other['value'] for other in groups if other['ports'] == group['ports']
                             and other['direction'] == group['direction'] and other['side'] == 'min'), None)
         clock = group['clock']
-        period = clocks[clock]
+        # An input is captured only on its budget clock's edges. An output arc is related
+        # to clk, and the control outputs also change on the clk edge between two ctl_clk
+        # edges (the output masks are clk registers), so an output has one clk cycle.
+        cycle = clocks[clock] if group['direction'] == 'input' else clocks[ARC_CLOCK]
         label = group['ports'].replace('[get_ports ', '').rstrip(']').strip('{}$')
         for corner in CORNERS:
             mean = sessions[corner][0][clock]
@@ -386,16 +392,16 @@ def main():
                 if not values:
                     lines.append(f'  {label:34s} {group["direction"][:3]:3s} {clock:7s} {group["value"]:6g} '
                                  f'{corner:6s} {kind:14s}    none')
-                    budget_rows.append((label, corner, kind, None, None, None))
+                    budget_rows.append((label, corner, kind, None, None, None, None, None, None))
                     continue
                 if kind == 'output':
                     value = max(delay_at(arc, options.load, options.views) for arc in values)
-                    margin = period - uncertainty['setup'] + mean - group['value'] - value
+                    margin = cycle - uncertainty['setup'] + mean - group['value'] - value
                     figure = 'clock-to-out'
                     side = 'max'
                 elif kind == 'setup':
                     value = max(values)
-                    margin = period - uncertainty['setup'] - (mean + group['value'] + value)
+                    margin = cycle - uncertainty['setup'] - (mean + group['value'] + value)
                     figure = 'setup'
                     side = 'max'
                 else:
@@ -411,7 +417,7 @@ def main():
                 short += margin < 0
                 lines.append(f'  {label:34s} {group["direction"][:3]:3s} {clock:7s} {group["value"]:6g} {corner:6s} '
                              f'{figure:14s} {value:7.1f} {margin:7.1f} {slack:7.1f}{"  short" if margin < 0 else ""}')
-                budget_rows.append((label, corner, figure, value, margin, slack, group['value'], clock))
+                budget_rows.append((label, corner, figure, value, margin, slack, group['value'], clock, cycle))
     lines.append('')
     lines.append(f'{short} figures short of their budget')
 
@@ -455,10 +461,24 @@ def write_rst(options, width, height, pin_rows, supply_rows, drop_rows, clock_ro
         # Setup and clock-to-output bind at SS, hold at FF
         if value is None or corner != ('FF' if figure == 'hold' else 'SS'):
             continue
-        rows.append([f'``{label}``', f'{rest[0]:g} ({rest[1]})', corner, figure, f'{value:.1f}', f'{margin:.1f}',
-                     f'{slack:.1f}'])
-    out += table(['ports', 'budget outside (ps)', 'corner', 'figure', 'Liberty (ps)', 'margin (ps)',
-                  'STA slack (ps)'], rows)
+        rows.append([f'``{label}``', f'{rest[0]:g} ({rest[1]})', f'{rest[2]:g}', corner, figure, f'{value:.1f}',
+                     f'{margin:.1f}', f'{slack:.1f}'])
+    out.append('In the port table, the Liberty figure is the largest arc of the group at '
+               f'{options.load:g} fF, counted from the ``{ARC_CLOCK}`` pin, without derate. '
+               'The cycle runs from the launching edge to the capturing edge. An input is '
+               'launched by the top level on an edge of its budget clock. An output is launched '
+               f'by any ``{ARC_CLOCK}`` edge, since its arc is related to ``{ARC_CLOCK}`` and the '
+               'control outputs are also switched by the output masks on the ``clk`` edge between '
+               'two ``ctl_clk`` edges. The margin is the cycle less the setup uncertainty (the '
+               'hold uncertainty for hold), plus the mean clock arrival of the budget clock, less '
+               'the budget and the Liberty figure, without derate. The STA slack is the worst port '
+               'slack of the block\'s own constraints on sign-off\'s parasitics at that corner, '
+               'with the 5 % derate (10 % on the macros) and the actual clock arrival at each '
+               'register, so it stands below the margin by the derate and by the spread of the '
+               'arrivals around their mean.')
+    out.append('')
+    out += table(['ports', 'budget outside (ps)', 'cycle (ps)', 'corner', 'figure', 'Liberty (ps)',
+                  'margin (ps)', 'STA slack (ps)'], rows)
     Path(options.rst).write_text('\n'.join(out))
 
 
