@@ -1,19 +1,4 @@
 # Setup ECO on the routed database by threshold-voltage swaps
-#
-# An LVT cell and its SLVT twin share footprint, pins and routing obstructions, so a
-# swap between them leaves every routed wire valid and nothing is routed again. The
-# functional round (9_route to 9_eco) reads the routed wires' parasitics, swaps the LVT
-# combinational cells on the paths under the setup margin at SS to SLVT, up to the
-# SLVT share of the specification, and then swaps back any such cell that lies on a
-# path under the hold margin at FF. The shift round (9_eco to 9_eco_shift) reads the
-# database with the shift constraints alone, since OpenSTA can't unset the functional
-# port budgets, and swaps back the cells of the functional round that lie on a shift
-# hold path under the margin. Both rounds read the timing views of flow/icg_arcs.tcl,
-# in which the registers behind clock gates are timed.
-#
-# The resizer's own swap move (repair_timing -sequence vt_swap) stopped with a
-# segmentation fault in the global router's database callback on run 7's routed
-# database, so the swaps are made here with replace_cell.
 
 set fast_corner 1
 set clock_tree_built 1
@@ -23,6 +8,8 @@ source flow/open.tcl
 source flow/back_report.tcl
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set spef $build/9_eco_extracted.spef
+# The shift round reads the shift constraints alone, since OpenSTA can't unset the
+# functional port budgets
 switch $eco_mode {
   extract {
     load_design $build/9_route.odb
@@ -45,11 +32,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Extracted parasitics
-# The extraction runs in a session of its own, which writes only the SPEF: it re-encodes
-# the routed wires in the database, and on run 8 a database written after it lost
-# wires and line-end extensions (21,434 V1 enclosure markers in the DRC deck, 11 wires
-# missing from the GDS). The kit's extraction rules have one corner, which serves both
-# timing corners, and the swaps change no wire.
+# Extraction gets a session of its own that writes only the SPEF, because it re-encodes
+# the routed wires and a database written after it loses wires. The kit's one RC corner
+# serves both timing corners, and the swaps change no wire.
 if {$eco_mode eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -61,12 +46,15 @@ foreach corner [list $corner_slow $corner_fast] {
 }
 report_slack ${eco_output}_before
 
+# Swaps by replace_cell, since repair_timing -sequence vt_swap crashes in the global
+# router's database callback on a routed database
 source flow/eco_swap.tcl
 
 set slow_scene [sta::find_scene $corner_slow]
 set fast_scene [sta::find_scene $corner_fast]
 set swapped [dict create]
 
+# Functional and shift rounds
 if {$eco_mode eq "func"} {
   set allowance [slvt_allowance]
   swap_setup $allowance

@@ -1,31 +1,13 @@
-# Hold round of the routed ECO: threshold-voltage swaps on paths that the clock edits of
-# 9_eco_route left under the setup margin, and buffers ahead of register endpoints that
-# they left under the hold margin, with the buffers' nets routed again
-#
-# The clock edits of 9_eco_route move clock arrivals, and their own effect on hold shows
-# only on the extracted routed wires. On run 9 the split of clkbuf_leaf_27, which also
-# drives register clock gates of u_scheduler, left 12 scan-shift hops (Q to SI) between
-# its two halves at -4.4 ps to -2.2 ps of hold at FF. This round reads 9_eco_route.odb
-# with its extraction, and puts a buffer in front of each register endpoint whose hold
-# slack at either corner is under eco_register_hold_margin, where the path runs from a
-# clk register to a clk register and the endpoint keeps eco_register_setup_room of setup
-# slack at SS. Paths of the control clock are left out, since the flow's two-corner
-# session gives them the slow corner's latency up to the divider at the fast corner too,
-# and so are input ports, which 9_eco_route handles. Only the new buffers are placed,
-# and only their nets are routed again.
-#
-# ECO_MODE=edit writes 9_eco_hold.odb. ECO_MODE=extract extracts it in a session of its
-# own, which writes only the SPEF, and reports the slack on it.
+# Hold round of the routed ECO, on the extracted wires of 9_eco_route
 
-# Settings of this round
-# Flow and sign-off gave equal hold figures between registers on run 8's database, so
-# the margin is the 5 ps that the block keeps for the top level and 3 ps for the new
-# wires.
+# Settings
+# The 5 ps kept for the top level and 3 ps for the new wires
 set eco_register_hold_margin 8
 set eco_register_setup_room 30
 set eco_hold_rounds 3
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 
+# ECO_MODE=extract only extracts this stage's database, in a session of its own
 source flow/eco_edit.tcl
 if {$eco_mode eq "extract"} {
   eco_extract 9_eco_hold
@@ -37,10 +19,8 @@ if {$eco_mode ne "edit"} {
 eco_open 9_eco_hold 9_eco_route $build/9_eco_route_extracted.spef
 
 # Setup swaps
-# The clock edits also move capture clocks earlier: on run 9 the resized leaf took 5.8 ps
-# from u_energy.high[0][94], which kept +5.3 ps. Paths under the ECO setup margin at SS
-# get their LVT cells swapped to SLVT, as in the swap ECO, and a swap that lies on a
-# path under the hold margin at either corner is undone.
+# The clock edits also move some capture clocks earlier. LVT cells on paths under the
+# setup margin at SS go to SLVT, and a swap on a path under the hold margin is undone.
 source flow/eco_swap.tcl
 set db [ord::get_db]
 set swapped [dict create]
@@ -53,11 +33,11 @@ foreach scene [list $slow_scene $fast_scene] {
 utl::info FLW 88 "[dict size $swapped] cells swapped to SLVT"
 
 # Hold buffers
-# Each round takes the endpoints under the margin, with the path's clocks, its startpoint
-# and the setup slack at the endpoint, and puts a buffer in front of each. An endpoint
-# that one buffer leaves under the margin gets another in the next round: on run 8's
-# database with the split leaf moved, one buffer took u_energy.high[1][4]/SI from
-# -11.0 ps to -1.6 ps at FF. The path objects last only until the next search.
+# A clk to clk register endpoint under the hold margin at either corner gets a buffer if
+# it keeps eco_register_setup_room at SS. Later rounds catch an endpoint that one buffer
+# leaves short. Control clock paths are left out, because the two-corner session gives
+# them the slow latency up to the divider at FF too. Input ports belong to 9_eco_route.
+# Path objects last only until the next search.
 set buffered 0
 set skipped {}
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
@@ -107,4 +87,5 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 }
 utl::info FLW 87 "$buffered hold buffers at register endpoints"
 
+# Legalise the new buffers and route their nets
 eco_place_and_route 9_eco_hold

@@ -1,80 +1,26 @@
-# Routed ECO: fixes that place a cell or change a clock connection, and route only the
-# nets that they touch
-#
-# The stage reads the shift round of the swap ECO (9_eco_shift) with the extracted wires
-# of the detailed route (the swaps changed no wire), and makes four kinds of edit, each
-# chosen by a rule from the timing of that session:
-#
-# 1. Read gates one level up. A macro read gate hangs two tree levels above the nearest
-#    leaf (one for a position bank or the table), so that its macro launches read data
-#    early. Where the paths that its macro launches still miss the ECO setup margin at
-#    the slow corner, the gate's clock input moves to the net that feeds its driver,
-#    provided that the gate's enable and the paths that its macro captures on that clock
-#    keep eco_rehang_room of setup slack. On run 8 the force bank pipe[0].u_frc_a launched
-#    at 238.8 ps through a gate of 85 ps, whose input slew was 111 ps on a level buffer
-#    with eight loads, and missed by 19.4 ps.
-# 2. Clock drivers with sharp edges. A buffer or gate that drives register clock pins
-#    whose slew at the slow corner is over eco_clock_slew_max is resized to the next cell
-#    of eco_clock_upsize; a buffer over eco_clock_split_slew is split instead: a copy of
-#    it on the same input takes the half of its loads that lies away from it, along the
-#    longer side of their box, and each of the two moves to the centre of its own half.
-#    Sign-off holds the clock slew to 60 ps at TT; on run 8 the registers of one leaf
-#    read 68.8 ps there and 79.0 ps at SS, and a first ECO that resized that leaf from
-#    BUFx12f to BUFx16f left 64.6 ps at TT on 9 of its pins, since most of the slew came
-#    from the length of its net. Split with the buffer left where it stood, at the west
-#    end of the half that it kept, it still read 62.6 ps at TT on registers 11 to 19 um
-#    east of it, while the copy's half read 18 to 21 ps.
-# 3. Hold buffers at input ports. Where a path from an input port misses
-#    eco_port_hold_margin at either corner, a buffer goes in front of its endpoint pin.
-#    On run 8 the scan inputs of two chains reached the first flop 2.9 ps (shift, SS) and
-#    2.1 ps (shift, FF) short of hold, with no cell between the port and the flop.
-#
-# 4. Hold buffers taken out of input port paths that miss setup. Where a path from an
-#    input port misses the ECO setup margin at the slow corner and runs through buffers
-#    that the flow's hold repair put in (named hold*), such buffers are taken out from the
-#    port end for as long as the port's worst hold slack, less the fast-corner delays
-#    taken out, stays at eco_unbuffer_hold_margin or more. A buffer costs
-#    about twice as much at SS as it gives at FF. On run 8 after the first three edits,
-#    ctl_rst_n reached its reset synchroniser through four hold buffers and the input
-#    buffer, and sign-off read its setup at SS at -13.5 ps and the flow's hold at FF at
-#    +18.3 ps.
-#
-# Placement then legalises the new and resized cells alone, with every other cell locked,
-# the router's incremental mode routes the touched nets globally, their wires are taken
-# off, and the detailed router routes them again.
-#
-# Edits 1 to 3 come first, and edit 4 reads the timing that they leave.
-#
-# ECO_MODE=edit writes 9_eco_route.odb. ECO_MODE=extract extracts that database's wires
-# in a session of its own, which writes only the SPEF, and reports the slack on them.
+# Routed ECO: clock and port edits, with only the touched nets routed again
 
-# Settings of this stage
-# Room in ps that a read gate's enable and its macro's captured paths keep after the
-# move, against the 70 ps that the move gained in a trial on run 8's database
+# Settings
+# Setup slack in ps that a read gate's enable and its macro's captures keep after the move
 set eco_rehang_room 100
-# Register clock slew at the slow corner above which a clock driver is resized. TT read
-# 0.87 times SS on the leaf of u_energy.high[0] (run 8), but 0.90 times on the registers
-# of pipe[0].u_pipe.s0_atom_i (59.3 ps at TT, 65.6 ps at SS), so 62 ps at SS stands
-# about 4 ps under the 60 ps that sign-off allows at TT.
+# Register clock slew in ps at SS above which a clock driver is resized. TT reads up to
+# 0.90 times SS, so this keeps the 60 ps limit at TT with a few ps to spare.
 set eco_clock_slew_max 62
-# A buffer whose register clock slew at SS is over this is split in two rather than
-# resized: 79.0 ps at SS came down only to 64.6 ps at TT when resized
+# Above this a buffer is split rather than resized, because most of such a slew is wire
 set eco_clock_split_slew 75
 set eco_clock_upsize {
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
   ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 }
-# Hold slack in ps under which a path from an input port gets a buffer: the 5 ps that
-# the block keeps for the top level and 5 ps for the difference to sign-off
+# Port hold margin in ps, 5 ps for the top level plus 5 ps for the gap to sign-off
 set eco_port_hold_margin 10
 set eco_hold_buffer BUFx2_ASAP7_75t_L
-# Hold slack in ps that a port path keeps at the fast corner when hold buffers are taken
-# out of it: the 5 ps for the top level. On run 8 sign-off read the port paths' hold at
-# FF 5.8 ps (func) and 14.6 ps (shift) better than the flow, whose register-to-register
-# figures equalled sign-off's.
+# Hold in ps that a port path keeps at FF when hold buffers come out of it. Only the
+# top level's 5 ps, since the flow reads port hold at FF worse than sign-off does.
 set eco_unbuffer_hold_margin 5
 
+# ECO_MODE=extract only extracts this stage's database, in a session of its own
 source flow/eco_edit.tcl
 if {$eco_mode eq "extract"} {
   eco_extract 9_eco_route
@@ -85,8 +31,8 @@ if {$eco_mode ne "edit"} {
 }
 eco_open 9_eco_route 9_eco_shift $build/9_eco_extracted.spef
 
-# Worst slack of the paths that find_timing_paths gives, in ps, or "" for none. The
-# path objects last only until the next search, so each is read at once.
+# Worst slack in ps, or "" for none. Path objects last only until the next search,
+# so each is read at once.
 proc worst {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {![llength $paths]} {
@@ -99,7 +45,9 @@ proc db_inst {name} {
   return [sta::sta_to_db_inst [get_cells $name]]
 }
 
-# 1. Read gates
+# 1. Read gates one level up
+# A read gate whose macro launches paths under the setup margin at SS takes its clock
+# from its driver's input net, so the macro's read data comes out earlier.
 set rehung 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -160,6 +108,8 @@ foreach inst [$block getInsts] {
 }
 
 # 2. Clock drivers
+# A driver over eco_clock_slew_max is resized, and a buffer over eco_clock_split_slew
+# is split.
 # Register clock pins: flops and macros, without the clock gates' own inputs
 set resized 0
 set drivers [dict create]
@@ -177,9 +127,7 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Splits a clock buffer: a copy on the same input net drives the half of the loads that
-# lies away from the buffer, along the longer side of the loads' box. Each of the two
-# then stands at the centre of its own loads.
+# Centre of a list of loads
 proc centre_of {loads} {
   set x 0
   set y 0
@@ -190,6 +138,9 @@ proc centre_of {loads} {
   return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
 }
 
+# Splits a buffer. A copy on the same input takes the far half of the loads along the
+# longer side of their box, and both move to the centre of their own loads, since a
+# buffer left at one end still drives long wires.
 proc split_driver {inst} {
   set input ""
   set output ""
@@ -271,6 +222,7 @@ dict for {name slew} $drivers {
 }
 
 # 3. Hold buffers at input ports
+# Every endpoint of a port path under eco_port_hold_margin at either corner gets a buffer
 set buffered 0
 foreach port [all_inputs -no_clocks] {
   set port_name [get_full_name $port]
@@ -300,6 +252,9 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # 4. Hold buffers out of port paths that miss setup
+# The flow's hold buffers (hold*) come out from the port end while the port keeps
+# eco_unbuffer_hold_margin of hold. A buffer costs about twice as much at SS as it
+# gives at FF.
 set unbuffered 0
 foreach port [all_inputs -no_clocks] {
   set port_name [get_full_name $port]
@@ -370,4 +325,5 @@ foreach port [all_inputs -no_clocks] {
 }
 utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $split split, $buffered hold buffers put in, $unbuffered taken out"
 
+# Legalise the new and resized cells and route the touched nets
 eco_place_and_route 9_eco_route

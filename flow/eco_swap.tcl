@@ -1,7 +1,4 @@
 # Threshold-voltage swaps of the routed ECO stages
-#
-# An LVT cell and its SLVT twin share footprint, pins and routing obstructions, so a swap
-# leaves every routed wire valid.
 
 # Combinational cells of a set of paths, by instance name
 proc path_cells {paths} {
@@ -18,6 +15,8 @@ proc path_cells {paths} {
   return $names
 }
 
+# Twin of a cell in another threshold voltage. Twins share footprint, pins and routing
+# obstructions, so a swap leaves every routed wire valid.
 proc twin {master from to} {
   if {![regsub "_ASAP7_75t_$from\$" $master "_ASAP7_75t_$to" name]} {
     return ""
@@ -54,8 +53,7 @@ proc slvt_allowance {} {
 }
 
 # Swap rounds
-# Each round takes every endpoint under the margin at the slow corner with its worst
-# path, and swaps that path's LVT cells to SLVT. Timing is updated between rounds.
+# Each round swaps the LVT cells of the worst path to every endpoint under the margin at SS
 proc swap_setup {allowance} {
   for {set round 1} {$round <= $::eco_rounds && $allowance > 0} {incr round} {
     set paths [find_timing_paths -path_delay max -scene $::slow_scene -slack_max $::eco_setup_margin \

@@ -48,20 +48,16 @@ puts $handle [format "frozen_utilization %.3f" $frozen_utilization]
 close $handle
 
 # Macros
-# Pipeline 0 takes the north lane and pipeline 1 the south lane, mirrored about the
-# centre line. Data flows west to east in both. A macro's pins sit on its west edge
-# in R0, so MY turns them east. Position banks stand in a column at the west end with
-# pins east, the table stands in the middle of the lane against the outer edge with
-# pins east towards the interpolation, and the two force banks stand at the east end
-# facing each other across the accumulator channel.
+# Pipeline 0 in the north lane and pipeline 1 mirrored in the south, data flowing west
+# to east. A macro's pins sit on its west edge in R0, so MY turns them east.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# Macros by pipeline and wrapper, found by master and instance name (pipe[p].u_pipe.WRAPPER.u_macro;
-# the database keeps the brackets escaped)
+# Macros by pipeline and wrapper (pipe[p].u_pipe.WRAPPER.u_macro, brackets escaped in
+# the database)
 set lane_macros [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -1,18 +1,7 @@
-# Timing views with the clock gates' output arc unconditioned
-#
-# The kit's clock gates (ICG*) carry the condition "(ENA) + (!ENA * SE)" on the CLK to
-# GCLK arc. Where ENA or SE is held at 1 by case analysis, OpenSTA then passes no clock
-# edge through the gate, so the registers behind it are left untimed. In shift, where
-# scan_en and test_mode are 1, that is every gated register: the flow saw no path from
-# u_axi_regs.write_data to u_scheduler.table_data on run 4's routed database, while
-# sign-off, which times those registers, read its hold at -20.2 ps (same database and
-# parasitics, kit views against views without the condition).
-#
-# Sourced ahead of flow/open.tcl, this writes run-time copies of the kit's sequential
-# libraries, without that condition on the gates' timing arcs, to the build folder
-# (generated here, not committed), and has read_liberty take them in place of the kit's.
-# The power and pulse-width groups keep their conditions.
+# Clock gate views without the CLK to GCLK condition, sourced ahead of flow/open.tcl
 
+# Copy of a sequential library in the build folder, without the condition on the gates'
+# timing arcs. The power and pulse-width groups keep theirs.
 proc icg_unconditioned_library {path} {
   set copy $::env(BUILD_DIR)/liberty/[file tail $path]
   set handle [open $path]
@@ -34,6 +23,9 @@ proc icg_unconditioned_library {path} {
   return $copy
 }
 
+# read_liberty takes the copies in place of the kit's sequential libraries. With the kit's
+# "(ENA) + (!ENA * SE)" condition OpenSTA passes no edge through a gate whose ENA or SE
+# is held at 1, which leaves every gated register untimed in shift.
 rename read_liberty kit_read_liberty
 proc read_liberty {args} {
   set path [lindex $args end]

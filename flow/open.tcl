@@ -58,11 +58,9 @@ proc load_design {input} {
 proc read_constraints {} {
   utl::teeStringBegin
   if {[info exists ::ideal_divided_clocks] && $::ideal_divided_clocks} {
-    # Timing-driven global placement aborts in OpenSTA's required-time search (an
-    # out-of-range index in RequiredCmp::requiredsSave) when a generated clock is defined.
-    # Clocks are ideal until the tree is built, so for that stage a divided clock is
-    # declared as a plain clock of its divided period on the same pin, which times
-    # every path alike.
+    # Timing-driven global placement aborts in OpenSTA's required-time search
+    # (RequiredCmp::requiredsSave) when a generated clock is defined. With ideal clocks a
+    # plain clock of the divided period on the same pin times every path alike.
     rename create_generated_clock sdc_create_generated_clock
     proc create_generated_clock {args} {
       set options [dict create {*}[lrange $args 0 end-1]]

@@ -10,13 +10,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# Rails on M1 and M2, fine straps on M5 and M6 as the kit's grid has them, and a coarse
-# mesh on M7, M8 and M9, whose M9 straps carry the block's supply pins. Each layer joins
-# only the next one. On run 3 M5 joined M8 by via stacks through M6 and M7: their M6
-# landing pads were 1.6 um tall, over the deck's 640 nm width on M6, and where an M6
-# strap of the other net lay under an M8 strap the stack was left out, so the upper third
-# of the core hung on one M8 strap and dropped 9.9%. M7 straps crossing both M6 and M8
-# take that place.
+# Rails on M1 and M2, fine straps on M5 and M6 as in the kit's grid, and a coarse mesh on
+# M7, M8 and M9 with the supply pins on M9. Each layer joins only the next one, because
+# via stacks from M5 to M8 break the M6 width rule and are left out under the other
+# net's straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

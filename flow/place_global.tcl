@@ -8,8 +8,8 @@ load_design $build/4_scan.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Timing-driven global placement
-# The first timing-driven iteration rebuffers every net, which takes 10 to 11 minutes
-# whatever the thread count. CI, whose checks do not depend on it, places without it.
+# CI places without it, because its first iteration rebuffers every net for 10 to 11
+# minutes and CI's checks do not depend on it.
 if {$::env(PLACE_TIMING_DRIVEN)} {
   global_placement -timing_driven -density $place_density
 } else {

@@ -36,12 +36,9 @@ if {[check_antennas]} {
 check_antennas -report_file $reports/8_route_global_antennas.txt
 
 # Repair on the routed estimate
-# Slew, capacitance and hold are repaired here. Setup is repaired last after the tree, on
-# the placement estimate: in run 6 setup repair under incremental global routing ran for
-# 30 minutes on 1,936 endpoints and stopped with GRT-0228 (an edge usage of 65535, the
-# router's edge-usage underflow during repair). The ECO stage, which repairs setup on the
-# extracted routed wires, is out of the default flow (see flow/back.mk).
-# Only cells that repair adds or resizes are placed again, and only their nets are routed
+# Slew, capacitance and hold only. Setup repair under incremental global routing stops
+# with GRT-0228 (the router's edge-usage underflow), so setup is left to the tree stage
+# and the ECO stages. Only the cells that repair adds or resizes are placed and routed
 # again.
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 46 [format "setup WNS %.1f ps placed, %.1f ps routed" $placed_setup $routed_setup]

@@ -28,10 +28,8 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
 
 # Floorplan
-# The outline is fixed at RTL freeze: the frozen netlist (run 7) at 53% starting utilization
-# on a 1.2:1 rectangle gave a core of 177.768 x 148.230 um and a die of 182.088 x 152.550 um
-# (27,777.5 um2, under the 27,800 um2 of the specification's outline goal). A later RTL
-# change moves the utilization and leaves the outline alone.
+# The outline is fixed at RTL freeze, from the frozen netlist at 53% on a 1.2:1 rectangle.
+# Later RTL changes move the utilization and leave the outline alone.
 set core_width 177.768
 set core_height 148.230
 set frozen_utilization 0.529
@@ -40,9 +38,8 @@ set aspect_ratio 1.2
 set core_margin 2.16
 set macro_halo 2.0
 set macro_edge_gap 14.0
-# Stacked position banks stand one M4 track apart. Abutted, the bank's first read-data pin
-# (48 nm from its edge) lay within the 72 nm that M4 keeps from wide metal of the other
-# bank's obstruction, and the router left a spacing marker there in runs 3 and 4.
+# Stacked position banks stand one M4 track apart, because an abutted bank's first
+# read-data pin lies too close to the other bank's obstruction for M4 spacing.
 set bank_gap 0.048
 set force_channel 16.0
 set pin_layer_horizontal M4
@@ -68,8 +65,8 @@ set clock_layers {M4 M7}
 set place_density 0.62
 set place_setup_margin 0
 set place_repair_passes 200
-# Margins of the electrical repair on the liberty's slew and capacitance limits, in percent.
-# A net that the placement estimate put at the 320 ps slew limit read 337 ps extracted.
+# Repair margins in percent on the Liberty slew and capacitance limits, because the
+# placement estimate reads long nets low
 set slew_margin 20
 set cap_margin 10
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DFFASRHQN*}

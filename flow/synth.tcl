@@ -28,12 +28,10 @@ yosys proc
 setattr -set keep 1 {t:$dff}
 
 # Generic synthesis
-# Kogge-Stone adders are built from generic gates for ABC. The kit's full and half adders
-# are too slow for 1 GHz, so no adder map is used. Booth encoding is left out, because its
-# recoding adds about 100 ps ahead of the partial-product tree on the stage multipliers.
-# State machines keep the RTL's encoding (-nofsm): a re-encoded machine has registers
-# that the RTL does not, and the sign-off's proof against the RTL then fails on every
-# register behind it (run 4: write_state of u_axi_regs got a third bit).
+# Kogge-Stone adders from generic gates, because the kit's full and half adders are too
+# slow for 1 GHz. No Booth encoding, whose recoding adds about 100 ps to the multipliers.
+# State machines keep the RTL's encoding (-nofsm), since sign-off's proof against the
+# RTL fails on a re-encoded machine's registers.
 synth -top $design -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 
 # Clock gates

@@ -80,18 +80,15 @@ if {$task eq "lef"} {
 }
 
 # Timing sessions
-# One corner is loaded, so that each view and figure has that corner's own clock
-# arrivals. With several corners in one session every view would get the slow
-# clock-to-output.
+# One corner a session, because with several corners every view would get the slow
+# clock-to-output
 set mode $::env(VIEW_MODE)
 set view_corner $::env(VIEW_CORNER)
 set work $views/work/${task}_${mode}_$view_corner
 file mkdir $work
 
-# Clock gate views as the flow stages read them: run-time copies of the kit's
-# sequential libraries without the CLK to GCLK condition, since OpenSTA passes no
-# edge through a gate whose SE or ENA is held. Each session writes its own copies
-# to avoid two sessions writing one file.
+# Clock gate views as the flow stages read them, copied per session to avoid two
+# sessions writing one file
 set ::env(BUILD_DIR) $work
 source flow/icg_arcs.tcl
 
@@ -108,9 +105,8 @@ foreach lib [macro_libraries] {
 }
 
 # Parasitics
-# Each corner takes sign-off's own extraction of the final layout
-# (parasitics/CORNER.spef), so that the views carry the delays that sign-off judged.
-# The kit has one set of RC rules, so the three files hold the same values.
+# Sign-off's extraction of the final layout (parasitics/CORNER.spef), so that the views
+# carry the delays that sign-off judged
 set spef $::env(SPEF_DIR)/$view_corner.spef
 if {![file exists $spef]} {
   fail "$spef does not exist; make signoff extracts it"

@@ -43,7 +43,8 @@ The fixes
    instead of 65 ps: TT read 0.87 times SS on leaf 27, but 0.90 times on
    the registers of ``pipe[0].u_pipe.s0_atom_i`` on leaf 40 after its
    resize (59.3 ps at TT, 65.6 ps at SS, on the trial below), so 65 ps at
-   SS stood only about 1 ps under the limit.
+   SS stood only about 1 ps under the limit, and 62 ps stands about 4 ps
+   under it.
 3. The hold round (``flow/eco_hold.tcl``) first swaps the LVT cells of the
    paths under the 10 ps setup margin at SS to SLVT, with the swap ECO's
    procedures, now in ``flow/eco_swap.tcl``, and undoes a swap that lies
@@ -66,8 +67,9 @@ Before the whole run, the ECO stages of fixes 1 to 4 ran on a copy of run
 8's ``9_eco_shift.odb`` and its extraction (the stages that run 10 repeats,
 see below). The first version of the hold round, with one buffer per
 endpoint and the resize from 65 ps, left ``u_energy.high[1][4]/SI`` at
--1.6 ps of hold at FF. The moved buffer now stands 12 um east of the
-register gate ``_140147_``, which it drives and which clocks
+-1.6 ps of hold at FF, where its one buffer had taken it from -11.0 ps.
+The moved buffer now stands 12 um east of the register gate
+``_140147_``, which it drives and which clocks
 ``u_energy.high[1][4]``, so that register is clocked later, and the scan
 hop into it comes from ``pipe[0].u_pipe.s4_active`` on the copy. Fixes
 2 and 3 in full then gave, in the flow's one-corner report (``make

@@ -87,7 +87,9 @@ into both accumulate stages (see the clone list of the stage report), and
 no setup repair ran after global routing. IR and DRC: the grid's via
 stacks from M5 to M8, described in the run-3 record; ``flow/pdn.tcl`` now
 builds M7 straps that join M6 and M8, one layer at a time (run 5). RTL
-proof: synthesis now keeps the state encoding (``-nofsm``). Clock: the
+proof: the re-encoded ``write_state`` got a third bit, a register that the
+RTL does not have, and the proof failed on every register behind it.
+Synthesis now keeps the state encoding (``-nofsm``). Clock: the
 deepest gated branches set the insertion; removing the builder's three
 balancing buffers ahead of the register tree (a probe on the tree
 database) left the maximum at 357.6 ps and raised the skew to 94.7 ps.

@@ -11,6 +11,11 @@ whenever its estimate misses, and ``final`` from the ECO stage. It ran as
 ``make signoff`` with ``signoff run ... -j 12 --record`` at 12 threads
 (384e2cf) in an emptied build folder.
 
+The gap removes the M4 spacing markers of runs 3 and 4. With the banks
+abutted, the first read-data pin of a bank (48 nm from its edge) lay
+within the 72 nm that M4 keeps from wide metal of the other bank's
+obstruction.
+
 Stage figures, from the stage reports and logs (slow corner SS unless
 named; the flow's own estimates, not sign-off's)::
 

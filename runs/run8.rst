@@ -191,9 +191,11 @@ on run 7's GDS from the detailed route::
                M4.S.2: 2
    FAIL routing  Corner_Spacing on M2 to M7: 5,316 in all
 
-The markers sat at the pins of every kind of cell across the die. The
-extraction now runs in a session of its own that writes only the SPEF,
-and the swap rounds read it into the routed database as it is (993a305).
+The markers sat at the pins of every kind of cell across the die, where
+the database written after the extraction had lost wires and line-end
+extensions. The extraction now runs in a session of its own that writes
+only the SPEF, and the swap rounds read it into the routed database as it
+is (993a305).
 The swaps and slacks came out the same, and ``final``, the views and the
 sign-off run were made again on that database.
 

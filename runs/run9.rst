@@ -74,7 +74,8 @@ The edits
 
 1. A read gate whose macro launches paths under the ECO setup margin
    (10 ps) at SS moves to the net one level above its driver, if its
-   enable and the paths captured on that clock keep 100 ps. On run 8:
+   enable and the paths captured on that clock keep 100 ps, against the
+   70 ps that the move gained in a trial on run 8's database. On run 8:
    ``pipe[0].u_pipe.u_frc_a.u_read_gate.u_icg``, from
    ``clkbuf_1_1_0_clock_trunk_1_y`` to ``clknet_0_clock_trunk_1_y``.
 2. A clock driver whose register clock pins' slew at SS is over 65 ps is
@@ -118,7 +119,8 @@ again with no violation (stage 1,301 s, of which the detailed route 9 min
   synchroniser ``u_clock_reset.ctl_rst_n_pin``. Sign-off took
   ``u_scheduler.table_data[30]`` (285.8 ps) as the reference for the
   port budget; the synchroniser is clocked at 225.9 ps, and its input ran
-  through four hold buffers and the input buffer (85 ps). Between
+  through four hold buffers and the input buffer (85 ps). The flow read
+  its hold at FF at +18.3 ps. Between
   registers, the worst setup slack was +5.3 ps (``u_energy.low`` into
   ``u_energy.high[0][94]``, +11.1 ps before the leaf was resized, since
   its registers are now clocked earlier); the accumulator group went from
@@ -262,7 +264,8 @@ What went unchecked
   the own check's figures, and its gain was judged on the extracted
   routed database only.
 * Edit 4's hold margin rests on the flow's port figures being worse than
-  sign-off's at FF (table above), which held on run 8's database.
+  sign-off's at FF (table above, by 5.8 ps in ``func`` and 14.6 ps in
+  ``shift``), which held on run 8's database.
 * The stages before ``9_eco_route`` were not run again for this run.
 * ``flow/eco_hold.tcl`` repeats the 60 lines of placement and routing of
   ``flow/eco_route.tcl`` (``duplicates`` finds them). Moving them into a
