@@ -14,7 +14,7 @@ eco_route: $(BUILD)/9_eco_route.odb
 eco_hold: $(BUILD)/9_eco_hold.odb
 final: $(BUILD)/final.gds
 
-$(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl $(BACK_COMMON) FORCE
+$(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
@@ -32,7 +32,7 @@ $(BUILD)/8_route_global.inputs: $(BUILD)/7_cts_shift.odb flow/route_global.tcl f
 $(BUILD)/8_route_global.odb: $(BUILD)/8_route_global.inputs
 	$(call run,8_route_global,$(OPENROAD) flow/route_global.tcl)
 
-$(BUILD)/9_route.inputs: $(BUILD)/8_route_global.odb flow/route.tcl $(BACK_COMMON) FORCE
+$(BUILD)/9_route.inputs: $(BUILD)/8_route_global.odb flow/route.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs

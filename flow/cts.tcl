@@ -2,6 +2,7 @@
 
 set fast_corner 1
 source flow/settings_back.tcl
+source flow/icg_arcs.tcl
 source flow/open.tcl
 source flow/back_report.tcl
 load_design $build/6_place.odb
@@ -415,6 +416,11 @@ foreach gate $macro_gates {
       set best [$input getNet]
     }
     utl::info FLW 38 "read gate [$gate getName] on [$best getName], $level levels above its leaf"
+    # The gate stands beside the buffer that drives that net, so that its own output
+    # carries the wire to the macro and the tree level above keeps its balanced load
+    if {$read_gate_at_driver && $level > 0} {
+      $gate setLocation {*}[center [[driver_of $best] getInst]]
+    }
   }
   if {![$gate swapMaster [$db findMaster $cell]]} {
     utl::error FLW 36 "[$gate getName] does not take the cell $cell"
@@ -438,7 +444,6 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $reports/7_cts_check.rpt
 
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 set fast_corner 1
 set clock_tree_built 1
 source flow/settings_back.tcl
+source flow/icg_arcs.tcl
 source flow/open.tcl
 source flow/back_report.tcl
 load_design $build/8_route_global.odb

@@ -18,6 +18,7 @@ set macro_gate_cell ICGx5_ASAP7_75t_L
 # A position bank or table clocks its read data out on clk; a register file on rclk.
 set read_clock_pins {rclk 2 clk 1}
 set read_gate_cell ICGx5_ASAP7_75t_SL
+set read_gate_at_driver 1
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 # A register clock gate with more registers than this is split by location, and every
 # register gate gets a cell that drives that many registers with no buffer below it

@@ -13,6 +13,12 @@ proc setting {name default} {
   return $default
 }
 
+# Gates whose enable is tied high pass the clock only without the kit's arc condition.
+# KIT_GATE_ARCS=1 keeps the condition, for the self-test.
+if {![setting KIT_GATE_ARCS 0]} {
+  source flow/icg_arcs.tcl
+}
+
 set database [setting DATABASE "$::env(BUILD_DIR)/final.odb"]
 set report [setting REPORT "[file dirname $database]/reports/clock_report.txt"]
 set corners [setting CORNERS {SS TT FF}]
@@ -265,6 +271,7 @@ if {[llength $mux] != 1} {
 
 set core {}
 set control {}
+set unclocked {}
 set macro_latest 0.0
 set core_early 1e30
 foreach pin $sinks {
@@ -273,6 +280,9 @@ foreach pin $sinks {
     continue
   }
   set clocks [clock_names $pin]
+  if {![llength $clocks]} {
+    lappend unclocked [get_full_name $pin]
+  }
   if {"ctl_clk" in $clocks} {
     lappend control [list [arrival $pin] [get_full_name $pin]]
   } elseif {"clk" in $clocks} {
@@ -282,6 +292,9 @@ foreach pin $sinks {
       set macro_latest [expr {max($macro_latest, [arrival $pin])}]
     }
   }
+}
+if {[llength $unclocked]} {
+  lappend problems "[llength $unclocked] clock pins have no clock, [lindex $unclocked 0] first"
 }
 if {![llength $core]} {
   lappend problems "no sink of clk"

@@ -90,6 +90,11 @@ reports-selftest:
 	  SPEF=$(SELFTEST_DIR)/clock/estimated.spef SKEW_MAX_PS=$$(cat $(SELFTEST_DIR)/skew_below) \
 	  REPORT=$(SELFTEST_DIR)/clock_report_bad.txt WORK_DIR=$(SELFTEST_DIR)/clock_bad $(OPENROAD) scripts/clock_report.tcl)
 
+# Clock tree: with the kit's gate arcs the registers behind the always-enabled gates lose their clock
+	$(call expect_miss,clock_unclocked,^FAIL: corner SS: [0-9]* clock pins have no clock,CORNERS=SS KIT_GATE_ARCS=1 \
+	  DATABASE=$(SELFTEST_CLOCK_DB) SPEF=$(SELFTEST_DIR)/clock/estimated.spef \
+	  REPORT=$(SELFTEST_DIR)/clock_report_kit.txt WORK_DIR=$(SELFTEST_DIR)/clock_kit $(OPENROAD) scripts/clock_report.tcl)
+
 # Macro power: the hand-written table passes, and a copy with one bank over its budget fails
 	@python3 scripts/macro_power.py scripts/tests/macro_power_instances.tsv --cases $(WORKLOAD_CASES) \
 	  --report $(SELFTEST_DIR)/macro_power.txt > $(SELFTEST_DIR)/macro_power_good.log 2>&1 || \

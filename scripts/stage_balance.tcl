@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+# Gates whose enable is tied high pass the clock only without the kit's arc condition
+source flow/icg_arcs.tcl
 if {[file exists flow/settings_back.tcl]} {
   source flow/settings_back.tcl
 }
