@@ -219,8 +219,8 @@ own-checks:
 	  scripts/signoff_checks.sh $(OWN_CHECKS)
 
 # The runner must fail on an unlisted failure and on a listed check that passes.
-# check-probe-fail and check-probe-pass stand in for a check; insertion_skew is a
-# name that signoff/pending lists.
+# check-probe-fail and check-probe-pass stand in for a check, and listed_probe is the
+# one name of the self-test's own pending list.
 .PHONY: own-checks-selftest check-probe-fail check-probe-pass
 
 check-probe-fail:
@@ -236,10 +236,11 @@ own-checks-selftest:
 	  echo "FAIL: an unlisted failing check passed the runner"; exit 1; fi
 	@grep -q 'unlisted_probe: FAIL, not listed' $(BUILD)/checks/selftest/unlisted.log || \
 	  { echo "FAIL: the runner did not name the unlisted failure"; exit 1; }
-	@if CHECK_LOG_DIR=$(BUILD)/checks/selftest scripts/signoff_checks.sh insertion_skew=check-probe-pass \
-	  > $(BUILD)/checks/selftest/listed.log 2>&1; then \
+	@echo "listed_probe  stands in for a listed check" > $(BUILD)/checks/selftest/pending
+	@if PENDING_FILE=$(BUILD)/checks/selftest/pending CHECK_LOG_DIR=$(BUILD)/checks/selftest \
+	  scripts/signoff_checks.sh listed_probe=check-probe-pass > $(BUILD)/checks/selftest/listed.log 2>&1; then \
 	  echo "FAIL: a listed check that passes passed the runner"; exit 1; fi
-	@grep -q 'insertion_skew: PASS, but' $(BUILD)/checks/selftest/listed.log || \
+	@grep -q 'listed_probe: PASS, but' $(BUILD)/checks/selftest/listed.log || \
 	  { echo "FAIL: the runner did not name the listed check that passed"; exit 1; }
 	@echo "own-checks-selftest: PASS"
 

@@ -5,7 +5,7 @@
 # failure, and on a pending row whose check passed, so that the list stays true.
 set -uo pipefail
 
-pending=signoff/pending
+pending=${PENDING_FILE:-signoff/pending}
 [ -f "$pending" ] || { echo "OWN CHECKS FAIL: $pending not found"; exit 1; }
 log_dir=${CHECK_LOG_DIR:?CHECK_LOG_DIR is not set}
 mkdir -p "$log_dir"
