@@ -172,7 +172,7 @@ if {$leaf_gates} {
     foreach iterm [$source getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master getType] ne "CORE" || ![string match SDFH* [$master getName]]} continue
+      if {[$master isBlock] || ![string match SDFH* [$master getName]] && ![string match DLL* [$master getName]]} continue
       lassign [center [$iterm getInst]] x y
       lappend sinks [list $iterm $x $y]
     }
@@ -390,9 +390,7 @@ foreach gate $macro_gates {
     lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      # With every register one gate below a leaf, a macro gate takes the leaf's output;
-      # otherwise it stands beside the leaf buffer, on its input
-      set best [[$inst findITerm [expr {$leaf_gates ? "Y" : "A"}]] getNet]
+      set best [[$inst findITerm A] getNet]
       set best_distance $distance
     }
   }

@@ -280,8 +280,10 @@ foreach pin $sinks {
     continue
   }
   set clocks [clock_names $pin]
-  if {![llength $clocks]} {
+  set time [arrival $pin]
+  if {![llength $clocks] || ![string is double -strict $time] || abs($time) > 1e6} {
     lappend unclocked [get_full_name $pin]
+    continue
   }
   if {"ctl_clk" in $clocks} {
     lappend control [list [arrival $pin] [get_full_name $pin]]
@@ -294,7 +296,7 @@ foreach pin $sinks {
   }
 }
 if {[llength $unclocked]} {
-  lappend problems "[llength $unclocked] clock pins have no clock, [lindex $unclocked 0] first"
+  lappend problems "[llength $unclocked] clock pins have no clock arrival, [lindex $unclocked 0] first"
 }
 if {![llength $core]} {
   lappend problems "no sink of clk"

@@ -91,7 +91,7 @@ reports-selftest:
 	  REPORT=$(SELFTEST_DIR)/clock_report_bad.txt WORK_DIR=$(SELFTEST_DIR)/clock_bad $(OPENROAD) scripts/clock_report.tcl)
 
 # Clock tree: with the kit's gate arcs the registers behind the always-enabled gates lose their clock
-	$(call expect_miss,clock_unclocked,^FAIL: corner SS: [0-9]* clock pins have no clock,CORNERS=SS KIT_GATE_ARCS=1 \
+	$(call expect_miss,clock_unclocked,^FAIL: corner SS: [0-9]* clock pins have no clock arrival,CORNERS=SS KIT_GATE_ARCS=1 \
 	  DATABASE=$(SELFTEST_CLOCK_DB) SPEF=$(SELFTEST_DIR)/clock/estimated.spef \
 	  REPORT=$(SELFTEST_DIR)/clock_report_kit.txt WORK_DIR=$(SELFTEST_DIR)/clock_kit $(OPENROAD) scripts/clock_report.tcl)
 
