@@ -109,8 +109,8 @@ Scan
 ----
 
 Every flip-flop is in one of eight chains from ``scan_in[i]`` to
-``scan_out[i]``. Run 7 has seven chains of 1,243 flip-flops and one of
-1,242, with three lockup latches. In functional mode ``scan_en``,
+``scan_out[i]``. In run 11, the release run, chain 4 has 1,242 flip-flops
+and the other seven have 1,243 each, with three lockup latches. In functional mode ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1 and the chains shift

@@ -510,23 +510,27 @@ clock pin, against a limit of 420 ps. Its budget is a tap of at most
 control subtree. Hold between the two domains is then repaired at the fast
 corner.
 
-Below the trunk the builder makes one tree for every sink. Each register
-clock gate is split by location into copies of at most 16 registers, and
-every copy is an ``ICGx3`` that drives its registers with no buffer below
-it, so a gate stands where a leaf buffer would and gated registers come one
-gate delay after their ungated neighbours. Runs 3 to 7 let the builder put
-the gates on a tree of their own, two buffer levels below each gate, and it
-then delayed the ungated registers to match. In run 7 that cost 85 ps of
-delay buffers at the root of the register tree, and every failing setup
-path was launched 20 to 126 ps later than it was captured.
+Below the trunk the builder makes one tree for every register, and every
+register stands one clock gate below a leaf buffer. Each register clock
+gate is split by location into copies of at most 16 registers, and the
+ungated registers (and the three lockup latches) are grouped by location in
+the same way behind gates of the same cell (``ICGx3``) whose enable and
+test enable are tied high. The builder's sinks are then the gates' clock
+pins only, in clusters of at most 16 within 40 um, and a gate's delay at
+each corner is the same on every branch, so gated and ungated registers
+meet without a delay buffer. With registers as sinks and the gates below
+the leaves, gated registers came one gate delay (about 35 ps at SS) after
+their ungated neighbours, and the control tree's gated registers 50 ps
+after its ungated ones.
 
-The macros' clock gates are taken off the clock while the tree is built and
-hung on it afterwards. A register file's write gate takes the input net of
-the nearest leaf buffer, so the macro is clocked about when the gated
-registers are. Gates that launch read data are hung higher with a faster
-cell, so that the 240 ps read has its cycle: a register file's read gate
-two levels above its leaf, and the gate of a position bank or table one
-level.
+The macros' clock gates are taken off the clock while the tree is built,
+because the builder would put the macros on a tree of their own. Each is
+then hung on the input net of the nearest leaf buffer, beside that buffer,
+so the macro is clocked about when the registers are and a little earlier,
+since its ``ICGx5`` replaces a leaf buffer and a register gate. Gates that
+launch read data take the faster SLVT cell. A gate hung on a higher tree
+level loads that level's net with its wire to the macro and delays every
+branch below it, so no gate is hung higher at this stage.
 
 The budget at SS, on the extracted routed wires:
 
@@ -541,37 +545,33 @@ The budget at SS, on the extracted routed wires:
      - 105 ps
      - two ``BUFx16f``, double width and spacing on M4 to M7
    * - distribution, root to the leaf inputs
-     - 170 ps, spread 40 ps
-     - ``BUFx12f`` and ``BUFx16f`` (SLVT), clusters of 30 sinks within
-       60 um
+     - 150 ps, spread 40 ps
+     - ``BUFx12f`` and ``BUFx16f`` (SLVT), clusters of 16 gates within
+       40 um
    * - leaf buffer
      - 30 ps
      - ``BUFx12f``
    * - register clock gate
-     - 40 ps
-     - ``ICGx3`` (SLVT), 16 registers at most
+     - 40 ps, spread 20 ps
+     - ``ICGx3`` (SLVT), 16 registers at most, on every register
    * - insertion, latest sink
-     - 345 ps of 350 ps
+     - 325 ps of 350 ps
      - trunk, distribution, leaf and gate
    * - skew, every sink with the macros
-     - 80 ps of 80 ps
-     - distribution spread and one gate delay
+     - 60 ps of 80 ps
+     - distribution spread and the spread of the gates' delays
 
-No branch is delayed to balance another. The only useful skew is the early
-read clock of the macros, and the routed ECO (``flow/eco_route.tcl``) takes
-it one step further where a macro's read paths still miss setup at SS: the
-read gate then hangs on the net one level above its driver, provided that
-its enable and the paths that its macro captures on that clock keep 100 ps
-of slack. In runs 9 and 10 that was the read gate of ``pipe[0].u_frc_a``, whose
-gate of 85 ps sat on a level buffer with eight loads and an input slew of
-111 ps; its read clock now arrives at 210.0 ps at SS, the earliest clock
-pin of the block, so that the skew over every sink, macros included, reads
-126.7 ps against the 80 ps of the table above (95.2 ps in run 8 without
-it). The same ECO resizes a clock driver whose register clock pins' slew
-at SS is over 62 ps, which stands about 4 ps under sign-off's 60 ps at TT,
-since TT reads up to 0.90 times SS on the same pins. A buffer over 75 ps
-is split instead, and the two halves each stand at the centre of their
-own loads.
+The 20 ps left of the skew limit is the room for the useful skew of the
+read clocks. The routed ECO (``flow/eco_route.tcl``) moves a read gate to
+the net one level above its driver where its macro's read paths still miss
+setup at SS, provided that the gate's enable and the paths that its macro
+captures on that clock keep 100 ps of slack, and that the macro's clock
+then stays no more than 75 ps (the skew limit less 5 ps) before the latest
+register clock. The same ECO resizes a clock driver whose register clock
+pins' slew at SS is over 62 ps, which stands about 4 ps under sign-off's
+60 ps at TT, since TT reads up to 0.90 times SS on the same pins. A buffer
+over 75 ps is split instead, and the two halves each stand at the centre
+of their own loads.
 
 Scan
 ----

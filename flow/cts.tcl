@@ -67,10 +67,9 @@ proc add_buffer {master name x y input} {
   return $output
 }
 
-# Macro clock gates
-# The gate in front of each macro clock pin leaves the clock while the tree is built.
-# The builder would otherwise put the macros on a macro tree of their own, clocked well
-# ahead of their registers. The gates are hung on the register tree afterwards.
+# Macro clock gates off the clock
+# The builder would put the macros on a tree of their own, clocked well ahead of the
+# registers, so their gates are hung on the register tree after it is built.
 set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -88,13 +87,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 30 "[llength $macro_gates] macro clock gates taken off the clock"
 
 # Register clock gates split by location
-# Synthesis gives one clock gate to each enable, and the largest drive up to 434
-# registers across a pipeline. The builder then puts two or three buffer levels below
-# such a gate, and balances every other branch against that depth, which set the
-# insertion delay (370.5 ps on run 3). Each gate with more registers than a leaf
-# cluster is split here into copies with the same enable and test enable, one for
-# each group of nearby registers, found by halving the group along its longer side.
-# A copy is then about as deep as a leaf buffer.
+# Synthesis gives one gate to each enable, up to 434 registers across a pipeline. A gate
+# with more than the split limit becomes copies with the same enable, one for each group
+# of nearby registers, found by halving along the longer side.
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -156,13 +151,10 @@ foreach gate [$block getInsts] {
 utl::info FLW 39 "$split_gates register clock gates split, $gate_copies copies added"
 
 # Ungated registers behind always-enabled gates
-# Gated registers come one gate delay after ungated ones where a gate stands below a
-# leaf buffer and an ungated register does not (35 ps at SS on run 10, 50 ps in the
-# control tree). Each group of nearby ungated registers of clk and of the control clock
-# therefore gets a gate of the register gates' cell, with its enable and test enable
-# tied high, so that every register stands one gate below the builder's leaves and a
-# gate's delay at each corner is the same on every branch. Groups are found by halving
-# along the longer side, as for the split gates, down to the split limit.
+# Each group of nearby ungated registers and latches gets a gate of the register gates'
+# cell with its enables tied high, so that every register stands one gate below a leaf
+# and the gate's delay tracks at every corner. Without it, gated registers came one
+# gate delay (35 ps at SS) after ungated ones.
 set leaf_gate_count 0
 if {$leaf_gates} {
   set control_net [[$block findInst u_clock_reset.u_ctl_clock_mux.u_mux] findITerm Y]
@@ -207,14 +199,8 @@ if {$leaf_gates} {
 }
 utl::info FLW 74 "$leaf_gate_count always-enabled gates put in front of ungated registers"
 
-# Register clock gates as leaf drivers
-# Every register gate and copy is sized to drive its registers without a buffer, and
-# the builder is told to leave its output net alone. With one tree for all sinks
-# (-no_insertion_delay below), the gate stands where a leaf buffer would, so gated
-# registers come one gate delay after their ungated neighbours. On run 7 the builder
-# had put the gates on a tree of their own, two buffer levels deep below each gate,
-# and balanced the ungated registers against it with 85 ps of delay buffers at the
-# root of their tree.
+# Register clock gates drive their registers directly
+# The builder leaves the gates' output nets alone, so its sinks are the gates' clock pins.
 set gate_nets {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $macro_gates $gate] >= 0} continue
@@ -228,10 +214,9 @@ foreach gate [$block getInsts] {
 utl::info FLW 56 "[llength $gate_nets] register clock gates drive their registers directly"
 
 # Divider branch
-# The divider register, its inverter and the control clock mux move to the middle of
-# the control registers, and the branch leaves the clock while the tree is built, so
-# that the builder neither balances the divider against the registers nor delays it.
-# The divider and the inverter are upsized, as they carry the control clock.
+# The divider, its inverter and the control clock mux move to the middle of the control
+# registers and leave the clock while the tree is built, so that the builder does not
+# balance the divider against the registers. The divider and inverter are upsized.
 set clock_mux [$block findInst u_clock_reset.u_ctl_clock_mux.u_mux]
 set divider [find_divider]
 set inverter [[driver_of [[$clock_mux findITerm A1] getNet]] getInst]
@@ -261,9 +246,8 @@ foreach iterm $tap_pins {
   $iterm disconnect
 }
 
-# Trunk
-# Buffers in equal steps from the clk pin to the core centre. The last one drives the
-# main tree, and the first one will also drive the divider's tap.
+# Trunk from the clk pin to the core centre
+# The first buffer also drives the divider's tap.
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -299,17 +283,14 @@ foreach name $trunk_ndr_layers {
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-# The net from the clk pin to the first trunk buffer keeps the default rule: a double-width
-# M5 wire onto the pin made a shape that is not a rectangle (RECTONLY, three markers at the
-# pin in run 4), and the first buffer stands at the pin, so that net is short.
+# The short net from the clk pin to the first buffer keeps the default rule, since a
+# double-width M5 wire onto the pin is not a rectangle (RECTONLY).
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Main tree and control tree
-# The builder starts from the SDC's clocks. Naming the inner trunk nets as nets to skip
-# keeps it from buffering them again, while it still follows the clock gates below the
-# trunk end and balances their branches against the ungated registers.
+# The inner trunk nets are skipped, so that the builder does not buffer them again.
 set_cts_config -skip_nets [concat [lmap net [lrange $trunk_nets 1 end-1] {$net getName}] $gate_nets]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
@@ -317,12 +298,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -no_insertion_delay
 
 # Clock pins that the builder left unconnected
-# On run 7's netlist the builder put the split gate copies on its macro tree and left
-# the clock pin of one (_140936__split3) unconnected, so its 30 registers had no clock.
-# A gate left so takes the clock net of the nearest gate with the same enable that kept
-# one, which the builder placed at the same depth. Any other clock pin left
-# unconnected, or a gate without such a sibling, stops the stage. The macro gates
-# and the divider's tap pins are off the clock on purpose until below.
+# The builder can leave a split gate's clock pin open. Such a gate takes the clock net of
+# the nearest gate with the same enable, at the same depth. Any other open clock pin
+# stops the stage; the macro gates and the divider's tap are still off on purpose.
 set reconnected 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macro_gates $inst] >= 0 || $inst eq $divider} continue
@@ -360,16 +338,10 @@ move_pins $tap_pins $tap_net
 assign_ndr -ndr clock_trunk -net [$tap_net getName]
 
 # Macro clock gates on the register tree
-# Each gate takes the input net of the nearest leaf buffer that drives ungated
-# registers, and is upsized, since a macro clock pin loads it with 25 fF. The gate's
-# delay then stands in for the leaf buffer's, so the macro is clocked with its
-# neighbouring registers. A read gate is hung the set number of buffer levels higher
-# and is a faster cell, since read data has 240 ps of clock to output ahead of a long
-# cone. On run 7 a position bank's clock came 97 ps after the registers that take the
-# wrapped difference, and on run 3 a register file's read clock 94 ps after those that
-# take the sum. The register file's write gate stays at the leaf, where the later
-# write clock gives the write data the time it needs. A gate hung higher takes that
-# much more of its enable's setup time.
+# Each gate stands beside the nearest leaf buffer, on its input net, and is upsized for
+# the macro pin's 25 fF, so the macro is clocked a little ahead of its registers. A read
+# gate takes the faster cell, and can be hung the set number of levels higher, which
+# takes that much of its enable's setup time and loads the level above with its wire.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[$inst getSourceType] ne "TIMING" || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -398,13 +370,13 @@ foreach gate $macro_gates {
     utl::error FLW 32 "no register tree leaf for [$gate getName]"
   }
   set cell $macro_gate_cell
-  set levels 0
+  set levels ""
   foreach {pin pin_levels} $read_clock_pins {
     if {[drives_pin $gate $pin]} {
       set levels $pin_levels
     }
   }
-  if {$levels > 0} {
+  if {$levels ne ""} {
     set cell $read_gate_cell
     for {set level 0} {$level < $levels} {incr level} {
       set driver [driver_of $best]
@@ -414,11 +386,6 @@ foreach gate $macro_gates {
       set best [$input getNet]
     }
     utl::info FLW 38 "read gate [$gate getName] on [$best getName], $level levels above its leaf"
-    # The gate stands beside the buffer that drives that net, so that its own output
-    # carries the wire to the macro and the tree level above keeps its balanced load
-    if {$read_gate_at_driver && $level > 0} {
-      $gate setLocation {*}[center [[driver_of $best] getInst]]
-    }
   }
   if {![$gate swapMaster [$db findMaster $cell]]} {
     utl::error FLW 36 "[$gate getName] does not take the cell $cell"
@@ -430,7 +397,7 @@ detailed_placement
 
 # Timing with the tree
 # The SDC is read again so that its port budgets count from the registers' mean clock
-# arrival. It brings the platform's clock wire estimate, which is replaced again.
+# arrival, and the clock wire estimate is set again after it.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer

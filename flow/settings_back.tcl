@@ -14,22 +14,25 @@ set divider_register SDFHx4_ASAP7_75t_L
 set divider_inverter INVx4_ASAP7_75t_L
 set macro_gate_cell ICGx5_ASAP7_75t_L
 # Macro read gates: the macro clock pins that launch read data, with the number of
-# buffer levels above the nearest leaf at which their gates are hung, and their cell.
-# A position bank or table clocks its read data out on clk; a register file on rclk.
-set read_clock_pins {rclk 2 clk 1}
+# levels above the nearest leaf's input at which their gates are hung, and their cell.
+# A position bank or table clocks its read data out on clk, a register file on rclk.
+# A gate hung higher loads that level with its wire to the macro and delays every
+# branch below it (registers 68 ps apart at one level up, 51 ps at the leaf).
+set read_clock_pins {rclk 0 clk 0}
 set read_gate_cell ICGx5_ASAP7_75t_SL
-set read_gate_at_driver 1
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 # A register clock gate with more registers than this is split by location, and every
 # register gate gets a cell that drives that many registers with no buffer below it
 set gate_split_limit 16
 set register_gate_cell ICGx3_ASAP7_75t_SL
-# Ungated registers are grouped behind gates of the same cell with the enable tied high,
-# so that every register stands one gate below a leaf of the tree
+# Ungated registers are grouped behind gates of the same cell with the enables tied
+# high, so that every register stands one gate below a leaf of the tree
 set leaf_gates 1
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set cluster_size 30
-set cluster_diameter 60
+# The builder's sinks are the gates' clock pins. Clusters of 30 within 60 um gave 27
+# leaves and 99 ps between registers; 16 within 40 um keeps each leaf net short.
+set cluster_size 16
+set cluster_diameter 40
 set clock_wire_layer M5
 
 # Budgets of the divider branch and limits of the trees at the slow corner, in ps
@@ -41,11 +44,9 @@ set divided_insertion_limit 420
 set skew_limit 80
 
 # Repair after the tree, margins in ps
-# Setup repair is bounded in passes, to keep its run time within reach while the
-# logic still misses the period by far. From the tree stage's estimate to sign-off's
-# extracted timing, setup lost 6.4 ps in run 4 and 4.9 ps in run 7, and the flow's last
-# estimate should stand 10 ps clear, hence 15 ps. Hold came out 10 ps under the flow's
-# margin at sign-off in run 7 (+0.1 ps), and the block keeps about 5 ps for the top.
+# Setup repair is bounded in passes. The margins cover what the tree stage's estimate
+# loses to sign-off's extraction (about 5 ps of setup and 10 ps of hold) and the 5 ps of
+# hold that the block keeps for the top level.
 set hold_margin 15
 set setup_margin 15
 set setup_repair_passes 100
