@@ -6,7 +6,8 @@ the requirements and the plan. Each found fault is listed with the case
 that shows it, its severity, the fix that the specification now carries and
 the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
-the cases R12 to R14.
+the cases R12 to R14, and the review of the implementation runs added R15
+to R17.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,41 @@ the cases R12 to R14.
        response withheld until the core has left reset and acted on them.
      - ``+test=reset_core`` (writes posted during and just before the
        reset)
+   * - R15
+     - Two runs of the same commit at the same thread count gave different
+       databases, and so hand-off views that differed by 1 to 4 ps in
+       about 500 entries a corner: the release did not rebuild.
+     - serious
+     - Every stage was run twice on equal inputs. The first that differed
+       was the placement, where ``optimize_mirroring`` after the repair in
+       the same session mirrored 20,260 or 20,261 cells. Mirroring now runs
+       in a session of its own on the freshly read database, and the clock
+       tree stage does not mirror.
+     - run 11 (the placement stage twice, and the mirroring alone three
+       times on one database); run 12 and its twin (every stage twice,
+       databases compared), and the rebuilt check of run 12's twin
+   * - R16
+     - The skew over every sink read 125.2 ps at SS against 80 ps. Gated
+       registers came one gate delay after ungated ones, the builder's
+       leaves spread over 50 to 60 ps, and the routed ECO moved one read
+       clock 23 ps ahead of every other pin.
+     - serious
+     - Every register stands one clock gate below a leaf: the ungated
+       registers sit behind always-enabled gates of the same cell. The
+       builder's sinks are the gates, in clusters of 16 within 40 um, every
+       macro gate stands beside its nearest leaf buffer, and the ECO moves a
+       read clock only inside the skew limit.
+     - clock tree candidates on run 11's placement (``runs/run11.rst``);
+       ``make report-clock`` on run 12's final database with sign-off's
+       parasitics
+   * - R17
+     - The integration notes gave the control port's outputs a multicycle
+       of two ``clk`` cycles and the figures table a margin of 1,079.4 ps,
+       while the output masks are ``clk`` registers that switch on the
+       ``clk`` edge between two ``ctl_clk`` edges, which leaves one cycle.
+     - serious
+     - The notes give the control outputs no multicycle, and the figures
+       table judges every output over one ``clk`` cycle and says what each
+       column includes.
+     - ``make integration-figures`` on run 12's views, against the block's
+       own port slack

@@ -3,8 +3,11 @@
 # Settings
 # Setup slack in ps that a read gate's enable and its macro's captures keep after the move
 set eco_rehang_room 100
-# Room in ps that a moved read clock keeps inside the skew limit
+# Room in ps that a moved read clock keeps inside the skew limit, the farthest clock
+# buffer in um that it may move to, and the least gain in ps worth a move
 set eco_rehang_skew_room 5
+set eco_rehang_distance 60
+set eco_rehang_min_gain 3
 # Register clock slew in ps at SS above which a clock driver is resized. TT reads up to
 # 0.90 times SS, so this keeps the 60 ps limit at TT with a few ps to spare.
 set eco_clock_slew_max 62
@@ -47,11 +50,25 @@ proc db_inst {name} {
   return [sta::sta_to_db_inst [get_cells $name]]
 }
 
-# 1. Read gates one level up
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# 1. Read gates on an earlier clock net
 # A read gate whose macro launches paths under the setup margin at SS takes its clock
-# from its driver's input net, so the macro's read data comes out earlier.
+# from the clock buffer output within eco_rehang_distance that arrives earliest, as long
+# as its macro's clock stays inside the skew limit of the latest register clock. The
+# wire to the new net is left out of the estimate, so the real move gains a little less.
 set rehung 0
 set latest_register [lindex [register_arrival clk $corner_slow] 3]
+set earliest [expr {$latest_register - $skew_limit + $eco_rehang_skew_room}]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend tree_buffers [list $inst {*}[center $inst] [clock_arrival [get_pins [$inst getName]/Y] clk $corner_slow]]
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $macros} continue
@@ -82,42 +99,40 @@ foreach inst [$block getInsts] {
         set captured $slack
       }
     }
-    set gate_clock [$gate findITerm CLK]
-    set driver ""
-    foreach iterm [[$gate_clock getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      utl::warn FLW 62 "$gate_name: its clock driver is no buffer, left in place"
-      continue
-    }
     set room [tcl::mathfunc::min [expr {$enable eq "" ? 1e9 : $enable}] [expr {$captured eq "" ? 1e9 : $captured}]]
     if {$room < $eco_rehang_room} {
       utl::warn FLW 63 [format "%s: launch slack %.1f ps, but only %.1f ps of room on its enable and captures; left in place" \
         $gate_name $launched $room]
       continue
     }
-    # The move takes the driver's delay off the macro's clock; it must leave the macro
-    # inside the skew limit of the latest register clock
-    set parent [[$driver findITerm A] getNet]
-    set driver_input [get_pins [$driver getName]/A]
-    set gain [expr {[clock_arrival [get_pins $gate_name/CLK] clk $corner_slow] - [clock_arrival $driver_input clk $corner_slow]}]
+    set gate_clock [$gate findITerm CLK]
+    set gate_arrival [clock_arrival [get_pins $gate_name/CLK] clk $corner_slow]
     set macro_clock [clock_arrival [get_pins [$inst getName]/$pin] clk $corner_slow]
-    set earliest [expr {$latest_register - $skew_limit + $eco_rehang_skew_room}]
-    if {$macro_clock - $gain < $earliest} {
-      utl::warn FLW 75 [format "%s: launch slack %.1f ps, but its clock would arrive at %.1f ps, before %.1f ps; left in place" \
-        $gate_name $launched [expr {$macro_clock - $gain}] $earliest]
+    lassign [center $gate] gate_x gate_y
+    set best ""
+    set best_gain $eco_rehang_min_gain
+    foreach candidate $tree_buffers {
+      lassign $candidate buffer x y arrival
+      if {$arrival eq "" || abs($x - $gate_x) + abs($y - $gate_y) > $eco_rehang_distance * [$block getDbUnitsPerMicron]} continue
+      set gain [expr {$gate_arrival - $arrival}]
+      if {$gain > $best_gain && $macro_clock - $gain >= $earliest} {
+        set best [[$buffer findITerm Y] getNet]
+        set best_gain $gain
+      }
+    }
+    set from [$gate_clock getNet]
+    if {$best eq "" || $best eq $from} {
+      utl::warn FLW 75 [format "%s: launch slack %.1f ps, but no clock net within %g um gains %.0f ps with its clock after %.1f ps; left in place" \
+        $gate_name $launched $eco_rehang_distance $eco_rehang_min_gain $earliest]
       continue
     }
-    touch [$gate_clock getNet]
-    touch $parent
     $gate_clock disconnect
-    $gate_clock connect $parent
+    $gate_clock connect $best
+    touch $from
+    touch $best
     incr rehung
-    utl::info FLW 64 [format "%s: launch slack %.1f ps at %s, room %.1f ps; clock moved from %s to %s" \
-      $gate_name $launched $corner_slow $room [$driver getName] [$parent getName]]
+    utl::info FLW 64 [format "%s: launch slack %.1f ps at %s, room %.1f ps; clock moved from %s to %s, %.1f ps earlier" \
+      $gate_name $launched $corner_slow $room [$from getName] [$best getName] $best_gain]
   }
 }
 
@@ -135,10 +150,6 @@ foreach pin [all_registers -clock_pins] {
   set net [get_nets -of_objects $pin]
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
   dict set drivers [get_full_name $driver] [expr {max($slew, [dict exists $drivers [get_full_name $driver]] ? [dict get $drivers [get_full_name $driver]] : 0)}]
-}
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Centre of a list of loads
