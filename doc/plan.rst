@@ -521,7 +521,11 @@ each corner is the same on every branch, so gated and ungated registers
 meet without a delay buffer. With registers as sinks and the gates below
 the leaves, gated registers came one gate delay (about 35 ps at SS) after
 their ungated neighbours, and the control tree's gated registers 50 ps
-after its ungated ones.
+after its ungated ones. Note that OpenSTA passes no clock edge through a
+kit gate whose enable is held at 1, because of the condition on the gate's
+arc, so every flow stage and every report of the project reads copies of
+the kit's libraries without that condition. Sign-off times those
+registers on its own.
 
 The macros' clock gates are taken off the clock while the tree is built,
 because the builder would put the macros on a tree of their own. Each is
@@ -542,32 +546,37 @@ The budget at SS, on the extracted routed wires:
      - budget
      - built as
    * - trunk, ``clk`` pin to the tree root at the core centre
-     - 105 ps
+     - 110 ps
      - two ``BUFx16f``, double width and spacing on M4 to M7
    * - distribution, root to the leaf inputs
-     - 150 ps, spread 40 ps
+     - 130 ps, spread 40 ps
      - ``BUFx12f`` and ``BUFx16f`` (SLVT), clusters of 16 gates within
        40 um
-   * - leaf buffer
-     - 30 ps
+   * - leaf buffer and its net to the gates
+     - 50 ps
      - ``BUFx12f``
    * - register clock gate
      - 40 ps, spread 20 ps
      - ``ICGx3`` (SLVT), 16 registers at most, on every register
    * - insertion, latest sink
-     - 325 ps of 350 ps
+     - 330 ps of 350 ps
      - trunk, distribution, leaf and gate
    * - skew, every sink with the macros
      - 60 ps of 80 ps
      - distribution spread and the spread of the gates' delays
 
+On run 11's placement the tree stage's estimate read 109.4 ps at the root,
+leaf inputs from 204.7 to 238.1 ps, gate inputs from 246.7 to 288.1 ps
+and registers from 270.9 to 321.9 ps at SS, with the macros between them.
+
 The 20 ps left of the skew limit is the room for the useful skew of the
-read clocks. The routed ECO (``flow/eco_route.tcl``) moves a read gate to
-the net one level above its driver where its macro's read paths still miss
-setup at SS, provided that the gate's enable and the paths that its macro
-captures on that clock keep 100 ps of slack, and that the macro's clock
-then stays no more than 75 ps (the skew limit less 5 ps) before the latest
-register clock. The same ECO resizes a clock driver whose register clock
+read clocks. Where a macro's read paths still miss setup at SS, the routed
+ECO (``flow/eco_route.tcl``) moves its read gate to the clock buffer output
+within 60 um that arrives earliest, provided that the gate's enable and
+the paths that its macro captures on that clock keep 100 ps of slack, and
+that the macro's clock then stays no more than 75 ps (the skew limit less
+5 ps) before the latest register clock. On this tree the net one level up
+arrives about 60 ps earlier, which is outside that window. The same ECO resizes a clock driver whose register clock
 pins' slew at SS is over 62 ps, which stands about 4 ps under sign-off's
 60 ps at TT, since TT reads up to 0.90 times SS on the same pins. A buffer
 over 75 ps is split instead, and the two halves each stand at the centre
