@@ -142,24 +142,30 @@ flow part 452 s in all and the function part 372 s beside it), against
 0f7d7b0 took 17 min 13 s while two flow runs shared the machine.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
-`place_global`, `place`, `cts` (the tree and repair at SS and FF in
-`func`), `hold_shift` (hold repair with the `shift` constraints),
+`place_global`, `place` (repair and legal placement, then the cells'
+mirroring in a session of its own, which repeats where the same session
+did not), `cts` (the tree, with every register one clock gate below a
+leaf, and repair at SS and FF in `func`), `hold_shift` (hold repair with the `shift` constraints),
 `route_global`, `route` and `final` (fill, `final.odb`, `final.def`,
 `final.v`, `final.gds` and the placement picture, which `make picture`
 redraws from them). `eco` (extraction of the routed
 wires and threshold-voltage swaps on the paths under the setup margin) and
 `eco_shift` (swaps taken back on `shift` hold paths) come between `route`
-and `final` and route nothing again; `eco_route` (read gates moved up where
-their macros' paths miss setup, clock drivers resized or split where the
+and `final` and route nothing again; `eco_route` (read gates moved to an
+earlier clock net nearby where their macros' paths miss setup, inside the
+skew limit, clock drivers resized or split where the
 register clock slew is high, hold buffers at input ports and hold buffers
 taken out of port paths that miss setup) and `eco_hold` (threshold-voltage
 swaps on paths that those edits left under the setup margin, then hold
 buffers at register endpoints that they left under 8 ps) place only their
 new, moved or resized cells and route only the nets that they touch. `make -j6
-eco-report` times the last of them one mode and one corner a session. The hold stage in `shift`, global route and the
-ECO stages time the registers behind clock gates through run-time copies
-of the kit's sequential views (`flow/icg_arcs.tcl`; `make flow-selftest`
-shows it refusing a bad view).
+eco-report` times the last of them one mode and one corner a session. Every stage from the tree on, and the
+clock and stage reports, time the registers behind clock gates through
+run-time copies of the kit's sequential views without the gates' arc
+condition (`flow/icg_arcs.tcl`), since OpenSTA passes no clock edge
+through a gate whose enable is held at 1; `make flow-selftest` shows it
+refusing a bad view, and `make reports-selftest` shows the clock report
+failing with the kit's views.
 Each saves its database in `build/rxf_unit/` and reruns only when the
 content of an input changes. `make report` writes the placement reports.
 
