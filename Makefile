@@ -100,12 +100,11 @@ $(BUILD)/5_place_global.inputs: $(BUILD)/4_scan.odb $(BUILD)/place_global.mode f
 $(BUILD)/5_place_global.odb: $(BUILD)/5_place_global.inputs
 	$(call run,5_place_global,$(OPENROAD) flow/place_global.tcl)
 
-$(BUILD)/6_place.inputs: $(BUILD)/5_place_global.odb flow/place.tcl flow/mirror.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/6_place.inputs: $(BUILD)/5_place_global.odb flow/place.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/6_place.odb: $(BUILD)/6_place.inputs
 	$(call run,6_place,$(OPENROAD) flow/place.tcl)
-	$(call run,6_place_mirror,$(OPENROAD) flow/mirror.tcl)
 
 
 # ---------------------------------------------------------------------------

@@ -22,8 +22,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $place_setup_margin -max_passes $place_repair_passes
 
 # Legal placement
-# Mirroring follows in a session of its own (flow/mirror.tcl). In this session, after
-# repair, optimize_mirroring did not repeat on the same database: 20,260 or 20,261 cells.
+# No optimize_mirroring: its result depends on the process's memory layout, not only on
+# the database (20,260 or 20,261 cells mirrored on the same input), so a rebuild in
+# another folder would not repeat.
 detailed_placement
+check_placement -verbose -report_file_name $reports/6_place_check.rpt
+
 check_constraints 6_place
-write_db $build/6_place_legal.odb
+write_db $build/6_place.odb

@@ -142,9 +142,8 @@ flow part 452 s in all and the function part 372 s beside it), against
 0f7d7b0 took 17 min 13 s while two flow runs shared the machine.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
-`place_global`, `place` (repair and legal placement, then the cells'
-mirroring in a session of its own, which repeats where the same session
-did not), `cts` (the tree, with every register one clock gate below a
+`place_global`, `place` (repair and legal placement, without the cells'
+mirroring, whose result depends on the process's memory layout), `cts` (the tree, with every register one clock gate below a
 leaf, and repair at SS and FF in `func`), `hold_shift` (hold repair with the `shift` constraints),
 `route_global`, `route` and `final` (fill, `final.odb`, `final.def`,
 `final.v`, `final.gds` and the placement picture, which `make picture`
