@@ -170,13 +170,13 @@ to R17.
        about 500 entries a corner: the release did not rebuild.
      - serious
      - Every stage was run twice on equal inputs. The first that differed
-       was the placement, where ``optimize_mirroring`` after the repair in
-       the same session mirrored 20,260 or 20,261 cells. Mirroring now runs
-       in a session of its own on the freshly read database, and the clock
-       tree stage does not mirror.
-     - run 11 (the placement stage twice, and the mirroring alone three
-       times on one database); run 12 and its twin (every stage twice,
-       databases compared), and the rebuilt check of run 12's twin
+       was the placement, where ``optimize_mirroring`` mirrored 20,260 or
+       20,261 cells on the same database, depending on the process's
+       memory layout. The flow no longer mirrors cells.
+     - run 11 (the placement stage twice, and the mirroring alone in fresh
+       sessions from two folders); run 12 and its twin in a folder of
+       another name (every stage twice, databases compared), and the
+       rebuilt check of the twin
    * - R16
      - The skew over every sink read 125.2 ps at SS against 80 ps. Gated
        registers came one gate delay after ungated ones, the builder's

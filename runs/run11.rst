@@ -48,17 +48,22 @@ before ``optimize_mirroring``. Both pre-mirror databases were equal
 (d48986c37d3f), and the mirroring in the same session gave 20,260 in one
 and 20,261 in the other. Mirroring alone in a fresh session, on that
 pre-mirror database, gave 20,261 and equal databases (b4d8146c270c) three
-times, and ``flow/mirror.tcl`` gave the same twice. On the placed database
-of copy A, six fresh sessions (three with address randomisation off)
-mirrored 4,239 cells each and wrote equal databases. So the mirroring's
-result depends on the session that ran the repair before it, not only on
-the database, which is a fault of the tool; release 1.2's rebuild differed
-in the same way (20,260 in run 10, 20,261 in run 8).
+times, and a mirroring script of its own gave the same twice. On the
+placed database of copy A, six fresh sessions (three with address
+randomisation off) mirrored 4,239 cells each and wrote equal databases.
+We first moved the mirroring into a session of its own. Started by make
+from the release checkouts, that session then mirrored 20,260 cells on the
+same pre-mirror database, twice, where the sessions started from the trial
+folders had mirrored 20,261. So the mirroring's result follows the
+process's memory layout, which the repair before it, the folder and the
+environment all shift, and not only the database: a fault of the tool
+(``tool:`` in the README). Release 1.2's rebuild differed in the same way
+(20,260 in run 10, 20,261 in run 8).
 
-The placement stage now writes ``6_place_legal.odb`` and mirrors in a
-session of its own (``flow/mirror.tcl``), and the clock tree stage no
-longer mirrors after its repair. Run 12 and its twin check every later
-stage (``run12.rst``).
+The flow no longer mirrors, in the placement stage or after the tree's
+repair, and gives up the 1.3% of wire length (HPWL 310,074 um to
+306,151 um) that the mirroring took off. Run 12 and a twin of it in a
+folder of another name check every later stage (``run12.rst``).
 
 Clock tree candidates
 ---------------------
