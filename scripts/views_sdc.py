@@ -69,6 +69,12 @@ def write(options):
         if line.startswith('# Port budgets'):
             lines.append('# Port budgets, as delays on the clock edge at the clk pin')
             continue
+        if line.startswith('# Control port'):
+            lines += [line,
+                      '# The output masks (ctl_out_enable, ctl_data_enable) are clk registers that switch',
+                      '# on the clk edge between two ctl_clk edges, so a control output has one clk cycle',
+                      '# to its ctl_clk edge. Time these outputs as written, with no multicycle.']
+            continue
         match = GENERATED.match(line)
         if match:
             generated.add(match.group(1))
