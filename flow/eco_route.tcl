@@ -57,9 +57,11 @@ proc center {inst} {
 
 # 1. Read gates on an earlier clock net
 # A read gate whose macro launches paths under the setup margin at SS takes its clock
-# from the clock buffer output within eco_rehang_distance that arrives earliest, as long
-# as its macro's clock stays inside the skew limit of the latest register clock. The
-# wire to the new net is left out of the estimate, so the real move gains a little less.
+# from the clock buffer output within eco_rehang_distance, or the net above its driver,
+# that arrives earliest while its macro's clock stays inside the skew limit of the
+# latest register clock. Where that does not bring the launch slack to the margin, it
+# takes the earliest net that does, outside the limit. The wire to the new net is left
+# out of the estimate, so the real move gains a little less.
 set rehung 0
 set latest_register [lindex [register_arrival clk $corner_slow] 3]
 set earliest [expr {$latest_register - $skew_limit + $eco_rehang_skew_room}]
@@ -109,21 +111,60 @@ foreach inst [$block getInsts] {
     set gate_arrival [clock_arrival [get_pins $gate_name/CLK] clk $corner_slow]
     set macro_clock [clock_arrival [get_pins [$inst getName]/$pin] clk $corner_slow]
     lassign [center $gate] gate_x gate_y
-    set best ""
-    set best_gain $eco_rehang_min_gain
+    set from [$gate_clock getNet]
+    set candidates {}
     foreach candidate $tree_buffers {
       lassign $candidate buffer x y arrival
       if {$arrival eq "" || abs($x - $gate_x) + abs($y - $gate_y) > $eco_rehang_distance * [$block getDbUnitsPerMicron]} continue
-      set gain [expr {$gate_arrival - $arrival}]
-      if {$gain > $best_gain && $macro_clock - $gain >= $earliest} {
-        set best [[$buffer findITerm Y] getNet]
+      lappend candidates [list [[$buffer findITerm Y] getNet] [expr {$gate_arrival - $arrival}]]
+    }
+    # The net above the gate's driver, wherever that driver stands
+    set driver ""
+    foreach iterm [$from getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set parent_arrival [clock_arrival [get_pins [$driver getName]/A] clk $corner_slow]
+      if {$parent_arrival ne ""} {
+        lappend candidates [list [[$driver findITerm A] getNet] [expr {$gate_arrival - $parent_arrival}]]
+      }
+    }
+    # The largest gain inside the skew limit if it brings the launch slack to the margin;
+    # otherwise the smallest gain that does, outside the limit, since setup must be met
+    set needed [expr {$eco_setup_margin - $launched}]
+    set best ""
+    set best_gain $eco_rehang_min_gain
+    foreach candidate $candidates {
+      lassign $candidate net gain
+      if {$net ne $from && $gain > $best_gain && $macro_clock - $gain >= $earliest} {
+        set best $net
         set best_gain $gain
       }
     }
-    set from [$gate_clock getNet]
-    if {$best eq "" || $best eq $from} {
-      utl::warn FLW 75 [format "%s: launch slack %.1f ps, but no clock net within %g um gains %.0f ps with its clock after %.1f ps; left in place" \
-        $gate_name $launched $eco_rehang_distance $eco_rehang_min_gain $earliest]
+    if {$best eq "" || $best_gain < $needed} {
+      set inside $best
+      set inside_gain $best_gain
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net gain
+        if {$net ne $from && $gain >= $needed && ($best eq "" || $gain < $best_gain)} {
+          set best $net
+          set best_gain $gain
+        }
+      }
+      if {$best eq ""} {
+        set best $inside
+        set best_gain $inside_gain
+      } else {
+        utl::warn FLW 77 [format "%s: launch slack %.1f ps needs %.1f ps, more than the skew limit leaves (clock after %.1f ps); moved %.1f ps earlier" \
+          $gate_name $launched $needed $earliest $best_gain]
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 75 [format "%s: launch slack %.1f ps, but no clock net within %g um or above its driver gains %.0f ps; left in place" \
+        $gate_name $launched $eco_rehang_distance $eco_rehang_min_gain]
       continue
     }
     $gate_clock disconnect
