@@ -175,8 +175,10 @@ to R17.
        memory layout. The flow no longer mirrors cells.
      - run 11 (the placement stage twice, and the mirroring alone in fresh
        sessions from two folders); run 12 and its twin in a folder of
-       another name (every stage twice, databases compared), and the
-       rebuilt check of the twin
+       another name: every stage twice, with equal databases, netlists,
+       extracted wires and GDS records except the dates, and four
+       databases equal in content but not byte for byte; the rebuilt check
+       of the twin against run 12's views
    * - R16
      - The skew over every sink read 125.2 ps at SS against 80 ps. Gated
        registers came one gate delay after ungated ones, the builder's
@@ -188,9 +190,12 @@ to R17.
        builder's sinks are the gates, in clusters of 16 within 40 um, every
        macro gate stands beside its nearest leaf buffer, and the ECO moves a
        read clock only inside the skew limit.
-     - clock tree candidates on run 11's placement (``runs/run11.rst``);
+     - clock tree candidates on run 11's placement (run 11's record);
        ``make report-clock`` on run 12's final database with sign-off's
-       parasitics
+       parasitics: 89.6 ps at SS, 70.8 ps at TT and 62.0 ps at FF, control
+       subtree 128.6 ps. The skew at SS stays open, because the routed ECO
+       moves the four force banks' read clocks 62 to 69 ps earlier so that
+       their read paths meet setup
    * - R17
      - The integration notes gave the control port's outputs a multicycle
        of two ``clk`` cycles and the figures table a margin of 1,079.4 ps,
@@ -201,4 +206,5 @@ to R17.
        table judges every output over one ``clk`` cycle and says what each
        column includes.
      - ``make integration-figures`` on run 12's views, against the block's
-       own port slack
+       own port slack. Run 12 itself misses setup on these outputs at SS
+       (-25.7 ps in the flow's estimate), which stays open

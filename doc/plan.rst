@@ -575,8 +575,12 @@ ECO (``flow/eco_route.tcl``) moves its read gate to the clock buffer output
 within 60 um that arrives earliest, provided that the gate's enable and
 the paths that its macro captures on that clock keep 100 ps of slack, and
 that the macro's clock then stays no more than 75 ps (the skew limit less
-5 ps) before the latest register clock. On this tree the net one level up
-arrives about 60 ps earlier, which is outside that window. The same ECO resizes a clock driver whose register clock
+5 ps) before the latest register clock. Where no such net brings the
+launch slack to the 10 ps margin, the ECO takes the net that does with the
+least gain, outside the window, because setup must be met. On this tree
+the net above a read gate's driver arrives 62 to 69 ps earlier, and in
+run 12 all four force banks' read gates took it, which sets the skew at
+SS (89.6 ps, against 51.0 ps over every sink at the tree stage). The same ECO resizes a clock driver whose register clock
 pins' slew at SS is over 62 ps, which stands about 4 ps under sign-off's
 60 ps at TT, since TT reads up to 0.90 times SS on the same pins. A buffer
 over 75 ps is split instead, and the two halves each stand at the centre
