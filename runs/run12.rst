@@ -112,7 +112,33 @@ register-to-register paths into ``s9_force_high`` lose a few ps, and
 Sign-off
 --------
 
-SIGNOFF_RESULT
+In the twin's folder, with run 12's views in ``views/``, ``make signoff
+SIGNOFF='signoff run signoff/rxf_unit.toml -j 8'``::
+
+   SIGNOFF FAIL rxf_unit (not signed off): 24 passed; failed: routing,
+   drc, slack, electrical, record; not applicable: lock, frozen, antenna,
+   levels, faults
+
+* rebuilt: 4 of 4, so the twin's LEF and Liberty views equal run 12's.
+* slack: setup -8.5 ps between registers at SS (``s8_force[1]`` into
+  ``s9_force_high[0][36]``, 10 endpoints) and -22.8 ps on outputs
+  (``ctl_data_enable[1]`` into ``s_axi_rdata[12]``, 36 endpoints); hold
+  +0.3 ps.
+* routing: one M4 spacing marker between ``_018582_`` and
+  ``clock_trunk_1_y`` at (91.0, 76.7) um, beside the trunk's end, where
+  the routed ECO added the four read gates' wires. drc: two M4.W.3
+  markers at (53.08, 59.86) and (53.28, 59.86) um.
+* electrical: the scan enable pins of two clock gates (``_140174_``,
+  ``_140173_``) at 0.323 ns of slew at FF, against 0.32 ns.
+* record: the setup slack against the recorded +2.3 ps.
+* Passed: the bench, coverage, mutants, equivalence, the proof against the
+  RTL, gate simulation, LVS, placement, grid, IR drop, power (31.17 mW),
+  the clock checks, constraints and exceptions, goals. The own checks pass
+  but the listed skew (89.6 ps at SS), among them utilization (57.5%,
+  SLVT 11.66%), stage balance, macro power (7.74 mW), scan shift and the
+  reset simulations.
+* lock was not applicable in the twin's folder, which has no locked
+  limits beside it.
 
 What failed or was not done
 ---------------------------

@@ -113,3 +113,27 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 12,023 (91,159 cells)
+   * - run 11 (``run11.rst``)
+     - 31c3efd, twice from emptied build folders; the clock tree
+       candidates on its placement
+     - global route (one copy), detailed placement (the other)
+     - -48.3 at the tree stage (estimate, release 1.2's tree); -51.3 with
+       the chosen tree
+     - -2.15; -3.50 with the chosen tree
+     - not judged (repaired in later stages)
+     - not routed
+     - not routed
+     - not measured
+   * - run 12 (``run12.rst``)
+     - 5420668, twice in two folders from emptied build folders,
+       restarted at the routed ECO on 5f587e4
+     - routed, filled, GDS, whole sign-off run in the twin and own checks;
+       SIGNOFF FAIL, not a release
+     - -22.8 (extracted, sign-off; 36 control outputs), -8.5 between
+       registers
+     - -0.55 (extracted, sign-off)
+     - +0.3 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 1 routing marker (M4 spacing at the trunk); 2 deck markers
+       (M4.W.3)
+     - 12,093 (91,406 cells)

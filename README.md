@@ -17,17 +17,44 @@ cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.2, SIGNOFF PASS, not signed off as a whole.** Run 10
-(`runs/run10.rst`) builds the frozen RTL from an emptied build folder,
-through the routed ECO, to a filled GDS on the fixed outline, and
-`signoff` ends in SIGNOFF PASS with all 29 checks that apply passed (setup
-+2.3 ps at SS, hold +8.1 ps at FF, clock slew 59.3 ps at TT). Of the
-project's own checks, only the clock tree's skew and its control subtree
-are over their limits (skew 125.2 ps against 80 ps at SS, control subtree
-163.0 ps against 150 ps), after five different trees; they stay
-in `signoff/pending` with their cause, so the block is not signed off.
+**Status: release 1.2 stays the release; this commit's flow (run 12) is
+not a release.** Release 1.2 (56de428, run 10, `runs/run10.rst`) ends in
+SIGNOFF PASS with all 29 checks that apply passed (setup +2.3 ps at SS,
+hold +8.1 ps at FF, clock slew 59.3 ps at TT), and of the project's own
+checks only the clock tree's skew (125.2 ps against 80 ps at SS) and its
+control subtree (163.0 ps against 150 ps) miss their limits. The table
+below gives its figures.
+
+The flow on this commit puts every register one clock gate below a leaf
+of the tree and no longer mirrors cells, and run 12 (`runs/run12.rst`)
+built it twice, in two folders, with equal results in everything that a
+later stage or a view reads. It brings the skew to 89.6 ps at SS (70.8 ps
+at TT, 62.0 ps at FF) and the control subtree to 128.6 ps, but it misses
+setup at SS: `signoff` ends in SIGNOFF FAIL, with 24 checks passed and
+slack (-22.8 ps on 36 control outputs from the output masks, -8.5 ps on
+10 endpoints between registers), routing (one M4 spacing marker beside the
+trunk), drc (two M4.W.3 markers), electrical (the scan enable of two clock
+gates at 0.323 ns of slew at FF against 0.32 ns) and record failed. Hold
+is +0.3 ps, under the 5 ps kept for the top level. The cause of the
+control outputs' miss and its fix are in run 12's record: hold buffers
+that the flow's two-corner sessions put on those outputs, whose hold at FF
+alone is over 70 ps. The views in `views/` are run 12's, and the twin's
+`rebuilt` check passed on them.
+
+| figure | release 1.2 (run 10) | run 12 |
+|---|---|---|
+| setup WNS at SS, sign-off | +2.3 ps | -22.8 ps (control outputs), -8.5 ps between registers |
+| hold WNS, sign-off | +8.1 ps at FF | +0.3 ps |
+| skew over every sink, SS / TT / FF | 125.2 / 98.2 / 85.4 ps | 89.6 / 70.8 / 62.0 ps |
+| insertion at SS, `clk` / `ctl_clk` | 334.7 / 355.8 ps | 321.3 / 317.3 ps |
+| control subtree (150 ps) | 163.0 ps | 128.6 ps |
+| repeatable rebuild | no (views differed by 1 to 4 ps) | yes, in two folders (`rebuilt` passed) |
+| power on the workload (TT), cell area | 31.63 mW, 12,023 um2 | 31.17 mW, 12,093 um2 |
 
 ## Targets and results
+
+The figures are release 1.2's (run 10); run 12's are in the status above
+and in its record.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -92,9 +119,17 @@ five trees; and the flow's last setup estimate between registers, +8.7 ps
 against the +10 ps aimed at. The block is therefore not signed off as a
 whole. To rebuild: empty `build/`, check out the release commit and run
 the commands above; `make views` writes every hand-off view into
-`build/rxf_unit/views/`. A rebuild can differ from run 10 in detail, since
-the placement stage's mirroring is not repeatable to the byte
-(`runs/run10.rst`).
+`build/rxf_unit/views/`. A rebuild of release 1.2 does not repeat run 10
+exactly: its placement stage mirrors cells, and a clean clone's rebuild
+ended in SIGNOFF FAIL on the `rebuilt` check, its Liberty views 1 to 4 ps
+off in about 500 entries a corner (`runs/run11.rst`).
+
+tool: OpenROAD's `optimize_mirroring` gives a result that follows the
+process's memory layout, not only the database: on one database it
+mirrored 20,261 cells in sessions started from one folder and 20,260 in
+sessions started by make from another, and 20,260 or 20,261 after the
+placement's repair in one session (`runs/run11.rst`). The flow on this
+commit does not call it.
 
 ## Documents
 
@@ -197,15 +232,19 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 10 ran the whole flow from an emptied build folder at 12 threads,
-then the views and `make signoff` as in the release section. Before it,
-the changed ECO stages ran on a copy of run 8's routed database as a
-trial, and a global placement without the timing-driven iterations ran
-from run 8's `4_scan.odb` up to the start of the placement stage's setup
-repair (`runs/run10.rst`).
+Run 11 ran release 1.2's flow twice from emptied build folders, to the
+placement stage in one copy and to the global route in the other, and the
+clock tree candidates ran their tree stage on its placed database
+(`runs/run11.rst`). Run 12 ran this commit's flow twice, in two folders,
+from emptied build folders; both were restarted once at the routed ECO on
+5f587e4, which changed only that stage's script. In the twin, `make
+signoff` then ran with run 12's views committed, and in run 12's own
+folder `make eco-report` and `make report-clock` (`runs/run12.rst`).
+Release 1.2's commands ran for run 10 (`runs/run10.rst`).
 
-Not run: flat timing with the top level, a tree stage with a cluster of
-its own for the registers of the slowest leaves, and a split of leaf 40,
-whose registers pass the clock slew limit by 0.7 ps. The DRC deck ran on 61 windows of the die, as `signoff`
+Not run: flat timing with the top level, and for run 12 the fixes of its
+setup misses (`runs/run12.rst`, the last section) and `make views` and
+`make integration-figures` from its views, so the integration figures are
+still release 1.2's. The DRC deck ran on 61 windows of the die, as `signoff`
 chooses them. The macro figures rest on the kit's typical-only
 macro models. `make ci` runs in CI on each landed commit.
