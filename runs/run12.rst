@@ -13,6 +13,11 @@ in the routed ECO and restarted at that stage on 5f587e4, which changed
 only ``flow/eco_route.tcl`` (below); make reran the routed ECO and the
 stages after it, and found every earlier stage up to date by content.
 
+.. image:: run12_layout.png
+
+The picture is run 12's final placement (``make picture``), with the always-enabled gates
+and their tie cells among the registers that they clock.
+
 Repeatability
 -------------
 
