@@ -243,8 +243,9 @@ folder `make eco-report` and `make report-clock` (`runs/run12.rst`).
 Release 1.2's commands ran for run 10 (`runs/run10.rst`).
 
 Not run: flat timing with the top level, and for run 12 the fixes of its
-setup misses (`runs/run12.rst`, the last section) and `make views` and
-`make integration-figures` from its views, so the integration figures are
-still release 1.2's. The DRC deck ran on 61 windows of the die, as `signoff`
+setup misses (`runs/run12.rst`, the last section). `duplicates` still
+pairs the group centres of the split gates and the always-enabled gates in
+`flow/cts.tcl` (8 lines), the hold-buffer insertion of the two ECO
+stages, and the stages' opening lines. The DRC deck ran on 61 windows of the die, as `signoff`
 chooses them. The macro figures rest on the kit's typical-only
 macro models. `make ci` runs in CI on each landed commit.
