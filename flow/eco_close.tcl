@@ -1,0 +1,587 @@
+# Closing round of the routed ECO, on the extracted wires of 9_eco_hold: hold buffers out
+# of port paths that miss setup, register setup by sizing, hold buffers for endpoints
+# under the margins, far loads of nets over the slew margin, and nets whose wires are
+# routed again
+#
+# ECO_MODE=judge times 9_eco_hold with one corner and one mode loaded (ECO_JUDGE_MODE,
+# ECO_CORNER), as sign-off does, and writes reports/9_eco_close_judge_MODE_CORNER.tsv.
+# ECO_MODE=edit makes the edits from those tables in a session with both corners, and
+# routes the touched nets again. ECO_MODE=extract extracts the result.
+
+# Settings
+# Setup slack in ps at SS that a port or register path should keep, as in the ECO stages
+set close_setup_margin 10
+# Hold in ps that a port path keeps when hold buffers come out: the top level's 5 ps and
+# 5 ps for the gap to sign-off's extraction
+set close_port_hold_margin 10
+# Hold in ps under which an endpoint gets a buffer: port paths as above, register paths
+# the top level's 5 ps and 3 ps for the new wires
+set close_port_buffer_margin 10
+set close_register_hold_margin 8
+# Setup in ps at SS that an endpoint keeps after a hold buffer
+set close_hold_setup_room 30
+set close_hold_buffer BUFx2_ASAP7_75t_L
+# Slew as a share of the pin's limit above which a net's far loads get a buffer of their
+# own halfway from the driver, and the loads counted as far: at least this share of the
+# worst pin's distance from the driver
+set close_slew_share 0.92
+set close_far_share 0.75
+set close_slew_buffer BUFx12f_ASAP7_75t_L
+# Sizing rounds on the register paths under the setup margin
+set close_size_rounds 3
+# The trunk's rule from the tree stage (clock_trunk) gives M4 to M7 twice the minimum
+# width and spacing. A segment of such a wire under 481 nm long breaks M4.W.3 to M7.W.3
+# (a width that is an even multiple of the minimum), and wide metal needs 72 nm to other
+# wires where the rule keeps 48 nm (run 12's record). The trunk nets take a rule of
+# three widths and three spacings instead and are routed again.
+set close_trunk_rule clock_trunk
+set close_trunk_layers {M4 M5 M6 M7}
+set close_trunk_scale 3
+# Nets whose wires are routed again: _018582_ lay 60 nm from the trunk's wide wire on M4
+set close_reroute_nets {_018582_}
+
+set stage 9_eco_close
+set input 9_eco_hold
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "edit"}]
+
+# Hold cells: the repairs' buffers, by instance name
+proc hold_cell {name} {
+  return [regexp {^(hold|eco_hold_|eco_reg_hold_)[0-9]+$} $name]
+}
+
+# The cell of a path point, or "" at a port
+proc point_cell {point} {
+  set pin [get_property $point pin]
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    return ""
+  }
+  return [get_cells -of_objects $pin]
+}
+
+# Worst slack in ps, or "" for none. Path objects last only until the next search,
+# so each is read at once.
+proc worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc judge_file {mode corner} {
+  return $::reports/${::stage}_judge_${mode}_$corner.tsv
+}
+
+# Judge
+if {$eco_mode eq "judge"} {
+  source flow/one_corner.tcl
+  set mode $::env(ECO_JUDGE_MODE)
+  set corner $::env(ECO_CORNER)
+  open_one_corner $input $mode $corner
+  set handle [open [judge_file $mode $corner].tmp w]
+  set ports [concat [all_inputs -no_clocks] [all_outputs]]
+  # Setup of the ports and registers under the margin
+  foreach path [find_timing_paths -path_delay max -slack_max $close_setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    puts $handle [join [list setup_endpoint [get_full_name [get_property $path endpoint]] \
+      [format %.2f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+      [expr {$launch eq "" ? "" : [get_full_name $launch]}] \
+      [expr {$capture eq "" ? "" : [get_full_name $capture]}]] \t]
+  }
+  foreach port $ports {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set setup [find_timing_paths -path_delay max $side $port -group_path_count 1]
+    if {[llength $setup]} {
+      set slack [get_property [lindex $setup 0] slack]
+      # The hold cells of the worst setup path, from the port end
+      set cells {}
+      foreach point [get_property [lindex $setup 0] points] {
+        set cell [point_cell $point]
+        if {$cell eq "" || ![hold_cell [get_full_name $cell]]} continue
+        if {[get_full_name $cell] ni $cells} {
+          lappend cells [get_full_name $cell]
+        }
+      }
+      if {$direction ne "input"} {
+        set cells [lreverse $cells]
+      }
+      puts $handle [join [list setup_port $name [format %.2f $slack] {*}$cells] \t]
+    }
+    # Worst hold and the delay of each hold cell on that path
+    set hold [find_timing_paths -path_delay min $side $port -group_path_count 1]
+    if {![llength $hold]} continue
+    puts $handle [join [list hold_port $name [format %.2f [get_property [lindex $hold 0] slack]]] \t]
+    set arrivals [dict create]
+    foreach point [get_property [lindex $hold 0] points] {
+      set pin [get_property $point pin]
+      set cell [point_cell $point]
+      if {$cell eq "" || ![hold_cell [get_full_name $cell]]} continue
+      dict set arrivals [get_full_name $cell] [get_property $pin direction] [get_property $point arrival]
+    }
+    dict for {cell times} $arrivals {
+      if {[dict exists $times input] && [dict exists $times output]} {
+        puts $handle [join [list hold_delay $name $cell \
+          [format %.2f [expr {[dict get $times output] - [dict get $times input]}]]] \t]
+      }
+    }
+  }
+  # Endpoints under the hold margins
+  foreach path [find_timing_paths -path_delay min -slack_max $close_port_buffer_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set from_port [expr {[get_ports -quiet [get_full_name $start]] ne ""}]
+    set slack [get_property $path slack]
+    if {!$from_port && $slack >= $close_register_hold_margin} continue
+    set endpoint [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $endpoint]] ne ""} continue
+    puts $handle [join [list hold_endpoint [get_full_name $endpoint] [format %.2f $slack] \
+      [get_full_name $start]] \t]
+  }
+  # Pins over the slew margin
+  set_max_transition [expr {$close_slew_share * 320}] [current_design]
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators -digits 2
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      puts $handle [join [list slew $pin $slew $limit] \t]
+    }
+  }
+  close $handle
+  file rename -force [judge_file $mode $corner].tmp [judge_file $mode $corner]
+  exit
+}
+
+source flow/eco_edit.tcl
+if {$eco_mode eq "extract"} {
+  eco_extract $stage
+  exit
+}
+if {$eco_mode ne "edit"} {
+  utl::error FLW 90 "ECO_MODE is $eco_mode, not judge, edit or extract"
+}
+
+# The judges' tables
+set judged {func_SS func_TT func_FF shift_SS shift_TT shift_FF}
+set tables [dict create]
+foreach name $judged {
+  lassign [split $name _] mode corner
+  set file [judge_file $mode $corner]
+  if {![file exists $file]} {
+    utl::error FLW 91 "$file is missing"
+  }
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    set kind [lindex $fields 0]
+    switch $kind {
+      setup_port - setup_endpoint - hold_port - hold_delay - hold_endpoint - slew {}
+      default {
+        utl::error FLW 92 "$file: line not understood: $line"
+      }
+    }
+    dict lappend tables $name $fields
+  }
+  close $handle
+}
+
+proc entries {name kind} {
+  return [lsearch -all -inline -index 0 [dict get $::tables $name] $kind]
+}
+
+eco_open $stage $input $build/${input}_extracted.spef
+
+proc db_inst {name} {
+  return [sta::sta_to_db_inst [get_cells $name]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Takes a buffer out in the database. The net on the port side, or else the driver's,
+# keeps the buffer's driver and loads and is routed again. The resizer's remove_buffers
+# stops here with GRT-0703 once global routing is incremental.
+proc unbuffer {name} {
+  set inst [db_inst $name]
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set from [$input getNet]
+  set to [$output getNet]
+  if {[llength [$from getBTerms]] && [llength [$to getBTerms]]} {
+    utl::error FLW 105 "$name joins two ports"
+  }
+  set keep [expr {[llength [$to getBTerms]] ? $to : $from}]
+  set gone [expr {$keep eq $to ? $from : $to}]
+  $input disconnect
+  $output disconnect
+  foreach iterm [$gone getITerms] {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gone
+  touch $keep
+}
+
+# 1. Hold buffers out of port paths that miss setup
+# A port under the setup margin at SS alone loses its hold cells from the port end while
+# its worst hold path in each mode and corner alone keeps close_port_hold_margin, each
+# cell taken with its delay on that path. A cell off that path counts with its largest
+# delay on the others.
+set unbuffered 0
+foreach entry [entries func_SS setup_port] {
+  set cells [lassign $entry kind port setup]
+  if {$setup >= $close_setup_margin || ![llength $cells]} continue
+  set rooms [dict create]
+  set delays [dict create]
+  set largest [dict create]
+  foreach name $judged {
+    foreach hold [entries $name hold_port] {
+      if {[lindex $hold 1] eq $port} {
+        dict set rooms $name [expr {[lindex $hold 2] - $close_port_hold_margin}]
+      }
+    }
+    foreach delay [entries $name hold_delay] {
+      lassign $delay kind delay_port cell value
+      if {$delay_port ne $port} continue
+      dict set delays $name $cell $value
+      if {![dict exists $largest $cell] || $value > [dict get $largest $cell]} {
+        dict set largest $cell $value
+      }
+    }
+  }
+  if {![dict size $rooms]} continue
+  set taken {}
+  foreach cell $cells {
+    if {![dict exists $largest $cell]} break
+    set fits 1
+    dict for {name room} $rooms {
+      set delay [expr {[dict exists $delays $name $cell] ? [dict get $delays $name $cell] : [dict get $largest $cell]}]
+      if {$delay > $room} {
+        set fits 0
+      }
+    }
+    if {!$fits} break
+    dict for {name room} $rooms {
+      set delay [expr {[dict exists $delays $name $cell] ? [dict get $delays $name $cell] : [dict get $largest $cell]}]
+      dict set rooms $name [expr {$room - $delay}]
+    }
+    lappend taken $cell
+  }
+  set room [tcl::mathfunc::min {*}[dict values $rooms]]
+  if {![llength $taken]} {
+    utl::warn FLW 93 [format "%s: setup slack %.1f ps at SS, %d hold cells, none can come out (hold room %.1f ps)" \
+      $port $setup [llength $cells] $room]
+    continue
+  }
+  foreach cell $taken {
+    unbuffer $cell
+  }
+  incr unbuffered [llength $taken]
+  utl::info FLW 94 [format "%s: setup slack %.1f ps at SS; %s taken out, %.1f ps of hold room left" \
+    $port $setup [join $taken ", "] $room]
+}
+
+# 2. Register setup by sizing
+# A clk to clk endpoint under the setup margin at SS alone gets SLVT twins and larger
+# cells of the same function on its worst path, one at a time, each kept
+# only if the endpoint's slack improves. Hold cells keep their size. A cell that leaves
+# a hold path through it (a register: into it) under the register margin at either
+# corner goes back.
+proc sizes {master} {
+  if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(L|SL|R)$} $master -> base drive vt]} {
+    return {}
+  }
+  set current [$::db findMaster $master]
+  set area [expr {[$current getWidth] * [$current getHeight]}]
+  set pins [lsort [lmap mterm [$current getMTerms] {$mterm getName}]]
+  set larger {}
+  foreach lib [$::db getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^[string map {. \\.} $base](x\[0-9p\]+f?)_ASAP7_75t_${vt}\$" $name]} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+      if {[get_lib_cells -quiet */$name] eq ""} continue
+      set barred 0
+      foreach pattern $::dont_use_place {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set other_area [expr {[$other getWidth] * [$other getHeight]}]
+      if {$other_area > $area} {
+        lappend larger [list $name $other_area]
+      }
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $larger] {lindex $entry 0}]
+}
+
+source flow/eco_swap.tcl
+set db [ord::get_db]
+set sized [dict create]
+for {set round 1} {$round <= $close_size_rounds} {incr round} {
+  set count 0
+  foreach entry [entries func_SS setup_endpoint] {
+    lassign $entry kind endpoint slack start launch capture
+    if {$launch ne "clk" || $capture ne "clk"} continue
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} continue
+    set now [worst -path_delay max -scene $slow_scene -to $pin]
+    if {$now eq "" || $now >= $close_setup_margin} continue
+    set path [lindex [find_timing_paths -path_delay max -scene $slow_scene -to $pin -group_path_count 1] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [point_cell $point]
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|ICG|DLL|DHL|fake)} $master] || [hold_cell [get_full_name $cell]]} continue
+      if {[get_full_name $cell] ni $cells} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    foreach name $cells {
+      set master [get_property [get_cells $name] ref_name]
+      # A register takes its SLVT twin only, a combinational cell a larger size
+      if {[string match SDF* $master]} {
+        set targets [twin $master L SL]
+      } else {
+        set targets [concat [twin $master L SL] [sizes $master]]
+      }
+      foreach target $targets {
+        if {[string match *BUF* $target] && ![string match *BUF* $master]} continue
+        set before [worst -path_delay max -scene $slow_scene -to $pin]
+        replace_cell [get_cells $name] $target
+        set after [worst -path_delay max -scene $slow_scene -to $pin]
+        if {$after > $before + 0.1} {
+          if {![dict exists $sized $name]} {
+            dict set sized $name $master
+          }
+          incr count
+          utl::info FLW 95 [format "round %d, %s: %s to %s, %.1f to %.1f ps at SS" \
+            $round $endpoint $name $target $before $after]
+          break
+        }
+        replace_cell [get_cells $name] $master
+      }
+    }
+  }
+  if {$count == 0} break
+}
+set reverted 0
+dict for {name master} $sized {
+  if {[string match SDF* $master]} {
+    set cell_pins [get_pins [list $name/D $name/SI]]
+  } else {
+    set cell_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  }
+  set hold [worst -path_delay min -scene $fast_scene -through $cell_pins]
+  set hold_slow [worst -path_delay min -scene $slow_scene -through $cell_pins]
+  if {($hold ne "" && $hold < $close_register_hold_margin) || ($hold_slow ne "" && $hold_slow < $close_register_hold_margin)} {
+    replace_cell [get_cells $name] $master
+    incr reverted
+    utl::warn FLW 96 [format "%s: back to %s, hold %s ps at FF" $name $master $hold]
+    continue
+  }
+  set inst [db_inst $name]
+  lappend moved $inst
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $reverted back"
+
+# 3. Hold buffers at endpoints under the margins in any mode and corner alone, where the
+# endpoint keeps close_hold_setup_room at SS
+set short [dict create]
+foreach name $judged {
+  foreach entry [entries $name hold_endpoint] {
+    lassign $entry kind endpoint slack start
+    if {![dict exists $short $endpoint] || $slack < [lindex [dict get $short $endpoint] 0]} {
+      dict set short $endpoint [list $slack $name $start]
+    }
+  }
+}
+set buffered 0
+dict for {endpoint record} $short {
+  lassign $record slack name start
+  set pin [get_pins $endpoint]
+  set setup [worst -path_delay max -scene $slow_scene -to $pin]
+  if {$setup ne "" && $setup < $close_hold_setup_room} {
+    utl::warn FLW 98 [format "%s: hold slack %.1f ps (%s), but setup slack %.1f ps at SS; no buffer" \
+      $endpoint $slack $name $setup]
+    continue
+  }
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+  set box [[$iterm getInst] getBBox]
+  touch [$iterm getNet]
+  incr buffered
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $close_hold_buffer -load_pins [list $pin] \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name eco_close_hold_$buffered -net_name eco_close_hold_net_$buffered]]
+  lappend moved $buffer
+  foreach net_iterm [$buffer getITerms] {
+    touch [$net_iterm getNet]
+  }
+  utl::info FLW 99 [format "%s: hold slack %.1f ps (%s, from %s), setup %s ps at SS, buffer %s" \
+    $endpoint $slack $name $start $setup [$buffer getName]]
+}
+
+# 4. Far loads of nets over the slew margin
+# The loads of a net at least close_far_share of the worst pin's distance from the driver
+# take a buffer halfway between the driver and their centre, which halves the wire that
+# each driver sees. An output port over the margin gets a larger driver.
+set over [dict create]
+set ports_over [dict create]
+foreach name $judged {
+  foreach entry [entries $name slew] {
+    lassign $entry kind pin_name slew limit
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      if {![dict exists $ports_over $pin_name] || $slew > [lindex [dict get $ports_over $pin_name] 0]} {
+        dict set ports_over $pin_name [list $slew $name]
+      }
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $over $net] || $slew > [lindex [dict get $over $net] 1]} {
+      dict set over $net [list $pin_name $slew $name]
+    }
+  }
+}
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name record} $over {
+  lassign $record worst_pin slew name
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 100 "$net_name: slew $slew ps at $worst_pin ($name), no single driving cell; left"
+    continue
+  }
+  lassign [center [sta::sta_to_db_inst [get_cells -of_objects $driver]]] driver_x driver_y
+  set loads {}
+  set worst_distance 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [center [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {[get_full_name $pin] eq $worst_pin} {
+      set worst_distance $distance
+    }
+    lappend loads [list $pin $x $y $distance]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load pin x y distance
+    if {$distance < $close_far_share * $worst_distance} continue
+    lappend far $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $far] || [llength $far] == [llength $loads]} {
+    utl::warn FLW 101 "$net_name: slew $slew ps at $worst_pin ($name), [llength $far] of [llength $loads] loads far; left"
+    continue
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  incr split
+  touch [sta::sta_to_db_net $net]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $close_slew_buffer -load_pins $far \
+    -location [list $x $y] -buffer_name eco_close_slew_$split -net_name eco_close_slew_net_$split]]
+  lappend moved $buffer
+  foreach net_iterm [$buffer getITerms] {
+    touch [$net_iterm getNet]
+  }
+  utl::info FLW 102 [format "%s: slew %.1f ps at %s (%s); %d of %d loads to %s at (%.1f, %.1f) um" \
+    $net_name $slew $worst_pin $name [llength $far] [llength $loads] [$buffer getName] $x $y]
+}
+
+# An output port over the margin gets a driver of at least twice the drive
+proc drive {master} {
+  if {![regexp {x([0-9]+)(p([0-9]+))?f?_ASAP7} $master -> whole - fraction]} {
+    return 0
+  }
+  return [expr {$fraction eq "" ? $whole : "$whole.$fraction"}]
+}
+set resized 0
+dict for {port_name record} $ports_over {
+  lassign $record slew name
+  set driver [get_pins -quiet -of_objects [get_nets $port_name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 106 "$port_name: slew $slew ps ($name), no single driving cell; left"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set target ""
+  foreach candidate [sizes $master] {
+    if {[drive $candidate] >= 2 * [drive $master]} {
+      set target $candidate
+      break
+    }
+  }
+  if {$target eq ""} {
+    utl::warn FLW 107 "$port_name: slew $slew ps ($name), driver [get_full_name $cell] ($master) has no larger size; left"
+    continue
+  }
+  replace_cell $cell $target
+  set inst [sta::sta_to_db_inst $cell]
+  lappend moved $inst
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  incr resized
+  utl::info FLW 108 [format "%s: slew %.1f ps (%s), driver %s from %s to %s" \
+    $port_name $slew $name [get_full_name $cell] $master $target]
+}
+
+# 5. The trunk's new rule, and nets routed again
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach name $close_trunk_layers {
+  set layer [$tech findLayer $name]
+  lappend widths $name [expr {$close_trunk_scale * [$layer getWidth] / double([$block getDbUnitsPerMicron])}]
+  lappend spacings $name [expr {$close_trunk_scale * [$layer getSpacing] / double([$block getDbUnitsPerMicron])}]
+}
+create_ndr -name ${close_trunk_rule}_wide -width $widths -spacing $spacings
+set trunk_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne $close_trunk_rule} continue
+  assign_ndr -ndr ${close_trunk_rule}_wide -net [$net getName]
+  touch $net
+  incr trunk_nets
+  utl::info FLW 109 "[$net getName]: rule ${close_trunk_rule}_wide ($widths um wide)"
+}
+if {$trunk_nets == 0} {
+  utl::error FLW 110 "no net has the rule $close_trunk_rule"
+}
+foreach name $close_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 103 "$name, listed to be routed again, is not in the database"
+  }
+  touch $net
+}
+utl::info FLW 104 "$unbuffered hold cells out of port paths, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
+
+eco_place_and_route $stage
