@@ -1,6 +1,6 @@
 # Clock tree, routing, fill and GDS, after detailed placement (included by the Makefile)
 
-.PHONY: cts hold_shift route_global route eco eco_shift eco_route eco_hold eco_close final flow-selftest
+.PHONY: cts hold_shift route_global route eco eco_shift eco_route eco_hold eco_close eco_close2 final flow-selftest
 
 BACK_COMMON := $(FLOW_COMMON) flow/settings_back.tcl flow/back_report.tcl
 
@@ -13,6 +13,7 @@ eco_shift: $(BUILD)/9_eco_shift.odb
 eco_route: $(BUILD)/9_eco_route.odb
 eco_hold: $(BUILD)/9_eco_hold.odb
 eco_close: $(BUILD)/9_eco_close.odb
+eco_close2: $(BUILD)/9_eco_close2.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
@@ -70,37 +71,52 @@ $(BUILD)/9_eco_hold.odb: $(BUILD)/9_eco_hold.inputs
 	$(call run,9_eco_hold,ECO_MODE=edit $(OPENROAD) flow/eco_hold.tcl)
 	$(call run,9_eco_hold_extract,ECO_MODE=extract $(OPENROAD) flow/eco_hold.tcl)
 
-# Closing round of the routed ECO. Its judges time 9_eco_hold one mode and corner a
-# session (make -j6 runs them side by side); the edit reads their tables.
+# Closing rounds of the routed ECO, the second on the first's routed result. Their judges
+# time the input one mode and corner a session (make -j6 runs them side by side); the
+# edit reads their tables.
 CLOSE_JUDGED := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
-CLOSE_TABLES := $(CLOSE_JUDGED:%=$(BUILD)/reports/9_eco_close_judge_%.tsv)
+CLOSE_SCRIPTS := flow/eco_close.tcl flow/one_corner.tcl flow/eco_edit.tcl flow/eco_swap.tcl flow/icg_arcs.tcl \
+  $(BACK_COMMON) sdc/shift.sdc
 
-$(BUILD)/9_eco_close.inputs: $(BUILD)/9_eco_hold.odb flow/eco_close.tcl flow/one_corner.tcl flow/eco_edit.tcl flow/eco_swap.tcl \
-  flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
+$(BUILD)/9_eco_close.inputs: $(BUILD)/9_eco_hold.odb $(CLOSE_SCRIPTS) FORCE
 	$(stamp)
 
-$(CLOSE_TABLES): $(BUILD)/reports/9_eco_close_judge_%.tsv: $(BUILD)/9_eco_close.inputs
-	$(call run,9_eco_close_judge_$*,ECO_MODE=judge ECO_JUDGE_MODE=$(word 1,$(subst _, ,$*)) \
+$(BUILD)/9_eco_close2.inputs: $(BUILD)/9_eco_close.odb $(CLOSE_SCRIPTS) FORCE
+	$(stamp)
+
+$(foreach stage,9_eco_close 9_eco_close2,$(eval CLOSE_TABLES_$(stage) := \
+  $(CLOSE_JUDGED:%=$(BUILD)/reports/$(stage)_judge_%.tsv)))
+
+$(CLOSE_TABLES_9_eco_close): $(BUILD)/reports/9_eco_close_judge_%.tsv: $(BUILD)/9_eco_close.inputs
+	$(call run,9_eco_close_judge_$*,ECO_PASS=1 ECO_MODE=judge ECO_JUDGE_MODE=$(word 1,$(subst _, ,$*)) \
 	  ECO_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/eco_close.tcl)
 
-$(BUILD)/9_eco_close.odb: $(CLOSE_TABLES)
-	$(call run,9_eco_close,ECO_MODE=edit $(OPENROAD) flow/eco_close.tcl)
-	$(call run,9_eco_close_extract,ECO_MODE=extract $(OPENROAD) flow/eco_close.tcl)
+$(CLOSE_TABLES_9_eco_close2): $(BUILD)/reports/9_eco_close2_judge_%.tsv: $(BUILD)/9_eco_close2.inputs
+	$(call run,9_eco_close2_judge_$*,ECO_PASS=2 ECO_MODE=judge ECO_JUDGE_MODE=$(word 1,$(subst _, ,$*)) \
+	  ECO_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/eco_close.tcl)
+
+$(BUILD)/9_eco_close.odb: $(CLOSE_TABLES_9_eco_close)
+	$(call run,9_eco_close,ECO_PASS=1 ECO_MODE=edit $(OPENROAD) flow/eco_close.tcl)
+	$(call run,9_eco_close_extract,ECO_PASS=1 ECO_MODE=extract $(OPENROAD) flow/eco_close.tcl)
+
+$(BUILD)/9_eco_close2.odb: $(CLOSE_TABLES_9_eco_close2)
+	$(call run,9_eco_close2,ECO_PASS=2 ECO_MODE=edit $(OPENROAD) flow/eco_close.tcl)
+	$(call run,9_eco_close2_extract,ECO_PASS=2 ECO_MODE=extract $(OPENROAD) flow/eco_close.tcl)
 
 # The flow's last estimate, one mode and corner a session (make -j6 eco-report)
-ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/reports/9_eco_close_$(mode)_$(corner).txt))
+ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/reports/9_eco_close2_$(mode)_$(corner).txt))
 .PHONY: eco-report
 eco-report: $(ECO_REPORTS)
 
-$(ECO_REPORTS): $(BUILD)/reports/9_eco_close_%.txt: $(BUILD)/9_eco_close.odb flow/eco_report.tcl flow/one_corner.tcl \
+$(ECO_REPORTS): $(BUILD)/reports/9_eco_close2_%.txt: $(BUILD)/9_eco_close2.odb flow/eco_report.tcl flow/one_corner.tcl \
   flow/icg_arcs.tcl flow/settings.tcl flow/libraries.tcl sdc/func.sdc sdc/shift.sdc
-	$(call run,9_eco_close_report_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(call run,9_eco_close2_report_$*,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) flow/eco_report.tcl)
 
 # final.tcl also writes final.odb, final.def, final.v and the picture. It takes the
-# closing round of the routed ECO (FINAL_FROM=9_eco_close, the default), or an earlier
-# stage's database, for example 9_eco_hold, 9_eco_route or 9_route.
-FINAL_FROM ?= 9_eco_close
+# second closing round of the routed ECO (FINAL_FROM=9_eco_close2, the default), or an
+# earlier stage's database, for example 9_eco_close, 9_eco_hold or 9_route.
+FINAL_FROM ?= 9_eco_close2
 export FINAL_FROM
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream.py flow/picture.py $(BACK_COMMON) FORCE

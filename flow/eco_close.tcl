@@ -1,10 +1,11 @@
-# Closing round of the routed ECO, on the extracted wires of 9_eco_hold: hold buffers out
+# Closing rounds of the routed ECO, on the extracted wires of 9_eco_hold: hold buffers out
 # of port paths that miss setup, register setup by sizing, hold buffers for endpoints
-# under the margins, far loads of nets over the slew margin, and nets whose wires are
-# routed again
+# under the margins, far loads of nets over the slew margin, later clocks for capture
+# registers still under the setup margin, and nets whose wires are routed again. A
+# second pass repeats the round on the first one's routed and extracted result.
 #
-# ECO_MODE=judge times 9_eco_hold with one corner and one mode loaded (ECO_JUDGE_MODE,
-# ECO_CORNER), as sign-off does, and writes reports/9_eco_close_judge_MODE_CORNER.tsv.
+# ECO_MODE=judge times the input with one corner and one mode loaded (ECO_JUDGE_MODE,
+# ECO_CORNER), as sign-off does, and writes reports/STAGE_judge_MODE_CORNER.tsv.
 # ECO_MODE=edit makes the edits from those tables in a session with both corners, and
 # routes the touched nets again. ECO_MODE=extract extracts the result.
 
@@ -29,6 +30,8 @@ set close_far_share 0.75
 set close_slew_buffer BUFx12f_ASAP7_75t_L
 # Sizing rounds on the register paths under the setup margin
 set close_size_rounds 3
+# The buffer that clocks a capture register's gate later
+set close_skew_buffer BUFx2_ASAP7_75t_L
 # The trunk's rule from the tree stage (clock_trunk) gives M4 to M7 twice the minimum
 # width and spacing. A segment of such a wire under 481 nm long breaks M4.W.3 to M7.W.3
 # (a width that is an even multiple of the minimum), and wide metal needs 72 nm to other
@@ -40,8 +43,14 @@ set close_trunk_scale 3
 # Nets whose wires are routed again: _018582_ lay 60 nm from the trunk's wide wire on M4
 set close_reroute_nets {_018582_}
 
-set stage 9_eco_close
-set input 9_eco_hold
+# ECO_PASS 1 makes 9_eco_close from 9_eco_hold, and ECO_PASS 2 makes 9_eco_close2 from
+# it, judged again on its own routed wires
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass ni {1 2}} {
+  utl::error FLW 111 "ECO_PASS is $pass, not 1 or 2"
+}
+set stage [expr {$pass == 1 ? "9_eco_close" : "9_eco_close2"}]
+set input [expr {$pass == 1 ? "9_eco_hold" : "9_eco_close"}]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "edit"}]
 
 # Hold cells: the repairs' buffers, by instance name
@@ -208,7 +217,7 @@ proc center {inst} {
 # Takes a buffer out in the database. The net on the port side, or else the driver's,
 # keeps the buffer's driver and loads and is routed again. The resizer's remove_buffers
 # stops here with GRT-0703 once global routing is incremental.
-proc unbuffer {name} {
+proc unbuffer {name {route 1}} {
   set inst [db_inst $name]
   set input ""
   set output ""
@@ -235,7 +244,9 @@ proc unbuffer {name} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $gone
-  touch $keep
+  if {$route} {
+    touch $keep
+  }
 }
 
 # 1. Hold buffers out of port paths that miss setup
@@ -407,6 +418,94 @@ dict for {name master} $sized {
 }
 utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $reverted back"
 
+# 2b. Later clocks for capture registers
+# A clk to clk register endpoint still under the setup margin at SS gets a buffer in
+# front of the clock pin of the gate that clocks it, if every register behind that gate
+# then keeps the setup margin at SS on the paths that it launches and the register hold
+# margin at either corner on the paths that it captures, and its clock stays before the
+# latest register clock of the block, so that the skew does not grow. Otherwise the
+# buffer comes out again. Registers that capture from the control clock are left, since
+# the session's fast corner gives that clock the slow latency.
+proc gate_registers {gate} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"] {
+    lappend pins $pin
+  }
+  return $pins
+}
+proc registers_ok {clock_pins latest} {
+  global slow_scene fast_scene close_setup_margin close_register_hold_margin corner_slow
+  foreach clock_pin $clock_pins {
+    set cell [get_full_name [get_cells -of_objects $clock_pin]]
+    if {![string match SDF* [get_property [get_cells $cell] ref_name]]} {
+      return "$cell is not a scan register"
+    }
+    set arrival [clock_arrival $clock_pin clk $corner_slow]
+    if {$arrival eq "" || $arrival > $latest} {
+      return "$cell clock at $arrival ps, after the latest register ($latest ps)"
+    }
+    set launched [worst -path_delay max -scene $slow_scene -from $clock_pin]
+    if {$launched ne "" && $launched < $close_setup_margin} {
+      return [format "%s launches at %.1f ps of setup" $cell $launched]
+    }
+    set data [get_pins [list $cell/D $cell/SI]]
+    foreach scene [list $slow_scene $fast_scene] {
+      set paths [find_timing_paths -path_delay min -scene $scene -to $data -group_path_count 1]
+      if {![llength $paths]} continue
+      set path [lindex $paths 0]
+      set launch [get_property $path startpoint_clock]
+      if {$launch ne "" && [get_full_name $launch] ne "clk"} {
+        return "$cell captures from [get_full_name $launch]"
+      }
+      if {[get_property $path slack] < $close_register_hold_margin} {
+        return [format "%s captures at %.1f ps of hold" $cell [get_property $path slack]]
+      }
+    }
+  }
+  return ""
+}
+set latest_register [lindex [register_arrival clk $corner_slow] 3]
+set delayed 0
+set delayed_gates {}
+foreach entry [entries func_SS setup_endpoint] {
+  lassign $entry kind endpoint slack start launch capture
+  if {$launch ne "clk" || $capture ne "clk"} continue
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} continue
+  set before [worst -path_delay max -scene $slow_scene -to $pin]
+  if {$before eq "" || $before >= $close_setup_margin} continue
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set clock_net [get_nets -of_objects [get_pins $cell/CLK]]
+  set gate [get_cells -quiet -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+  if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} continue
+  set gate_name [get_full_name $gate]
+  if {$gate_name in $delayed_gates} continue
+  set gate_pin [get_pins $gate_name/CLK]
+  set gate_db [sta::sta_to_db_inst $gate]
+  set box [$gate_db getBBox]
+  incr delayed
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $close_skew_buffer -load_pins [list $gate_pin] \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name eco_close_skew_$delayed -net_name eco_close_skew_net_$delayed]]
+  set after [worst -path_delay max -scene $slow_scene -to $pin]
+  set reason [registers_ok [gate_registers $gate_name] $latest_register]
+  if {$reason eq "" && $after <= $before} {
+    set reason [format "no gain (%.1f to %.1f ps)" $before $after]
+  }
+  if {$reason ne ""} {
+    unbuffer [$buffer getName] 0
+    utl::warn FLW 112 [format "%s: setup %.1f ps at SS; gate %s not delayed: %s" $endpoint $before $gate_name $reason]
+    continue
+  }
+  lappend delayed_gates $gate_name
+  lappend moved $buffer
+  foreach iterm [$buffer getITerms] {
+    touch [$iterm getNet]
+  }
+  utl::info FLW 113 [format "%s: setup %.1f to %.1f ps at SS; gate %s clocked through %s" \
+    $endpoint $before $after $gate_name [$buffer getName]]
+}
+
 # 3. Hold buffers at endpoints under the margins in any mode and corner alone, where the
 # endpoint keeps close_hold_setup_room at SS
 set short [dict create]
@@ -562,7 +661,9 @@ foreach name $close_trunk_layers {
   lappend widths $name [expr {$close_trunk_scale * [$layer getWidth] / double([$block getDbUnitsPerMicron])}]
   lappend spacings $name [expr {$close_trunk_scale * [$layer getSpacing] / double([$block getDbUnitsPerMicron])}]
 }
-create_ndr -name ${close_trunk_rule}_wide -width $widths -spacing $spacings
+if {[$block findNonDefaultRule ${close_trunk_rule}_wide] eq "NULL"} {
+  create_ndr -name ${close_trunk_rule}_wide -width $widths -spacing $spacings
+}
 set trunk_nets 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -572,8 +673,18 @@ foreach net [$block getNets] {
   incr trunk_nets
   utl::info FLW 109 "[$net getName]: rule ${close_trunk_rule}_wide ($widths um wide)"
 }
-if {$trunk_nets == 0} {
-  utl::error FLW 110 "no net has the rule $close_trunk_rule"
+set wide_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "${close_trunk_rule}_wide"} {
+    incr wide_nets
+  }
+}
+if {$wide_nets == 0} {
+  utl::error FLW 110 "no net has the rule $close_trunk_rule or ${close_trunk_rule}_wide"
+}
+if {$pass > 1} {
+  set close_reroute_nets {}
 }
 foreach name $close_reroute_nets {
   set net [$block findNet $name]
@@ -582,6 +693,6 @@ foreach name $close_reroute_nets {
   }
   touch $net
 }
-utl::info FLW 104 "$unbuffered hold cells out of port paths, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
+utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
 
 eco_place_and_route $stage

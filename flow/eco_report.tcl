@@ -4,11 +4,11 @@
 # loads the mode's constraints as they stand (no released scan enable, as in the stages)
 # and writes reports/STAGE_MODE_CORNER.txt with the setup and hold reports beside it.
 #
-# REPORT_STAGE is the stage (9_eco_close by default), REPORT_MODE func or shift,
+# REPORT_STAGE is the stage (9_eco_close2 by default), REPORT_MODE func or shift,
 # REPORT_CORNER SS, TT or FF.
 
 source flow/one_corner.tcl
-set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "9_eco_close"}]
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "9_eco_close2"}]
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 open_one_corner $stage $mode $corner
