@@ -30,8 +30,11 @@ set close_far_share 0.75
 set close_slew_buffer BUFx12f_ASAP7_75t_L
 # Sizing rounds on the register paths under the setup margin
 set close_size_rounds 3
-# The buffer that clocks a capture register's gate later
+# The buffer that clocks a capture register's gate later, and the delay it is taken to
+# add at SS and at FF: a BUFx2 beside an ICGx3 with its short wires
 set close_skew_buffer BUFx2_ASAP7_75t_L
+set close_skew_delay_slow 20
+set close_skew_delay_fast 10
 # The trunk's rule from the tree stage (clock_trunk) gives M4 to M7 twice the minimum
 # width and spacing. A segment of such a wire under 481 nm long breaks M4.W.3 to M7.W.3
 # (a width that is an even multiple of the minimum), and wide metal needs 72 nm to other
@@ -310,8 +313,9 @@ foreach entry [entries func_SS setup_port] {
 
 # 2. Register setup by sizing
 # A clk to clk endpoint under the setup margin at SS alone gets SLVT twins and larger
-# cells of the same function on its worst path, one at a time, each kept
-# only if the endpoint's slack improves. Hold cells keep their size. A cell that leaves
+# cells of the same function on its worst path, one at a time, each kept only if the
+# endpoint's slack improves and the worst of the judged endpoints under the margin does
+# not fall. Hold cells keep their size. A cell that leaves
 # a hold path through it (a register: into it) under the register margin at either
 # corner goes back.
 proc sizes {master} {
@@ -342,6 +346,22 @@ proc sizes {master} {
     }
   }
   return [lmap entry [lsort -real -index 1 $larger] {lindex $entry 0}]
+}
+
+# The worst setup at SS over the judged register endpoints
+proc judged_setup {} {
+  set least 1e9
+  foreach entry [entries func_SS setup_endpoint] {
+    lassign $entry kind endpoint slack start launch capture
+    if {$launch ne "clk" || $capture ne "clk"} continue
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} continue
+    set slack [worst -path_delay max -scene $::slow_scene -to $pin]
+    if {$slack ne "" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
 }
 
 source flow/eco_swap.tcl
@@ -378,9 +398,10 @@ for {set round 1} {$round <= $close_size_rounds} {incr round} {
       foreach target $targets {
         if {[string match *BUF* $target] && ![string match *BUF* $master]} continue
         set before [worst -path_delay max -scene $slow_scene -to $pin]
+        set others [judged_setup]
         replace_cell [get_cells $name] $target
         set after [worst -path_delay max -scene $slow_scene -to $pin]
-        if {$after > $before + 0.1} {
+        if {$after > $before + 0.1 && [judged_setup] >= [tcl::mathfunc::min $others $close_setup_margin] - 0.1} {
           if {![dict exists $sized $name]} {
             dict set sized $name $master
           }
@@ -421,35 +442,35 @@ utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $rever
 # 2b. Later clocks for capture registers
 # A clk to clk register endpoint still under the setup margin at SS gets a buffer in
 # front of the clock pin of the gate that clocks it, if every register behind that gate
-# then keeps the setup margin at SS on the paths that it launches and the register hold
-# margin at either corner on the paths that it captures, and its clock stays before the
-# latest register clock of the block, so that the skew does not grow. Otherwise the
-# buffer comes out again. Registers that capture from the control clock are left, since
-# the session's fast corner gives that clock the slow latency.
+# keeps the setup margin at SS on the paths that it launches, and the register hold
+# margin at either corner on the paths that it captures, with the buffer's delay taken
+# off, and its clock stays before the latest register clock of the block less that
+# delay, so that the skew does not grow. The decision uses the buffer's delays below,
+# not the session's timing after the edit, which loses the leaf net's extracted wires.
+# Registers that capture from the control clock are left, since the session's fast
+# corner gives that clock the slow latency.
 proc gate_registers {gate} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"] {
-    lappend pins $pin
-  }
-  return $pins
+  return [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
 }
 proc registers_ok {clock_pins latest} {
   global slow_scene fast_scene close_setup_margin close_register_hold_margin corner_slow
+  global close_skew_delay_slow close_skew_delay_fast
   foreach clock_pin $clock_pins {
     set cell [get_full_name [get_cells -of_objects $clock_pin]]
     if {![string match SDF* [get_property [get_cells $cell] ref_name]]} {
       return "$cell is not a scan register"
     }
     set arrival [clock_arrival $clock_pin clk $corner_slow]
-    if {$arrival eq "" || $arrival > $latest} {
-      return "$cell clock at $arrival ps, after the latest register ($latest ps)"
+    if {$arrival eq "" || $arrival + $close_skew_delay_slow > $latest} {
+      return [format "%s clock at %s ps, within %.0f ps of the latest register (%.1f ps)" \
+        $cell $arrival $close_skew_delay_slow $latest]
     }
     set launched [worst -path_delay max -scene $slow_scene -from $clock_pin]
-    if {$launched ne "" && $launched < $close_setup_margin} {
+    if {$launched ne "" && $launched - $close_skew_delay_slow < $close_setup_margin} {
       return [format "%s launches at %.1f ps of setup" $cell $launched]
     }
     set data [get_pins [list $cell/D $cell/SI]]
-    foreach scene [list $slow_scene $fast_scene] {
+    foreach scene [list $slow_scene $fast_scene] delay [list $close_skew_delay_slow $close_skew_delay_fast] {
       set paths [find_timing_paths -path_delay min -scene $scene -to $data -group_path_count 1]
       if {![llength $paths]} continue
       set path [lindex $paths 0]
@@ -457,7 +478,7 @@ proc registers_ok {clock_pins latest} {
       if {$launch ne "" && [get_full_name $launch] ne "clk"} {
         return "$cell captures from [get_full_name $launch]"
       }
-      if {[get_property $path slack] < $close_register_hold_margin} {
+      if {[get_property $path slack] - $delay < $close_register_hold_margin} {
         return [format "%s captures at %.1f ps of hold" $cell [get_property $path slack]]
       }
     }
@@ -465,45 +486,49 @@ proc registers_ok {clock_pins latest} {
   return ""
 }
 set latest_register [lindex [register_arrival clk $corner_slow] 3]
-set delayed 0
-set delayed_gates {}
+set candidates {}
 foreach entry [entries func_SS setup_endpoint] {
   lassign $entry kind endpoint slack start launch capture
   if {$launch ne "clk" || $capture ne "clk"} continue
   set pin [get_pins -quiet $endpoint]
   if {$pin eq ""} continue
-  set before [worst -path_delay max -scene $slow_scene -to $pin]
-  if {$before eq "" || $before >= $close_setup_margin} continue
+  set now [worst -path_delay max -scene $slow_scene -to $pin]
+  if {$now eq "" || $now >= $close_setup_margin} continue
   set cell [get_full_name [get_cells -of_objects $pin]]
   set clock_net [get_nets -of_objects [get_pins $cell/CLK]]
   set gate [get_cells -quiet -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
   if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} continue
   set gate_name [get_full_name $gate]
-  if {$gate_name in $delayed_gates} continue
-  set gate_pin [get_pins $gate_name/CLK]
-  set gate_db [sta::sta_to_db_inst $gate]
-  set box [$gate_db getBBox]
-  incr delayed
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $close_skew_buffer -load_pins [list $gate_pin] \
-    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-    -buffer_name eco_close_skew_$delayed -net_name eco_close_skew_net_$delayed]]
-  set after [worst -path_delay max -scene $slow_scene -to $pin]
+  if {[lsearch -exact -index 0 $candidates $gate_name] >= 0} continue
+  lappend candidates [list $gate_name $endpoint $now]
+}
+# Every decision is taken before the first edit
+set delayed_gates {}
+foreach candidate $candidates {
+  lassign $candidate gate_name endpoint now
   set reason [registers_ok [gate_registers $gate_name] $latest_register]
-  if {$reason eq "" && $after <= $before} {
-    set reason [format "no gain (%.1f to %.1f ps)" $before $after]
-  }
   if {$reason ne ""} {
-    unbuffer [$buffer getName] 0
-    utl::warn FLW 112 [format "%s: setup %.1f ps at SS; gate %s not delayed: %s" $endpoint $before $gate_name $reason]
+    utl::warn FLW 112 [format "%s: setup %.1f ps at SS; gate %s not delayed: %s" $endpoint $now $gate_name $reason]
     continue
   }
-  lappend delayed_gates $gate_name
+  lappend delayed_gates [list $gate_name $endpoint $now]
+}
+set delayed 0
+foreach candidate $delayed_gates {
+  lassign $candidate gate_name endpoint now
+  set gate_db [db_inst $gate_name]
+  set box [$gate_db getBBox]
+  touch [[$gate_db findITerm CLK] getNet]
+  incr delayed
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $close_skew_buffer -load_pins [list [get_pins $gate_name/CLK]] \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name eco_close_skew_$delayed -net_name eco_close_skew_net_$delayed]]
   lappend moved $buffer
   foreach iterm [$buffer getITerms] {
     touch [$iterm getNet]
   }
-  utl::info FLW 113 [format "%s: setup %.1f to %.1f ps at SS; gate %s clocked through %s" \
-    $endpoint $before $after $gate_name [$buffer getName]]
+  utl::info FLW 113 [format "%s: setup %.1f ps at SS; gate %s clocked through %s" \
+    $endpoint $now $gate_name [$buffer getName]]
 }
 
 # 3. Hold buffers at endpoints under the margins in any mode and corner alone, where the
