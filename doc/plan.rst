@@ -547,7 +547,8 @@ The budget at SS, on the extracted routed wires:
      - built as
    * - trunk, ``clk`` pin to the tree root at the core centre
      - 110 ps
-     - two ``BUFx16f``, double width and spacing on M4 to M7
+     - two ``BUFx16f``; routed at double width and spacing on M4 to M7,
+       then at three widths and spacings from the closing ECO on
    * - distribution, root to the leaf inputs
      - 130 ps, spread 40 ps
      - ``BUFx12f`` and ``BUFx16f`` (SLVT), clusters of 16 gates within
@@ -585,6 +586,18 @@ pins' slew at SS is over 62 ps, which stands about 4 ps under sign-off's
 60 ps at TT, since TT reads up to 0.90 times SS on the same pins. A buffer
 over 75 ps is split instead, and the two halves each stand at the centre
 of their own loads.
+
+The trunk's wires first take twice the minimum width and spacing on M4 to
+M7. A segment of such a wire shorter than 481 nm has a width that is an
+even multiple of the minimum, which the deck's M4.W.3 to M7.W.3 forbid, and
+a wire wider than the minimum needs 72 nm to its neighbours, where the
+rule keeps 48 nm; run 12 met both. The closing ECO therefore routes the
+trunk nets again at three widths and three spacings, an odd multiple that
+also keeps the wide-metal spacing. The closing ECO may also clock a
+capture register's gate about 20 ps later through a buffer, where the
+registers behind that gate keep their setup and hold margins, and only
+while their clock stays before the latest register clock, so that the
+tree's skew does not grow.
 
 Scan
 ----

@@ -192,8 +192,23 @@ register clock slew is high, hold buffers at input ports and hold buffers
 taken out of port paths that miss setup) and `eco_hold` (threshold-voltage
 swaps on paths that those edits left under the setup margin, then hold
 buffers at register endpoints that they left under 8 ps) place only their
-new, moved or resized cells and route only the nets that they touch. `make -j6
-eco-report` times the last of them one mode and one corner a session. Every stage from the tree on, and the
+new, moved or resized cells and route only the nets that they touch.
+`eco_close` and `eco_close2` are the closing rounds of the routed ECO, the
+second on the first one's routed and extracted result. Each first times
+its input with one mode and one corner loaded a session, as `signoff`
+does (six judges, which `make -j6` runs side by side), since with both
+corners loaded the control clock takes the slow latency up to the divider
+at FF too; it then takes the flow's hold cells out of port paths that miss
+setup while every judged mode and corner keeps 10 ps of hold, gives the
+cells of register paths under the setup margin their SLVT twins or larger
+sizes, clocks a capture register's gate later through a buffer where every
+register behind it keeps its margins and the latest register clock is not
+passed, puts hold buffers at endpoints under the hold margins in any mode
+and corner, gives the far loads of a net over 92% of its slew limit a
+buffer of their own and an output over it a larger driver, and moves the
+trunk nets to a rule of three widths and spacings (`flow/eco_close.tcl`).
+`make -j6 eco-report` times the last of them one mode and one corner a
+session. Every stage from the tree on, and the
 clock and stage reports, time the registers behind clock gates through
 run-time copies of the kit's sequential views without the gates' arc
 condition (`flow/icg_arcs.tcl`), since OpenSTA passes no clock edge
