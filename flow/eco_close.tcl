@@ -1,8 +1,7 @@
 # Closing rounds of the routed ECO, on the extracted wires of 9_eco_hold: hold buffers out
 # of port paths that miss setup, register setup by sizing, hold buffers for endpoints
 # under the margins, far loads of nets over the slew margin, later clocks for capture
-# registers still under the setup margin, read gates one level earlier where their
-# macros' read data still miss setup, and nets whose wires are routed again. A
+# registers still under the setup margin, and nets whose wires are routed again. A
 # second pass repeats the round on the first one's routed and extracted result.
 #
 # ECO_MODE=judge times the input with one corner and one mode loaded (ECO_JUDGE_MODE,
@@ -32,14 +31,13 @@ set close_slew_buffer BUFx12f_ASAP7_75t_L
 # Sizing rounds on the register paths under the setup margin
 set close_size_rounds 3
 # The buffer that clocks a capture register's gate later, and the delay it is taken to
-# add at SS and at FF: a BUFx2 beside an ICGx3, from the kit's tables at 40 ps of input
-# slew and 1.5 fF, with the derates
-set close_skew_buffer BUFx2_ASAP7_75t_L
-set close_skew_delay_slow 30
+# add at SS and at FF: an SLVT BUFx2 beside an ICGx3, from the kit's tables at 40 ps of
+# input slew and 1.5 fF, with the derates. The latest register clock may move this
+# much later, which the skew then gains.
+set close_skew_buffer BUFx2_ASAP7_75t_SL
+set close_skew_delay_slow 24
 set close_skew_delay_fast 14
-# Setup in ps that a read gate's enable and its macro's captures keep when the gate
-# takes an earlier clock, as in the routed ECO
-set close_read_room 100
+set close_skew_growth 10
 # The trunk's rule from the tree stage (clock_trunk) gives M4 to M7 twice the minimum
 # width and spacing. A segment of such a wire under 481 nm long breaks M4.W.3 to M7.W.3
 # (a width that is an even multiple of the minimum), and wide metal needs 72 nm to other
@@ -449,8 +447,8 @@ utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $rever
 # front of the clock pin of the gate that clocks it, if every register behind that gate
 # keeps the setup margin at SS on the paths that it launches, and the register hold
 # margin at either corner on the paths that it captures, with the buffer's delay taken
-# off, and its clock stays before the latest register clock of the block less that
-# delay, so that the skew does not grow. The decision uses the buffer's delays below,
+# off, and its clock then passes the latest register clock of the block by no more than
+# close_skew_growth, which bounds what the skew gains. The decision uses the buffer's delays below,
 # not the session's timing after the edit, which loses the leaf net's extracted wires.
 # Registers that capture from the control clock are left, since the session's fast
 # corner gives that clock the slow latency.
@@ -459,16 +457,16 @@ proc gate_registers {gate} {
 }
 proc registers_ok {clock_pins latest} {
   global slow_scene fast_scene close_setup_margin close_register_hold_margin corner_slow
-  global close_skew_delay_slow close_skew_delay_fast
+  global close_skew_delay_slow close_skew_delay_fast close_skew_growth
   foreach clock_pin $clock_pins {
     set cell [get_full_name [get_cells -of_objects $clock_pin]]
     if {![string match SDF* [get_property [get_cells $cell] ref_name]]} {
       return "$cell is not a scan register"
     }
     set arrival [clock_arrival $clock_pin clk $corner_slow]
-    if {$arrival eq "" || $arrival + $close_skew_delay_slow > $latest} {
-      return [format "%s clock at %s ps, within %.0f ps of the latest register (%.1f ps)" \
-        $cell $arrival $close_skew_delay_slow $latest]
+    if {$arrival eq "" || $arrival + $close_skew_delay_slow > $latest + $close_skew_growth} {
+      return [format "%s clock at %.1f ps would pass the latest register (%.1f ps) by more than %.0f ps" \
+        $cell $arrival $latest $close_skew_growth]
     }
     set launched [worst -path_delay max -scene $slow_scene -from $clock_pin]
     if {$launched ne "" && $launched - $close_skew_delay_slow < $close_setup_margin} {
@@ -534,72 +532,6 @@ foreach candidate $delayed_gates {
   }
   utl::info FLW 113 [format "%s: setup %.1f ps at SS; gate %s clocked through %s" \
     $endpoint $now $gate_name [$buffer getName]]
-}
-
-# 2c. Read gates one level earlier
-# A macro whose read data still miss setup at SS alone takes its read gate's clock from
-# the net above the gate's clock driver, where the gate's enable and the macro's own
-# captures on that clock keep close_read_room of setup. This moves the read clock
-# earlier than the skew limit allows, which setup comes before, and is reported.
-set read_moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macros} continue
-  set macro [get_cells [$inst getName]]
-  set macro_name [get_full_name $macro]
-  set launched ""
-  foreach entry [entries func_SS setup_endpoint] {
-    lassign $entry kind endpoint slack start
-    if {[string first "$macro_name/" $start] != 0} continue
-    if {$launched eq "" || $slack < $launched} {
-      set launched $slack
-    }
-  }
-  if {$launched eq "" || $launched >= 0} continue
-  foreach {pin levels} $read_clock_pins {
-    set clock_pin [$inst findITerm $pin]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set gate ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq ""} continue
-    set gate_name [$gate getName]
-    set enable [worst -path_delay max -scene $slow_scene -to [get_pins $gate_name/ENA]]
-    set captured ""
-    foreach path [find_timing_paths -path_delay max -scene $slow_scene \
-        -to [get_pins -filter "direction == input" [$inst getName]/*] -group_path_count 10000 -endpoint_path_count 1] {
-      if {[get_full_name [get_property $path endpoint_clock_pin]] ne "$macro_name/$pin"} continue
-      set slack [get_property $path slack]
-      if {$captured eq "" || $slack < $captured} {
-        set captured $slack
-      }
-    }
-    set room [tcl::mathfunc::min [expr {$enable eq "" ? 1e9 : $enable}] [expr {$captured eq "" ? 1e9 : $captured}]]
-    set from [[$gate findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$from getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$room < $close_read_room || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      utl::warn FLW 114 [format "%s: read setup %.1f ps at SS alone, room %.1f ps, clock driver %s; left" \
-        $gate_name $launched $room [expr {$driver eq "" ? "none" : [$driver getName]}]]
-      continue
-    }
-    set to [[$driver findITerm A] getNet]
-    set gain [expr {[clock_arrival [get_pins $gate_name/CLK] clk $corner_slow] - \
-      [clock_arrival [get_pins [$driver getName]/A] clk $corner_slow]}]
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $to
-    touch $from
-    touch $to
-    incr read_moved
-    utl::warn FLW 115 [format "%s: read setup %.1f ps at SS alone; clock moved from %s to %s, %.1f ps earlier, outside the skew limit" \
-      $gate_name $launched [$from getName] [$to getName] $gain]
-  }
 }
 
 # 3. Hold buffers at endpoints under the margins in any mode and corner alone, where the
@@ -789,6 +721,6 @@ foreach name $close_reroute_nets {
   }
   touch $net
 }
-utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, $read_moved read gates moved earlier, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
+utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
 
 eco_place_and_route $stage
