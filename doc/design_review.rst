@@ -7,7 +7,7 @@ that shows it, its severity, the fix that the specification now carries and
 the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
 the cases R12 to R14, and the review of the implementation runs added R15
-to R17.
+to R19.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +208,26 @@ to R17.
      - ``make integration-figures`` on run 12's views, against the block's
        own port slack. Run 12 itself misses setup on these outputs at SS
        (-25.7 ps in the flow's estimate), which stays open
+   * - R18
+     - The flow's stages after the tree load the slow and the fast corner in
+       one session, where the control clock takes the slow corner's latency
+       up to its divider at the fast corner too. Their hold repair put
+       about 70 ps of buffers on the control outputs, whose hold at FF
+       alone was 71 to 78 ps, and the outputs then missed setup at SS by up
+       to 22.8 ps (run 12).
+     - serious
+     - The closing rounds of the routed ECO judge every mode and corner in
+       a session of its own and take hold cells out of port paths that miss
+       setup while each judged corner keeps 10 ps of hold; the flow's last
+       estimate is timed the same way.
+     - Run 13: ``make eco-report`` and the sign-off slack check
+       (run 13's record)
+   * - R19
+     - The trunk's rule of twice the minimum width and spacing on M4 to M7
+       gives a short trunk segment an even-multiple width, which the deck's
+       M4.W.3 forbids, and keeps other wires 48 nm from a wide wire that
+       needs 72 nm (run 12: two M4.W.3 markers and one M4 spacing marker).
+     - moderate
+     - The closing ECO routes the trunk nets again on a rule of three
+       widths and three spacings.
+     - Run 13: the sign-off drc and routing checks (run 13's record)

@@ -594,10 +594,10 @@ a wire wider than the minimum needs 72 nm to its neighbours, where the
 rule keeps 48 nm; run 12 met both. The closing ECO therefore routes the
 trunk nets again at three widths and three spacings, an odd multiple that
 also keeps the wide-metal spacing. The closing ECO may also clock a
-capture register's gate about 20 ps later through a buffer, where the
-registers behind that gate keep their setup and hold margins, and only
-while their clock stays before the latest register clock, so that the
-tree's skew does not grow.
+capture register's gate about 24 ps later at SS through a buffer, where
+the registers behind that gate keep their setup and hold margins, and only
+while their clock passes the latest register clock by 10 ps at most, which
+bounds what the skew gains.
 
 Scan
 ----

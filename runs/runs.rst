@@ -137,3 +137,16 @@ clocks until the tree exists.
      - 1 routing marker (M4 spacing at the trunk); 2 deck markers
        (M4.W.3)
      - 12,093 (91,406 cells)
+   * - run 13 (``run13.rst``)
+     - 35f3d59, in a copy of run 12's build folder (closing rounds and
+       final stage) and from an emptied build folder in a clean clone
+     - routed, filled, GDS, whole sign-off run and own checks; not a
+       release
+     - -3.7 (extracted, sign-off; a force bank's read, 8 endpoints);
+       control outputs +27.7
+     - -0.013 (extracted, sign-off)
+     - +7.8 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 12,090 (91,360 cells)
+

@@ -17,44 +17,44 @@ cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.2 stays the release; this commit's flow (run 12) is
+**Status: release 1.2 stays the release; this commit's flow (run 13) is
 not a release.** Release 1.2 (56de428, run 10, `runs/run10.rst`) ends in
 SIGNOFF PASS with all 29 checks that apply passed (setup +2.3 ps at SS,
 hold +8.1 ps at FF, clock slew 59.3 ps at TT), and of the project's own
 checks only the clock tree's skew (125.2 ps against 80 ps at SS) and its
 control subtree (163.0 ps against 150 ps) miss their limits. The table
-below gives its figures.
+below gives its figures, but a clean rebuild of it does not repeat it.
 
 The flow on this commit puts every register one clock gate below a leaf
-of the tree and no longer mirrors cells, and run 12 (`runs/run12.rst`)
-built it twice, in two folders, with equal results in everything that a
-later stage or a view reads. It brings the skew to 89.6 ps at SS (70.8 ps
-at TT, 62.0 ps at FF) and the control subtree to 128.6 ps, but it misses
-setup at SS: `signoff` ends in SIGNOFF FAIL, with 24 checks passed and
-slack (-22.8 ps on 36 control outputs from the output masks, -8.5 ps on
-10 endpoints between registers), routing (one M4 spacing marker beside the
-trunk), drc (two M4.W.3 markers), electrical (the scan enable of two clock
-gates at 0.323 ns of slew at FF against 0.32 ns) and record failed. Hold
-is +0.3 ps, under the 5 ps kept for the top level. The cause of the
-control outputs' miss and its fix are in run 12's record: hold buffers
-that the flow's two-corner sessions put on those outputs, whose hold at FF
-alone is over 70 ps. The views in `views/` are run 12's, and the twin's
-`rebuilt` check passed on them.
+of the tree, no longer mirrors cells, and ends the routed ECO with two
+closing rounds that time every mode and corner in a session of its own
+(`runs/run13.rst`). Run 13 built it twice, once from an emptied build
+folder, with equal netlists, extracted wires and LEF and Liberty views.
+Against run 12 it meets setup on the control outputs (+27.7 ps at SS,
+where run 12 read -22.8 ps) and passes routing, drc, electrical and
+record, but `signoff` still finds setup at SS 3.7 ps short on 8
+endpoints: the read of one force bank (`pipe[0].u_pipe.u_frc_a`) into
+seven of its accumulators, and one path into `s9_force_high[0][36]`
+(-1.7 ps). Hold is +7.8 ps, over the 5 ps kept for the top level. The
+skew stays 89.6 ps at SS (70.8 ps at TT, 62.0 ps at FF), with insertion
+316.6 ps and the control subtree 128.7 ps. SIGNOFF_VERDICT The views in
+`views/` are run 13's.
 
-| figure | release 1.2 (run 10) | run 12 |
-|---|---|---|
-| setup WNS at SS, sign-off | +2.3 ps | -22.8 ps (control outputs), -8.5 ps between registers |
-| hold WNS, sign-off | +8.1 ps at FF | +0.3 ps |
-| skew over every sink, SS / TT / FF | 125.2 / 98.2 / 85.4 ps | 89.6 / 70.8 / 62.0 ps |
-| insertion at SS, `clk` / `ctl_clk` | 334.7 / 355.8 ps | 321.3 / 317.3 ps |
-| control subtree (150 ps) | 163.0 ps | 128.6 ps |
-| repeatable rebuild | no (views differed by 1 to 4 ps) | yes, in two folders (`rebuilt` passed) |
-| power on the workload (TT), cell area | 31.63 mW, 12,023 um2 | 31.17 mW, 12,093 um2 |
+| figure | release 1.2 (run 10) | run 12 | run 13 |
+|---|---|---|---|
+| setup WNS at SS, sign-off | +2.3 ps | -22.8 ps (control outputs), -8.5 ps between registers | -3.7 ps (a force bank's read), control outputs +27.7 ps |
+| hold WNS, sign-off | +8.1 ps at FF | +0.3 ps | +7.8 ps |
+| routing, drc, electrical | pass | 1 marker, 2 markers, 2 pins over | pass |
+| skew over every sink, SS / TT / FF | 125.2 / 98.2 / 85.4 ps | 89.6 / 70.8 / 62.0 ps | 89.6 / 70.8 / 62.0 ps |
+| insertion at SS, `clk` / `ctl_clk` | 334.7 / 355.8 ps | 321.3 / 317.3 ps | 316.6 / 317.3 ps |
+| control subtree (150 ps) | 163.0 ps | 128.6 ps | 128.7 ps |
+| repeatable rebuild | no (views differed by 1 to 4 ps) | yes, in two folders (`rebuilt` passed) | yes, from an emptied folder (views equal) |
+| power on the workload (TT), cell area | 31.63 mW, 12,023 um2 | 31.17 mW, 12,093 um2 | 31.19 mW, 12,090 um2 |
 
 ## Targets and results
 
-The figures are release 1.2's (run 10); run 12's are in the status above
-and in its record.
+The figures are release 1.2's (run 10); runs 12 and 13 are in the status
+above and in their records.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -129,7 +129,14 @@ process's memory layout, not only the database: on one database it
 mirrored 20,261 cells in sessions started from one folder and 20,260 in
 sessions started by make from another, and 20,260 or 20,261 after the
 placement's repair in one session (`runs/run11.rst`). The flow on this
-commit does not call it.
+commit does not call it. Tried again on run 12's placed database, which
+has the same HPWL as that pre-mirror database (310,074 um): seven fresh
+sessions, started from two folders, with and without make, with a longer
+environment and with address randomisation off, each mirrored 20,261
+cells and wrote equal databases (run 13's record). The difference did not
+show again in fresh sessions, but the earlier ones came from sessions that
+ran the placement's repair first, so the row stays and the flow still
+leaves the cells unmirrored.
 
 ## Documents
 
@@ -202,8 +209,8 @@ at FF too; it then takes the flow's hold cells out of port paths that miss
 setup while every judged mode and corner keeps 10 ps of hold, gives the
 cells of register paths under the setup margin their SLVT twins or larger
 sizes, clocks a capture register's gate later through a buffer where every
-register behind it keeps its margins and the latest register clock is not
-passed, puts hold buffers at endpoints under the hold margins in any mode
+register behind it keeps its margins and the latest register clock moves
+by 10 ps at most, puts hold buffers at endpoints under the hold margins in any mode
 and corner, gives the far loads of a net over 92% of its slew limit a
 buffer of their own and an output over it a larger driver, and moves the
 trunk nets to a rule of three widths and spacings (`flow/eco_close.tcl`).
@@ -250,17 +257,23 @@ report reads the sign-off report and the clock report.
 Run 11 ran release 1.2's flow twice from emptied build folders, to the
 placement stage in one copy and to the global route in the other, and the
 clock tree candidates ran their tree stage on its placed database
-(`runs/run11.rst`). Run 12 ran this commit's flow twice, in two folders,
-from emptied build folders; both were restarted once at the routed ECO on
-5f587e4, which changed only that stage's script. In the twin, `make
-signoff` then ran with run 12's views committed, and in run 12's own
-folder `make eco-report` and `make report-clock` (`runs/run12.rst`).
-Release 1.2's commands ran for run 10 (`runs/run10.rst`).
+(`runs/run11.rst`). Run 12 ran its flow twice, in two folders, from
+emptied build folders (`runs/run12.rst`). Run 13 ran this commit's flow in
+a copy of run 12's build folder, where only the closing rounds and the
+final stage ran, and in a clean clone from an emptied build folder; in the
+first, `make -j6 eco-report`, `make -j3 views-update` and `make signoff`
+ran, and in the clone `make -j6 eco-report` and `make -j3 views-update`,
+whose views equal the committed ones (`runs/run13.rst`). Release 1.2's
+commands ran for run 10 (`runs/run10.rst`).
 
-Not run: flat timing with the top level, and for run 12 the fixes of its
-setup misses (`runs/run12.rst`, the last section). `duplicates` still
-pairs the group centres of the split gates and the always-enabled gates in
-`flow/cts.tcl` (8 lines), the hold-buffer insertion of the two ECO
-stages, and the stages' opening lines. The DRC deck ran on 61 windows of the die, as `signoff`
-chooses them. The macro figures rest on the kit's typical-only
-macro models. `make ci` runs in CI on each landed commit.
+Not run: flat timing with the top level, and a fix of run 13's last
+setup misses at SS (`runs/run13.rst`). `duplicates` still pairs the group
+centres of the split gates and the always-enabled gates in
+`flow/cts.tcl` (8 lines), the hold-buffer insertion of the ECO stages
+(`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin loop of
+`flow/eco_route.tcl` and `flow/eco_close.tcl`, two path walks inside
+`flow/eco_close.tcl`, and the stages' opening lines. The tree stage still
+creates the trunk's double-width rule that the closing ECO replaces. The
+DRC deck ran on 61 windows of the die, as `signoff` chooses them. The
+macro figures rest on the kit's typical-only macro models. `make ci` runs
+in CI on each landed commit.
