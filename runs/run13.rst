@@ -1,5 +1,5 @@
 Run 13: the closing rounds of the routed ECO, run twice
-=====================================================
+=======================================================
 
 Run 13 keeps run 12's flow up to the hold round of the routed ECO
 (``9_eco_hold``) and adds two closing rounds (``9_eco_close`` and
@@ -197,7 +197,15 @@ rows, ``make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12'``
   317.3 ps, tap 86.0 ps, divider and mux 102.6 ps, control subtree 128.7
   ps).
 
-RERUN_SECTION
+With those rows taken out, ``make signoff`` ran again on the same
+database and views (the ``signoff`` run 867 s)::
+
+   SIGNOFF OPEN rxf_unit (not signed off): 29 passed; open: slack; not
+   applicable: frozen, antenna, levels, faults
+
+Routing, drc, electrical and record now pass, and slack is open on its
+pending row with the same figures. The own checks then ended in "no
+unlisted failure": every one passed but the listed skew.
 
 What the read path needs
 ------------------------

@@ -37,8 +37,10 @@ endpoints: the read of one force bank (`pipe[0].u_pipe.u_frc_a`) into
 seven of its accumulators, and one path into `s9_force_high[0][36]`
 (-1.7 ps). Hold is +7.8 ps, over the 5 ps kept for the top level. The
 skew stays 89.6 ps at SS (70.8 ps at TT, 62.0 ps at FF), with insertion
-316.6 ps and the control subtree 128.7 ps. SIGNOFF_VERDICT The views in
-`views/` are run 13's.
+316.6 ps and the control subtree 128.7 ps. With the pending rows for
+the checks that run 13 passes taken out, `make signoff` ends in SIGNOFF
+OPEN: 29 checks passed, slack open on its pending row, and every own
+check passed but the listed skew. The views in `views/` are run 13's.
 
 | figure | release 1.2 (run 10) | run 12 | run 13 |
 |---|---|---|---|
