@@ -25,7 +25,7 @@ switch $eco_mode {
     load_shift_design $build/$eco_input.odb
   }
   default {
-    utl::error FLW 47 "ECO_MODE is $eco_mode, not extract, func or shift"
+    utl::error FLW 118 "ECO_MODE is $eco_mode, not extract, func or shift"
   }
 }
 set block [ord::get_db_block]

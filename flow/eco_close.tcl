@@ -445,35 +445,37 @@ utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $rever
 # 2b. Later clocks for capture registers
 # A clk to clk register endpoint still under the setup margin at SS gets a buffer in
 # front of the clock pin of the gate that clocks it, if every register behind that gate
-# keeps the setup margin at SS on the paths that it launches, and the register hold
-# margin at either corner on the paths that it captures, with the buffer's delay taken
-# off, and its clock then passes the latest register clock of the block by no more than
-# close_skew_growth, which bounds what the skew gains. The decision uses the buffer's delays below,
-# not the session's timing after the edit, which loses the leaf net's extracted wires.
+# keeps the setup margin at SS on the paths that it launches, and the hold margin at
+# either corner on the paths that it captures (the port margin from a port, the register
+# margin from a register), with the buffer's delay taken off, and its clock then passes
+# the latest register clock of the block by no more than close_skew_growth, which bounds
+# what the skew gains. The decision uses the buffer's delays above, not the session's
+# timing after the edit, which loses the leaf net's extracted wires.
 # Registers that capture from the control clock are left, since the session's fast
 # corner gives that clock the slow latency.
 proc gate_registers {gate} {
   return [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
 }
-proc registers_ok {clock_pins latest} {
+proc registers_ok {clock_pins latest delay_slow delay_fast} {
   global slow_scene fast_scene close_setup_margin close_register_hold_margin corner_slow
-  global close_skew_delay_slow close_skew_delay_fast close_skew_growth
+  global close_port_hold_margin close_skew_growth
+  sta::worst_slack_cmd max
   foreach clock_pin $clock_pins {
     set cell [get_full_name [get_cells -of_objects $clock_pin]]
     if {![string match SDF* [get_property [get_cells $cell] ref_name]]} {
       return "$cell is not a scan register"
     }
     set arrival [clock_arrival $clock_pin clk $corner_slow]
-    if {$arrival eq "" || $arrival + $close_skew_delay_slow > $latest + $close_skew_growth} {
+    if {$arrival eq "" || $arrival + $delay_slow > $latest + $close_skew_growth} {
       return [format "%s clock at %.1f ps would pass the latest register (%.1f ps) by more than %.0f ps" \
         $cell $arrival $latest $close_skew_growth]
     }
     set launched [worst -path_delay max -scene $slow_scene -from $clock_pin]
-    if {$launched ne "" && $launched - $close_skew_delay_slow < $close_setup_margin} {
+    if {$launched ne "" && $launched - $delay_slow < $close_setup_margin} {
       return [format "%s launches at %.1f ps of setup" $cell $launched]
     }
     set data [get_pins [list $cell/D $cell/SI]]
-    foreach scene [list $slow_scene $fast_scene] delay [list $close_skew_delay_slow $close_skew_delay_fast] {
+    foreach scene [list $slow_scene $fast_scene] delay [list $delay_slow $delay_fast] {
       set paths [find_timing_paths -path_delay min -scene $scene -to $data -group_path_count 1]
       if {![llength $paths]} continue
       set path [lindex $paths 0]
@@ -483,6 +485,11 @@ proc registers_ok {clock_pins latest} {
       }
       if {[get_property $path slack] - $delay < $close_register_hold_margin} {
         return [format "%s captures at %.1f ps of hold" $cell [get_property $path slack]]
+      }
+      # A path from a port keeps the port margin
+      set from_port [worst -path_delay min -scene $scene -from [all_inputs -no_clocks] -to $data]
+      if {$from_port ne "" && $from_port - $delay < $close_port_hold_margin} {
+        return [format "%s captures from a port at %.1f ps of hold" $cell $from_port]
       }
     }
   }
@@ -509,13 +516,55 @@ foreach entry [entries func_SS setup_endpoint] {
 set delayed_gates {}
 foreach candidate $candidates {
   lassign $candidate gate_name endpoint now
-  set reason [registers_ok [gate_registers $gate_name] $latest_register]
+  set reason [registers_ok [gate_registers $gate_name] $latest_register $close_skew_delay_slow $close_skew_delay_fast]
   if {$reason ne ""} {
     utl::warn FLW 112 [format "%s: setup %.1f ps at SS; gate %s not delayed: %s" $endpoint $now $gate_name $reason]
     continue
   }
   lappend delayed_gates [list $gate_name $endpoint $now]
 }
+
+# 2c. The LVT twin of a capture gate (second pass)
+# A gate that the buffer leaves, whose register still misses the setup margin at SS,
+# takes its LVT twin, which clocks its registers about 7 ps later at SS and 3 ps at FF
+# (run 14's record). The twin has the same footprint and pins, so no wire changes and
+# the session's timing after the swap is exact. The swap stays only if the endpoint
+# improves, the worst judged endpoint under the margin does not fall, and every register
+# behind the gate passes registers_ok with no delay added: shift mode times the same
+# scan-in paths, and TT lies between SS and FF. It runs in the second pass only, after
+# the first pass's sizing and hold rounds have settled the paths that it is judged on.
+set twinned {}
+if {$pass == 2} {
+  foreach candidate $candidates {
+    lassign $candidate gate_name endpoint now
+    if {[lsearch -exact -index 0 $delayed_gates $gate_name] >= 0} continue
+    set master [get_property [get_cells $gate_name] ref_name]
+    set target [twin $master SL L]
+    if {$target eq ""} continue
+    set pin [get_pins $endpoint]
+    set before [worst -path_delay max -scene $slow_scene -to $pin]
+    set others [judged_setup]
+    replace_cell [get_cells $gate_name] $target
+    set after [worst -path_delay max -scene $slow_scene -to $pin]
+    set reason ""
+    if {$after <= $before + 0.1} {
+      set reason [format "setup %.1f ps after it" $after]
+    } elseif {[judged_setup] < [tcl::mathfunc::min $others $close_setup_margin] - 0.1} {
+      set reason "another judged endpoint falls"
+    } else {
+      set reason [registers_ok [gate_registers $gate_name] $latest_register 0 0]
+    }
+    if {$reason ne ""} {
+      replace_cell [get_cells $gate_name] $master
+      utl::warn FLW 114 [format "%s: setup %.1f ps at SS; gate %s keeps %s: %s" $endpoint $before $gate_name $master $reason]
+      continue
+    }
+    lappend twinned $gate_name
+    utl::info FLW 115 [format "%s: setup %.1f to %.1f ps at SS; gate %s from %s to %s" \
+      $endpoint $before $after $gate_name $master $target]
+  }
+}
+
 set delayed 0
 foreach candidate $delayed_gates {
   lassign $candidate gate_name endpoint now
@@ -721,6 +770,6 @@ foreach name $close_reroute_nets {
   }
   touch $net
 }
-utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
+utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, [llength $twinned] gates on their LVT twin, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
 
 eco_place_and_route $stage

@@ -386,7 +386,7 @@ foreach port [all_inputs -no_clocks] {
     touch [$iterm getNet]
   }
   incr unbuffered [llength $taken]
-  utl::info FLW 77 [format "%s: setup slack %.1f ps at %s, hold slack %.1f ps; %s taken out, %.1f ps of hold room left" \
+  utl::info FLW 119 [format "%s: setup slack %.1f ps at %s, hold slack %.1f ps; %s taken out, %.1f ps of hold room left" \
     $port_name $setup $corner_slow $hold [join $taken ", "] $room]
 }
 utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $split split, $buffered hold buffers put in, $unbuffered taken out"

@@ -15,7 +15,7 @@ file mkdir $reports
 proc open_one_corner {stage mode corner} {
   global platform vts build
   if {$mode ni {func shift} || $corner ni {SS TT FF}} {
-    utl::error FLW 74 "mode $mode or corner $corner is not known"
+    utl::error FLW 116 "mode $mode or corner $corner is not known"
   }
   set_thread_count 4
   set ::clock_tree_built 1
@@ -42,7 +42,7 @@ proc open_one_corner {stage mode corner} {
   read_sdc sdc/$mode.sdc
   set messages [utl::teeStringEnd]
   if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
-    utl::error FLW 75 "$mode constraint names nothing: $line"
+    utl::error FLW 117 "$mode constraint names nothing: $line"
   }
   read_spef $build/${stage}_extracted.spef
 }

@@ -212,7 +212,9 @@ setup while every judged mode and corner keeps 10 ps of hold, gives the
 cells of register paths under the setup margin their SLVT twins or larger
 sizes, clocks a capture register's gate later through a buffer where every
 register behind it keeps its margins and the latest register clock moves
-by 10 ps at most, puts hold buffers at endpoints under the hold margins in any mode
+by 10 ps at most, in the second round gives a gate that the buffer would
+break its LVT twin (about 7 ps later at SS, 3 ps at FF, with no wire
+changed) under the same bounds, puts hold buffers at endpoints under the hold margins in any mode
 and corner, gives the far loads of a net over 92% of its slew limit a
 buffer of their own and an output over it a larger driver, and moves the
 trunk nets to a rule of three widths and spacings (`flow/eco_close.tcl`).
