@@ -456,9 +456,19 @@ utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $rever
 proc gate_registers {gate} {
   return [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
 }
-proc registers_ok {clock_pins latest delay_slow delay_fast} {
+# The port hold in ps of each judged mode and corner, by port
+set port_holds [dict create]
+foreach name $judged {
+  foreach hold [entries $name hold_port] {
+    dict set port_holds [lindex $hold 1] $name [lindex $hold 2]
+  }
+}
+# delay_slow and delay_fast are taken off the session's timing; port_slow and port_fast
+# off the judges' port hold (SS and TT, and FF), since the session's fast corner gives
+# the control clock the slow latency and loads one mode only.
+proc registers_ok {clock_pins latest delay_slow delay_fast port_slow port_fast} {
   global slow_scene fast_scene close_setup_margin close_register_hold_margin corner_slow
-  global close_port_hold_margin close_skew_growth
+  global close_port_hold_margin close_skew_growth port_holds
   sta::worst_slack_cmd max
   foreach clock_pin $clock_pins {
     set cell [get_full_name [get_cells -of_objects $clock_pin]]
@@ -486,10 +496,21 @@ proc registers_ok {clock_pins latest delay_slow delay_fast} {
       if {[get_property $path slack] - $delay < $close_register_hold_margin} {
         return [format "%s captures at %.1f ps of hold" $cell [get_property $path slack]]
       }
-      # A path from a port keeps the port margin
-      set from_port [worst -path_delay min -scene $scene -from [all_inputs -no_clocks] -to $data]
-      if {$from_port ne "" && $from_port - $delay < $close_port_hold_margin} {
-        return [format "%s captures from a port at %.1f ps of hold" $cell $from_port]
+      # A port that the register captures keeps the port margin in every judged mode
+      # and corner
+      set ports {}
+      foreach port_path [find_timing_paths -path_delay min -scene $scene -from [all_inputs -no_clocks] \
+          -to $data -group_path_count 100 -endpoint_path_count 100] {
+        lappend ports [get_full_name [get_property $port_path startpoint]]
+      }
+      foreach port [lsort -unique $ports] {
+        if {![dict exists $port_holds $port]} continue
+        dict for {name hold} [dict get $port_holds $port] {
+          set taken [expr {[string match *_FF $name] ? $port_fast : $port_slow}]
+          if {$hold - $taken < $close_port_hold_margin} {
+            return [format "%s captures from %s at %.1f ps of hold (%s)" $cell $port $hold $name]
+          }
+        }
       }
     }
   }
@@ -516,7 +537,8 @@ foreach entry [entries func_SS setup_endpoint] {
 set delayed_gates {}
 foreach candidate $candidates {
   lassign $candidate gate_name endpoint now
-  set reason [registers_ok [gate_registers $gate_name] $latest_register $close_skew_delay_slow $close_skew_delay_fast]
+  set reason [registers_ok [gate_registers $gate_name] $latest_register $close_skew_delay_slow $close_skew_delay_fast \
+    $close_skew_delay_slow $close_skew_delay_fast]
   if {$reason ne ""} {
     utl::warn FLW 112 [format "%s: setup %.1f ps at SS; gate %s not delayed: %s" $endpoint $now $gate_name $reason]
     continue
@@ -530,9 +552,11 @@ foreach candidate $candidates {
 # (run 14's record). The twin has the same footprint and pins, so no wire changes and
 # the session's timing after the swap is exact. The swap stays only if the endpoint
 # improves, the worst judged endpoint under the margin does not fall, and every register
-# behind the gate passes registers_ok with no delay added: shift mode times the same
-# scan-in paths, and TT lies between SS and FF. It runs in the second pass only, after
-# the first pass's sizing and hold rounds have settled the paths that it is judged on.
+# behind the gate passes registers_ok on the session's timing after the swap, with the
+# clock's measured move taken off the judges' port hold. Between registers, shift mode
+# times the same scan-in paths, and TT lies between SS and FF. It runs in the second
+# pass only, after the first pass's sizing and hold rounds have settled the paths that
+# it is judged on.
 set twinned {}
 if {$pass == 2} {
   foreach candidate $candidates {
@@ -544,15 +568,22 @@ if {$pass == 2} {
     set pin [get_pins $endpoint]
     set before [worst -path_delay max -scene $slow_scene -to $pin]
     set others [judged_setup]
+    set clock_pin [lindex [gate_registers $gate_name] 0]
+    sta::worst_slack_cmd max
+    set arrivals [lmap corner [list $corner_slow $corner_fast] {clock_arrival $clock_pin clk $corner}]
     replace_cell [get_cells $gate_name] $target
     set after [worst -path_delay max -scene $slow_scene -to $pin]
+    sta::worst_slack_cmd max
+    lassign [lmap corner [list $corner_slow $corner_fast] arrival $arrivals {
+      expr {[clock_arrival $clock_pin clk $corner] - $arrival}
+    }] later_slow later_fast
     set reason ""
     if {$after <= $before + 0.1} {
       set reason [format "setup %.1f ps after it" $after]
     } elseif {[judged_setup] < [tcl::mathfunc::min $others $close_setup_margin] - 0.1} {
       set reason "another judged endpoint falls"
     } else {
-      set reason [registers_ok [gate_registers $gate_name] $latest_register 0 0]
+      set reason [registers_ok [gate_registers $gate_name] $latest_register 0 0 $later_slow $later_fast]
     }
     if {$reason ne ""} {
       replace_cell [get_cells $gate_name] $master
@@ -560,8 +591,8 @@ if {$pass == 2} {
       continue
     }
     lappend twinned $gate_name
-    utl::info FLW 115 [format "%s: setup %.1f to %.1f ps at SS; gate %s from %s to %s" \
-      $endpoint $before $after $gate_name $master $target]
+    utl::info FLW 115 [format "%s: setup %.1f to %.1f ps at SS; gate %s from %s to %s, %.1f ps later at SS, %.1f ps at FF" \
+      $endpoint $before $after $gate_name $master $target $later_slow $later_fast]
   }
 }
 
