@@ -7,7 +7,7 @@ that shows it, its severity, the fix that the specification now carries and
 the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
 the cases R12 to R14, and the review of the implementation runs added R15
-to R19.
+to R20.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +231,17 @@ to R19.
      - The closing ECO routes the trunk nets again on a rule of three
        widths and three spacings.
      - Run 13: the sign-off drc and routing checks (run 13's record)
+   * - R20
+     - Run 13's closing rounds left setup at SS 3.7 ps short on 8
+       endpoints: the read of one force bank into seven of its
+       accumulators, and one ``s9_force_high`` path. The rule that clocks a
+       capture gate later through a buffer (24 ps at SS) found no gate,
+       since the scan-in paths of those registers keep only 15 to 21 ps of
+       hold.
+     - serious
+     - The second closing round gives such a gate its LVT twin, which
+       moves its registers' clock about 7 ps at SS and 3 ps at FF with no
+       wire changed, under the same setup, hold and skew bounds, and with
+       every port that those registers capture kept at 10 ps of hold in
+       each judged mode and corner.
+     - Run 14: the sign-off slack check (run 14's record)

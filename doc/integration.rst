@@ -8,10 +8,8 @@ and what its ports need. The ports and their behaviour are in the interface
 document, and the budgets behind the timing in the specification.
 
 Every figure below comes from the views of one run, in the table at the
-end, which ``make integration-figures`` writes. They are those of run 13,
-whose views are committed. Run 13 is not a release, since it misses setup
-at SS by 3.7 ps on one force bank's read paths inside the block, and
-release 1.2's figures stand in its own commit (56de428).
+end, which ``make integration-figures`` writes. They are those of run 14,
+release 1.3's run, whose views are committed.
 
 Outline and pins
 ----------------
@@ -111,7 +109,7 @@ Scan
 ----
 
 Every flip-flop is in one of eight chains from ``scan_in[i]`` to
-``scan_out[i]``. In run 13, chain 4 has 1,242 flip-flops and the other
+``scan_out[i]``. In run 14, chain 4 has 1,242 flip-flops and the other
 seven have 1,243 each, with three lockup latches. In functional mode ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0.
 
@@ -197,7 +195,7 @@ the figures come last, because they read the sign-off and clock reports:
    git add views && git commit
    make signoff
    make -j3 views
-   make integration-figures VIEWS_RUN_NAME="run 13"
+   make integration-figures VIEWS_RUN_NAME="run 14"
    git add doc/integration_figures.rst
 
 ``make -j3 views`` builds every view in ``build/rxf_unit/views/``, checks

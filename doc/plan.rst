@@ -597,7 +597,13 @@ also keeps the wide-metal spacing. The closing ECO may also clock a
 capture register's gate about 24 ps later at SS through a buffer, where
 the registers behind that gate keep their setup and hold margins, and only
 while their clock passes the latest register clock by 10 ps at most, which
-bounds what the skew gains.
+bounds what the skew gains. Where that buffer would break a margin, the
+second closing round gives the gate its LVT twin instead, which has the
+same footprint and pins and clocks its registers about 7 ps later at SS
+and 3 ps at FF without a wire changed; the swap stays only where the
+endpoint gains and every register behind the gate keeps the same setup,
+hold and skew bounds on the timing after the swap, and each port that
+those registers capture keeps 10 ps of hold in every mode and corner.
 
 Scan
 ----
