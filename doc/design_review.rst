@@ -178,7 +178,9 @@ to R20.
        another name: every stage twice, with equal databases, netlists,
        extracted wires and GDS records except the dates, and four
        databases equal in content but not byte for byte; the rebuilt check
-       of the twin against run 12's views
+       of the twin against run 12's views; run 14 (release 1.3) from an
+       emptied build folder, whose rebuilt check held its views equal to
+       those of its twin (run 14's record)
    * - R16
      - The skew over every sink read 125.2 ps at SS against 80 ps. Gated
        registers came one gate delay after ungated ones, the builder's
@@ -193,7 +195,8 @@ to R20.
      - clock tree candidates on run 11's placement (run 11's record);
        ``make report-clock`` on run 12's final database with sign-off's
        parasitics: 89.6 ps at SS, 70.8 ps at TT and 62.0 ps at FF, control
-       subtree 128.6 ps. The skew at SS stays open, because the routed ECO
+       subtree 128.6 ps; run 14 (release 1.3): 89.6, 70.8 and 62.3 ps,
+       subtree 128.7 ps. The skew at SS stays open, because the routed ECO
        moves the four force banks' read clocks 62 to 69 ps earlier so that
        their read paths meet setup
    * - R17
@@ -206,8 +209,10 @@ to R20.
        table judges every output over one ``clk`` cycle and says what each
        column includes.
      - ``make integration-figures`` on run 12's views, against the block's
-       own port slack. Run 12 itself misses setup on these outputs at SS
-       (-25.7 ps in the flow's estimate), which stays open
+       own port slack. Run 12 itself missed setup on these outputs at SS
+       (-25.7 ps in the flow's estimate); runs 13 and 14 meet it (+27.7 ps
+       at SS in sign-off's slack check), and run 14's views give the
+       figures table (run 14's record)
    * - R18
      - The flow's stages after the tree load the slow and the fast corner in
        one session, where the control clock takes the slow corner's latency

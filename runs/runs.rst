@@ -149,4 +149,16 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 12,090 (91,360 cells)
-
+   * - run 14 (``run14.rst``), release 1.3
+     - 14cc683, from an emptied build folder in a clean clone; its twin
+       in a copy of run 13's build folder (routed ECO, closing rounds and
+       final stage)
+     - routed, filled, GDS, whole sign-off run and own checks in both;
+       SIGNOFF PASS
+     - +2.7 (extracted, sign-off; a force bank's read); control outputs
+       +27.7
+     - 0 (extracted, sign-off)
+     - +7.9 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 12,090 (91,360 cells)

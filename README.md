@@ -8,123 +8,122 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 10 placement by unit](runs/run10_layout.png)
+![Run 14 placement by unit](runs/run14_layout.png)
 
-The picture is run 10's final placement (`make picture`), with each standard
+The picture is run 14's final placement (`make picture`), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
 cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.2 stays the release; this commit's flow (run 13) is
-not a release.** Release 1.2 (56de428, run 10, `runs/run10.rst`) ends in
-SIGNOFF PASS with all 29 checks that apply passed (setup +2.3 ps at SS,
-hold +8.1 ps at FF, clock slew 59.3 ps at TT), and of the project's own
-checks only the clock tree's skew (125.2 ps against 80 ps at SS) and its
-control subtree (163.0 ps against 150 ps) miss their limits. The table
-below gives its figures, but a clean rebuild of it does not repeat it.
+**Status: release 1.3 (run 14) is the release.** Run 14 ran this flow from
+an emptied build folder in a clean clone and ends in SIGNOFF PASS with all
+29 checks that apply passed: setup +2.7 ps at SS (the read of one force
+bank into its accumulator), the control outputs +27.7 ps, hold +7.9 ps
+(`ctl_rst_n` in `shift` at FF), which keeps the 5 ps left to the top
+level, and clock slew 44.5 ps at TT against 60 ps. Its views equal those
+of a second build of the same flow (run 14's twin), which `signoff`'s
+`rebuilt` check holds them to. Of the project's own checks only the
+clock tree's skew misses its limit: 89.6 ps at SS against 80 ps (70.8 ps
+at TT, 62.3 ps at FF), listed in `signoff/pending` after three attempts at
+its causes (below and `runs/run11.rst`), with insertion 316.6 ps and the
+control subtree 128.7 ps within their limits.
 
-The flow on this commit puts every register one clock gate below a leaf
-of the tree, no longer mirrors cells, and ends the routed ECO with two
-closing rounds that time every mode and corner in a session of its own
-(`runs/run13.rst`). Run 13 built it twice, once from an emptied build
-folder, with equal netlists, extracted wires and LEF and Liberty views.
-Against run 12 it meets setup on the control outputs (+27.7 ps at SS,
-where run 12 read -22.8 ps) and passes routing, drc, electrical and
-record, but `signoff` still finds setup at SS 3.7 ps short on 8
-endpoints: the read of one force bank (`pipe[0].u_pipe.u_frc_a`) into
-seven of its accumulators, and one path into `s9_force_high[0][36]`
-(-1.7 ps). Hold is +7.8 ps, over the 5 ps kept for the top level. The
-skew stays 89.6 ps at SS (70.8 ps at TT, 62.0 ps at FF), with insertion
-316.6 ps and the control subtree 128.7 ps. With the pending rows for
-the checks that run 13 passes taken out, `make signoff` ends in SIGNOFF
-OPEN: 29 checks passed, slack open on its pending row, and every own
-check passed but the listed skew. The views in `views/` are run 13's.
+Against run 13, the second closing round of the routed ECO now gives a
+capture register's clock gate its LVT twin where the later-clock buffer
+would break a hold margin: the twin clocks the gate's registers about
+7 ps later at SS and 3 ps at FF without a wire changed. In run 14 it took
+13 gates and closed run 13's last 8 setup misses at SS (-3.7 ps) without
+moving the latest register clock (`runs/run14.rst`).
 
-| figure | release 1.2 (run 10) | run 12 | run 13 |
+| figure | release 1.3 (run 14) | run 13 | release 1.2 (run 10) |
 |---|---|---|---|
-| setup WNS at SS, sign-off | +2.3 ps | -22.8 ps (control outputs), -8.5 ps between registers | -3.7 ps (a force bank's read), control outputs +27.7 ps |
-| hold WNS, sign-off | +8.1 ps at FF | +0.3 ps | +7.8 ps |
-| routing, drc, electrical | pass | 1 marker, 2 markers, 2 pins over | pass |
-| skew over every sink, SS / TT / FF | 125.2 / 98.2 / 85.4 ps | 89.6 / 70.8 / 62.0 ps | 89.6 / 70.8 / 62.0 ps |
-| insertion at SS, `clk` / `ctl_clk` | 334.7 / 355.8 ps | 321.3 / 317.3 ps | 316.6 / 317.3 ps |
-| control subtree (150 ps) | 163.0 ps | 128.6 ps | 128.7 ps |
-| repeatable rebuild | no (views differed by 1 to 4 ps) | yes, in two folders (`rebuilt` passed) | yes, from an emptied folder (views equal) |
-| power on the workload (TT), cell area | 31.63 mW, 12,023 um2 | 31.17 mW, 12,093 um2 | 31.19 mW, 12,090 um2 |
+| setup WNS at SS, sign-off | +2.7 ps (a force bank's read), control outputs +27.7 ps | -3.7 ps (the same read), control outputs +27.7 ps | +2.3 ps |
+| hold WNS, sign-off | +7.9 ps | +7.8 ps | +8.1 ps at FF |
+| skew over every sink, SS / TT / FF | 89.6 / 70.8 / 62.3 ps | 89.6 / 70.8 / 62.0 ps | 125.2 / 98.2 / 85.4 ps |
+| insertion at SS, `clk` / `ctl_clk` | 316.6 / 317.3 ps | 316.6 / 317.3 ps | 334.7 / 355.8 ps |
+| control subtree (150 ps) | 128.7 ps | 128.7 ps | 163.0 ps |
+| repeatable rebuild | yes: views equal to the twin's (`rebuilt` passed) | yes, from an emptied folder (views equal) | no (views differed by 1 to 4 ps) |
+| sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF OPEN (slack) | SIGNOFF PASS, 29 checks |
+| power on the workload (TT), cell area | 31.18 mW, 12,090 um2 | 31.19 mW, 12,090 um2 | 31.63 mW, 12,023 um2 |
 
 ## Targets and results
 
-The figures are release 1.2's (run 10); runs 12 and 13 are in the status
-above and in their records.
+The figures are release 1.3's (run 14, `runs/run14.rst`), from its
+`make signoff` and own checks on sign-off's parasitics.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.3 ps extracted (`ctl_rst_n` into its reset synchroniser), +8.7 ps between registers (`pipe[0].u_pipe.s9_force_high[0][72]`), sign-off slack check; the flow's last estimate +8.7 ps, against the +10 ps aimed at; run 9: +2.4 and +5.3 ps | run 10, 56de428 |
-| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (runs 8 and 10), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 10 |
-| hold | slack >= 0 in every mode and corner | +8.1 ps at FF, which keeps the 5 ps that the block leaves to the top level (`u_scheduler.queue_atom_b[0][64]` into `issue_atom_b[168]`), +16.1 ps at TT, +29.7 ps at SS, the same in `func` and `shift`; run 9: +5.7 ps | run 10, sign-off slack check |
-| output budgets | every port within its budget | pass | run 10, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode | run 10, sign-off electrical check |
-| clock slew | sign-off's clock limits | 59.3 ps at TT against 60 ps (`pipe[0].u_pipe.s0_atom_i[96]`), no pin over; run 9: 62.6 ps on 9 pins | run 10, sign-off clocks check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 10's sign-off |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.7 ps extracted (`pipe[0].u_pipe.u_frc_a` read into `s10_accumulator[1][12]`), sign-off slack check; `ctl_rst_n` into its reset synchroniser +4.7 ps; the flow's last estimate reads +2.7 ps between registers and -5.5 ps on `ctl_rst_n` (the flow's own extraction), against the +10 ps that it aims at; release 1.2: +2.3 ps | run 14 |
+| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (runs 8 and 10), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 10; run 14's placement equals run 12's |
+| hold | slack >= 0 in every mode and corner | +7.9 ps at FF (`ctl_rst_n` in `shift`), which keeps the 5 ps that the block leaves to the top level, +8.0 ps between registers at FF, +16.5 ps at TT, +25.3 ps at SS | run 14, sign-off slack check |
+| output budgets | every port within its budget | pass; the control outputs +27.7 ps at SS over one `clk` cycle | run 14, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 274.8 ps at SS) | run 14, sign-off electrical check |
+| clock slew | sign-off's clock limits | 44.5 ps at TT against 60 ps (`u_swap.beta_a[8]`), no pin over | run 14, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 14's sign-off |
 | j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 89cea11 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,159 after the tree, repair, routing and the ECO | run 10 |
-| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 10, sign-off goals check |
-| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.2% of the core less macros and halos after routing | run 10, `make report-utilization` |
-| SLVT share | at most 32% of cells | 10.56% (462 cells swapped by the swap ECO and 13 by the hold round; the routed ECO's buffers are LVT) | run 10, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 10 |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 334.7 ps at SS (`pipe[0].u_pipe.s11_share_b`), macros 323.6 ps; `ctl_clk` 355.8 ps (run 9: 336.8 ps and 356.3 ps) | run 10, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 125.2 ps at SS, 98.2 ps at TT, 85.4 ps at FF, macros included, from the read clock of `pipe[0].u_pipe.u_frc_a`, which the ECO moved early for setup (run 8: 95.2, 77.0, 69.1 ps); listed after five trees | run 10, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 85.3, 107.5, 163.0 ps; the control subtree is listed | run 10, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 | run 10's global route and incremental routes |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 10, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 10, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass | run 10 |
-| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,994 of 10,002 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 10, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.80%, VSS 0.94% | run 10, sign-off ir check |
-| power | (figure) | 31.63 mW on the workload (TT) | run 10, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 10, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 79.9% to 95.5% | run 10, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 10, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 10, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` in run 10's sign-off |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 10, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 10, sign-off mutants check |
-| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 10, sign-off rebuilt check |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,360 after the tree, repair, routing and the ECO | run 14 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 14, sign-off goals check |
+| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.5% of the core less macros and halos after routing | run 14, `make report-utilization` |
+| SLVT share | at most 32% of cells | 11.70% (10,687 of 91,360 cells) | run 14, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 14, sign-off goals check |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 316.6 ps at SS (`u_energy.low[1][93]`); `ctl_clk` 317.3 ps | run 14, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 89.6 ps at SS, 70.8 ps at TT, 62.3 ps at FF, macros included, from the read clock of `pipe[1].u_pipe.u_frc_a` at 227.0 ps, which the routed ECO moved early for setup; listed after three attempts at its causes | run 14, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.0, 102.6, 128.7 ps | run 14, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 | run 14's global route and incremental routes |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 14, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 14, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 14 |
+| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,996 of 10,004 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 14, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.81%, VSS 0.87% | run 14, sign-off ir check |
+| power | (figure) | 31.18 mW on the workload (TT) | run 14, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 14, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 79.1% to 93.4% | run 14, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 14, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 14, `make reset-x-sim` |
+| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` in run 14's sign-off |
+| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 14, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 14, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 14, sign-off rebuilt check |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`.
 The block is flat, so flat timing across a hierarchy does not apply.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 of `rxf_unit` is built from commit 56de428 (run 10), and the
-commit after it records the run's figures and documents; releases
-1.1 (b777927, run 9) and 1.0 (38c42f9, run 8) are superseded. The whole
-flow ran from an emptied build folder, and the release was made as:
+Release 1.3 of `rxf_unit` is built from commit 14cc683 (run 14); the
+commits after it change no flow file and add run 14's views, records and
+documents. Releases 1.2 (56de428, run 10), 1.1 (b777927, run 9) and 1.0
+(38c42f9, run 8) are superseded; a clean rebuild of release 1.2 did not
+repeat it (`runs/run11.rst`). The whole flow ran in a clean clone from an
+emptied build folder, and the release was made as:
 
-    make build/rxf_unit/final.gds    # every stage, the routed ECO included
-    make -j3 views-update            # LEF and Liberty views, committed
-    make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 12 --record'
+    make -j6 final                   # every stage, the routed ECO and its closing rounds included
+    make -j3 views-update            # LEF and Liberty views, committed (here from run 14's twin)
+    make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 8 --record'
     make -j3 views
-    make integration-figures VIEWS_RUN_NAME="run 10"
+    make integration-figures VIEWS_RUN_NAME="run 14"
+
+The committed views come from run 14's twin, a second build of the same
+flow in run 13's build folder; the release's own `make signoff` held its
+rebuilt views equal to them (`rebuilt`, 4 of 4).
 
 What passed: all 29 checks of `signoff` that apply (SIGNOFF PASS), among
 them setup and hold in both modes at every corner, the clock checks,
 routing, DRC, LVS, the proof against the RTL, equivalence, gate
-simulation, IR drop, power, the electrical checks, the goals and the
-rebuilt views; the own checks of utilization and SLVT share, stage
+simulation, IR drop, power, the electrical checks, the goals, the record
+and the rebuilt views; the own checks of utilization and SLVT share, stage
 balance, macro power, scan shift, four-state reset and random-start
 resets, and their self-tests. What is open: the clock tree's skew at SS
-(125.2 ps against 80 ps, with one force bank's read clock moved early for
-setup) and its control subtree (163.0 ps against 150 ps), own check, after
-five trees; and the flow's last setup estimate between registers, +8.7 ps
-against the +10 ps aimed at. The block is therefore not signed off as a
-whole. To rebuild: empty `build/`, check out the release commit and run
-the commands above; `make views` writes every hand-off view into
-`build/rxf_unit/views/`. A rebuild of release 1.2 does not repeat run 10
-exactly: its placement stage mirrors cells, and a clean clone's rebuild
-ended in SIGNOFF FAIL on the `rebuilt` check, its Liberty views 1 to 4 ps
-off in about 500 entries a corner (`runs/run11.rst`).
+(89.6 ps against 80 ps), own check, listed in `signoff/pending` after
+three attempts at its causes: the four force banks' read paths need their
+read clocks earlier than the tree gives them, and the routed ECO takes the
+net above each read gate for setup. The flow's last setup estimate also
+stays under the +10 ps that it aims at (+2.7 ps between registers, -5.5 ps
+on `ctl_rst_n`, which sign-off passes at +4.7 ps). To rebuild: empty
+`build/`, check out the release and run the commands above; `make views`
+writes every hand-off view into `build/rxf_unit/views/`.
 
 tool: OpenROAD's `optimize_mirroring` gives a result that follows the
 process's memory layout, not only the database: on one database it
@@ -258,20 +257,20 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 11 ran release 1.2's flow twice from emptied build folders, to the
-placement stage in one copy and to the global route in the other, and the
-clock tree candidates ran their tree stage on its placed database
-(`runs/run11.rst`). Run 12 ran its flow twice, in two folders, from
-emptied build folders (`runs/run12.rst`). Run 13 ran this commit's flow in
-a copy of run 12's build folder, where only the closing rounds and the
-final stage ran, and in a clean clone from an emptied build folder; in the
-first, `make -j6 eco-report`, `make -j3 views-update` and `make signoff`
-ran, and in the clone `make -j6 eco-report` and `make -j3 views-update`,
-whose views equal the committed ones (`runs/run13.rst`). Release 1.2's
-commands ran for run 10 (`runs/run10.rst`).
+Run 14 ran this flow (14cc683) in a clean clone from an emptied build
+folder, every stage from synthesis on, then `make signoff` with `--record`,
+`make -j3 views` and `make integration-figures`. Its twin ran the same
+commit in a copy of run 13's build folder, where make found every stage
+up to the detailed route up to date by content and ran the routed ECO, its
+closing rounds and the final stage again; there `make -j6 eco-report`,
+`make -j3 views-update` and `make signoff` ran, and its views are the
+committed ones (`runs/run14.rst`). The rule that run 14 adds was first
+tried on run 13's database with sign-off's parasitics, one mode and corner
+a session, and its second closing round was run alone on a copy of run
+13's build folder (`runs/run14.rst`). Runs 11 to 13 are in their records.
 
-Not run: flat timing with the top level, and a fix of run 13's last
-setup misses at SS (`runs/run13.rst`). `duplicates` still pairs the group
+Not run: flat timing with the top level, and a `signoff` run with
+`--release`. `duplicates` still pairs the group
 centres of the split gates and the always-enabled gates in
 `flow/cts.tcl` (8 lines), the hold-buffer insertion of the ECO stages
 (`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin loop of
