@@ -275,11 +275,14 @@ Mutants
 
 The mutant run (``signoff run signoff/rxf_unit.toml --only
 lock,design,bench,coverage,mutants``) catches 29 of the 30 mutants drawn over
-all modules and 18 of the 20 drawn in control logic. Three more were proved
-equivalent by the tool. The three survivors cannot change any port, for the
-reasons in the table. They stay survivors because the tool gives up on a
-proof after about a minute, and mutants 100 and 102 hold only in states that
-the step sequence can reach.
+all modules and 19 of the 20 drawn in control logic in run 14's sign-off
+(runs 13 and 14 alike). Three more were proved equivalent by the tool. The
+two survivors cannot change any port, for the reasons in the table. They
+stay survivors because the tool gives up on a proof after about a minute,
+and mutant 100 holds only in states that the step sequence can reach.
+Mutant 102, which this table listed as a survivor in earlier runs, is
+caught in run 14 by ``+test=saturate``, so the reason given for it before
+(that no port sees it) did not hold; its row is taken out.
 
 .. list-table::
    :header-rows: 1
@@ -304,15 +307,6 @@ the step sequence can reach.
        ``pos_ready`` rises in the cycle after ``step_finish``, when the
        scheduler is back in ``STEP_RUN``. Both units take their core reset
        from copies made on the same edge.
-   * - 102
-     - ``p == 0`` taken as true in pipeline 1's copy of the fold
-       (``u_energy.high``)
-     - The fold then also writes the folded upper half into pipeline 1's
-       register. The replica energies come from pipeline 0's registers
-       alone, and pipeline 1's register is read only by its own next add or
-       by the next fold. Neither comes before ``step_finish`` clears it,
-       because the fold waits until the pipelines are empty, no beat is
-       taken outside ``STEP_RUN`` and the next fold belongs to the next step.
 
 The saturation constants of the B pair's adder (``result_b``) survived
 until ``+test=saturate`` got its last step. There the 28th pair of a j-atom,

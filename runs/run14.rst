@@ -5,9 +5,15 @@ Run 14 keeps run 13's flow and adds one rule to the second closing round
 of the routed ECO (``flow/eco_close.tcl``): a capture register's clock
 gate that the later-clock buffer would break takes its LVT twin. It is
 release 1.3's run. ``make -j6 final`` ran on 14cc683 in a clean clone
-from an emptied build folder (every stage from synthesis on, 12 threads),
-then ``make -j3 views-update``, ``make signoff``, ``make -j3 views`` and
-``make integration-figures``, as the README's release section gives them.
+from an emptied build folder, every stage from synthesis on at the flow's
+12 threads (2 h 42 min, sharing the machine with the twin below and with
+trials). Its twin ran the same commit in a copy of run 13's build folder,
+where make found every stage up to the detailed route up to date and ran
+the routed ECO, the closing rounds and the final stage again; there
+``make -j3 views-update`` and ``make signoff`` ran, and its views were
+committed. The release clone then ran ``make signoff`` with ``--record``,
+``make -j3 views`` and ``make integration-figures``, as the README's
+release section gives them.
 
 .. image:: run14_layout.png
 
@@ -28,15 +34,16 @@ with 15 to 21 ps of hold.
 
 Timed on run 13's final database with sign-off's parasitics, one mode and
 one corner a session, the gate's LVT twin (same footprint, same pins)
-moved its registers' clock 6.4 to 7.3 ps later at SS and about 3 ps at
-FF. On the four gates of the failing endpoints (``clock_leaf_gate_509``,
+gave its registers 6.4 to 7.3 ps of setup at SS and took about 3 ps of
+their hold at FF. On the four gates of the failing endpoints (``clock_leaf_gate_509``,
 ``510``, ``456`` and ``497``) setup at SS went from -1.76, -3.71, -1.72
 and -1.12 ps to +5.54, +3.10, +4.71 and +5.81 ps; the least hold behind
 them went to 11.2 ps at FF (scan-in of ``s10_accumulator[1][12]``'s
 gate), 16.9 ps at TT and 27.9 ps at SS, the same in ``shift``; the paths
 that those registers launch lost 8 to 9 ps of setup and kept at least
-36.7 ps. The clocks stay inside the latest register clock, so the skew does
-not grow.
+36.7 ps. The clocks stay inside the latest register clock, so the skew at
+SS and TT stays as it was (run 14: 89.6 and 70.8 ps; 62.3 ps at FF, where
+run 13 read 62.0 ps).
 
 The rule
 --------
@@ -149,9 +156,52 @@ beside it.)
   317.3 ps, tap 86.0 ps, divider and mux 102.6 ps, control subtree 128.7
   ps). SLVT share 11.70% (run 13: 11.71%), stage balance 79.1% to 93.4%.
 
-RELEASE_SIGNOFF
+The release
+-----------
+
+In the release clone, once the twin's views were committed (c5aff2a,
+which changes no flow file, so make found every stage up to date),
+``make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 8 --record'``::
+
+   SIGNOFF PASS rxf_unit: 29 passed; not applicable: frozen, antenna,
+   levels, faults, record
+
+``lock`` passed against the locked limits beside the clone, ``rebuilt``
+held the release's own LEF and Liberty views, rebuilt from its final
+database, equal to the twin's committed ones (4 of 4), and every figure of
+the run equals the twin's (setup +2.7 ps, hold +7.9 ps, 31.18 mW, 12,090
+um2, 386,690 um). ``record`` is not applicable in a run that writes the
+figures (``runs/signoff.csv``). The own checks then ended as in the twin:
+every one passed but the listed skew (89.6, 70.8 and 62.3 ps at SS, TT and
+FF). ``make -j3 views`` and ``make integration-figures VIEWS_RUN_NAME="run
+14"`` followed; the figures of the integration notes are the release's.
 
 Repeatability
 -------------
 
-REPEAT
+.. list-table::
+   :header-rows: 1
+
+   * - output (MD5, first 12 digits)
+     - run 14 and its twin
+   * - ``1_synth.v``, ``6_place.odb``, ``7_cts.odb``, ``9_route.odb``
+     - equal byte for byte, and equal to run 13's (52276528a3bd,
+       d48986c37d3f, 1e0c5c75ae61, aae02084a586)
+   * - extracted SPEF of ``9_eco_route``, ``9_eco_hold`` and the first
+       closing round, without the date line
+     - equal, and equal to run 13's (be5bea67fe33, 2de4a8638e3c,
+       0707d2787ba7): the new port check changed nothing in the first
+       round
+   * - extracted SPEF of the second closing round, without the date line
+     - equal (a14fba19525d); run 13's differs by the 13 twins
+   * - ``final.v``
+     - equal (8bd286f25325)
+   * - ``9_eco_close2.odb``, ``final.odb``, ``final.gds``
+     - not equal byte for byte, as for the routed ECO stages of runs 12
+       and 13, while the extracted wires and the netlist are equal
+   * - LEF and Liberty views
+     - the twin's were committed; the release's ``make signoff`` rebuilt
+       its own from its final database and held them equal
+       (``rebuilt``, below)
+   * - the flow's last estimate (``make -j6 eco-report``)
+     - equal, every mode and corner

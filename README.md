@@ -258,8 +258,8 @@ report reads the sign-off report and the clock report.
 ## What was run and what was not
 
 Run 14 ran this flow (14cc683) in a clean clone from an emptied build
-folder, every stage from synthesis on, then `make signoff` with `--record`,
-`make -j3 views` and `make integration-figures`. Its twin ran the same
+folder, every stage from synthesis on, then `make -j6 eco-report`, `make
+signoff` with `--record`, `make -j3 views` and `make integration-figures`. Its twin ran the same
 commit in a copy of run 13's build folder, where make found every stage
 up to the detailed route up to date by content and ran the routed ECO, its
 closing rounds and the final stage again; there `make -j6 eco-report`,
