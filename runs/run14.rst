@@ -205,3 +205,18 @@ Repeatability
        (``rebuilt``, below)
    * - the flow's last estimate (``make -j6 eco-report``)
      - equal, every mode and corner
+
+The mirroring, tried again
+--------------------------
+
+The README's ``tool:`` paragraph says that ``optimize_mirroring`` follows
+the process, not only the database. Run 13's seven fresh sessions of the
+mirroring alone gave equal results. Here the placement stage ran as it
+did before the flow dropped the mirroring: ``flow/place.tcl`` with
+``optimize_mirroring`` after the legal placement, on run 14's
+``5_place_global.odb``, in two fresh sessions at the flow's 12 threads,
+started side by side from the release clone and from the twin's checkout
+(a longer folder name and a longer environment), each on six cores of its
+own. Their logs are equal up to the mirroring; one mirrored 20,260 cells
+(HPWL 306,151.0 um) and the other 20,261 (306,150.8 um), and the written
+databases differ. The flow still does not mirror.

@@ -134,10 +134,13 @@ commit does not call it. Tried again on run 12's placed database, which
 has the same HPWL as that pre-mirror database (310,074 um): seven fresh
 sessions, started from two folders, with and without make, with a longer
 environment and with address randomisation off, each mirrored 20,261
-cells and wrote equal databases (run 13's record). The difference did not
-show again in fresh sessions, but the earlier ones came from sessions that
-ran the placement's repair first, so the row stays and the flow still
-leaves the cells unmirrored.
+cells and wrote equal databases (run 13's record). Tried again on run 14's
+globally placed database as the placement stage ran it before, repair and
+legal placement followed by `optimize_mirroring` in one session: two
+fresh sessions started side by side from two folders, with equal logs up to
+the mirroring, mirrored 20,260 and 20,261 cells and wrote different
+databases (run 14's record). The tool's result still follows the process,
+so the flow still leaves the cells unmirrored.
 
 ## Documents
 
