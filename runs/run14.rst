@@ -176,6 +176,15 @@ every one passed but the listed skew (89.6, 70.8 and 62.3 ps at SS, TT and
 FF). ``make -j3 views`` and ``make integration-figures VIEWS_RUN_NAME="run
 14"`` followed; the figures of the integration notes are the release's.
 
+With those figures and the record committed (cb598cc), ``signoff run
+signoff/rxf_unit.toml -j 12 --release --out build/signoff_release`` in the
+release clone::
+
+   SIGNOFF PASS rxf_unit: 30 passed; not applicable: frozen, antenna,
+   levels, faults
+
+with every figure as above and the record within its bounds.
+
 Repeatability
 -------------
 

@@ -272,8 +272,11 @@ tried on run 13's database with sign-off's parasitics, one mode and corner
 a session, and its second closing round was run alone on a copy of run
 13's build folder (`runs/run14.rst`). Runs 11 to 13 are in their records.
 
-Not run: flat timing with the top level, and a `signoff` run with
-`--release`. `duplicates` still pairs the group
+On the release's commit with its record written (cb598cc), `signoff run
+signoff/rxf_unit.toml --release` in the release clone also ended in
+SIGNOFF PASS: 30 passed, the record among them (`runs/run14.rst`).
+
+Not run: flat timing with the top level. `duplicates` still pairs the group
 centres of the split gates and the always-enabled gates in
 `flow/cts.tcl` (8 lines), the hold-buffer insertion of the ECO stages
 (`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin loop of
