@@ -1,8 +1,9 @@
 // One pair pipeline: it meets the i-atoms of a sweep with this pipeline's half of the j-atoms.
 // Every issued slot flows through twelve stages without stalling, and the A and B pairs of one
-// j-atom follow each other one cycle apart. Stages 10 and 11 share one saturating adder per axis:
-// the A pair adds into the force-bank word read in stage 9, the B pair adds onto that result and
-// the word is written back, with forwarding for back-to-back updates of one address.
+// j-atom follow each other one cycle apart. The force-bank word is read in stage 8 and registered
+// in stage 9. The A pair adds into it in stage 10, and a cycle later the B pair adds onto that
+// result in an adder of its own while the word is written back. Forwarding covers updates of
+// one word that are one, two or three cycles apart.
 module rxf_pair_pipe #(
   parameter int PIPE = 0
 ) (
@@ -132,7 +133,7 @@ module rxf_pair_pipe #(
   logic       s6_valid, s7_valid, s8_valid, s9_valid, s10_valid;
   logic       s0_b, s1_b, s2_b, s3_b, s4_b, s5_b, s6_b, s7_b, s8_b, s9_b;
   logic       s0_single, s1_single, s2_single, s3_single, s4_single, s5_single;
-  logic       s6_single, s7_single, s8_single;
+  logic       s6_single, s7_single;
   logic       s0_first, s1_first, s2_first, s3_first, s4_first, s5_first;
   logic       s6_first, s7_first, s8_first;
   logic       s0_last, s1_last, s2_last, s3_last, s4_last, s5_last;
@@ -201,7 +202,6 @@ module rxf_pair_pipe #(
     s5_single <= s4_single;
     s6_single <= s5_single;
     s7_single <= s6_single;
-    s8_single <= s7_single;
 
     s0_first <= issue_first;
     s1_first <= s0_first;
@@ -481,7 +481,7 @@ module rxf_pair_pipe #(
   assign energy_replica = s7_replica;
   assign energy_value = s7_energy;
 
-  // Stage 8: force times the low bits of ds
+  // Stage 8: force times the low bits of ds, force-bank read issue
 
   localparam int FORCE_HIGH_BITS = 18 - FORCE_LOW_BITS;
 
@@ -506,23 +506,36 @@ module rxf_pair_pipe #(
     s8_force <= s7_force;
   end
 
-  // Stage 9: contribution and force-bank read issue
+  logic       slot_update;
+  logic       bank_read;
+  logic [6:0] s7_address;
+  logic [6:0] s8_address;
+  logic [6:0] s9_address;
+  logic [6:0] s10_address;
+  logic       s8_update;
+  logic       s8_read;
+  logic       s8_forward_read;
+  logic       s9_update;
+  logic       s10_write;
 
-  logic               slot_update;
-  logic               bank_read;
-  logic [6:0]         s8_address;
-  logic [6:0]         s9_address;
-  logic [6:0]         s10_address;
-  logic               s9_update;
-  logic               s10_write;
-
+  assign s7_address = {s7_replica, s7_slot};
   assign s8_address = {s8_replica, s8_slot};
   assign s9_address = {s9_replica, s9_slot};
   assign s10_address = {s10_replica, s10_slot};
 
   // The B pair of a paired A is one stage behind, so its range is already known
-  assign slot_update = s8_hit | (~s8_single & s7_hit);
-  assign bank_read = s8_valid & ~s8_b & slot_update;
+  assign slot_update = s7_hit | (~s7_single & s6_hit);
+  assign bank_read = s7_valid & ~s7_b & slot_update;
+
+  // A word written three cycles ahead lands on the edge that reads it, and the read returns
+  // no valid data then. The read word is taken from the write data instead.
+  always_ff @(posedge clk) begin
+    s8_update <= slot_update;
+    s8_read <= bank_read;
+    s8_forward_read <= s10_write & (s10_address == s7_address);
+  end
+
+  // Stage 9: contribution and force-bank read word
 
   logic signed [36:0] s9_force_high [3];
   logic signed [24:0] s9_force_low [3];
@@ -546,27 +559,35 @@ module rxf_pair_pipe #(
   end
 
   always_ff @(posedge clk) begin
-    s9_update <= slot_update;
+    s9_update <= s8_update;
     s9_forward_accumulator <= s9_valid & ~s9_b & s9_update & (s9_address == s8_address);
     s9_forward_write <= s10_write & (s10_address == s8_address);
   end
 
-  // Stages 10 and 11: accumulate and write back
-
   logic [63:0]        bank_a_data;
   logic [63:0]        bank_b_data;
   logic signed [39:0] bank_force [3];
+  logic signed [39:0] s9_read_word [3];
+  logic signed [39:0] s11_forward [3];
 
   assign bank_force[0] = bank_a_data[39:0];
   assign bank_force[1] = {bank_b_data[15:0], bank_a_data[63:40]};
   assign bank_force[2] = bank_b_data[55:16];
 
+  for (genvar axis = 0; axis < 3; axis++) begin : g_read_word
+    always_ff @(posedge clk) begin
+      if (s8_read)
+        s9_read_word[axis] <= s8_forward_read ? s11_forward[axis] : bank_force[axis];
+    end
+  end
+
+  // Stages 10 and 11: accumulate and write back
+
   logic signed [39:0] s10_accumulator [3];
-  logic signed [39:0] s11_forward [3];
   logic signed [39:0] adder_result [3];
   logic signed [39:0] write_force [3];
 
-  // A pair in stage 10 starts from the bank word unless a newer value of its address is still
+  // A pair in stage 10 starts from the read word unless a newer value of its address is still
   // in flight. A B pair adds onto the A result in an adder of its own, so that no path runs from
   // the bank's read data to its write data.
   for (genvar axis = 0; axis < 3; axis++) begin : g_accumulate
@@ -584,7 +605,7 @@ module rxf_pair_pipe #(
       else if (s9_forward_write)
         word = s11_forward[axis];
       else
-        word = bank_force[axis];
+        word = s9_read_word[axis];
     end
 
     assign high = 41'(s9_force_high[axis]);
@@ -719,7 +740,7 @@ module rxf_pair_pipe #(
   logic [119:0] bank_write_force;
 
   assign bank_read_any = bank_read | drain_valid;
-  assign bank_read_address = drain_valid ? drain_address : s8_address;
+  assign bank_read_address = drain_valid ? drain_address : s7_address;
   assign bank_clear = ~init_done | drain_pending;
   assign bank_write = bank_clear | s10_write;
   assign bank_write_address = ~init_done ? clear_address : drain_pending ? drain_pending_address : s10_address;
@@ -758,7 +779,15 @@ module rxf_pair_pipe #(
 
   property read_written_back;
     @(posedge clk) disable iff (rst)
-      s10_write == $past(bank_read, 2);
+      s10_write == $past(bank_read, 3);
+  endproperty
+
+  // A read of the word that is written on the same edge is replaced by the forward or, for a
+  // second drain of one word, by zero
+  property read_write_one_word;
+    @(posedge clk) disable iff (rst)
+      bank_read_any && bank_write && bank_read_address == bank_write_address
+        |=> (s8_read && s8_forward_read) || (drain_pending && drain_repeat);
   endproperty
 
   // Caller rules
@@ -779,6 +808,7 @@ module rxf_pair_pipe #(
 
   assert property (write_latency);
   assert property (read_written_back);
+  assert property (read_write_one_word);
   assert property (drain_while_idle);
   assert property (table_write_while_idle);
   assert property (issue_after_clear);
