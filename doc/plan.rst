@@ -357,13 +357,14 @@ so that no path runs from a force bank's read data to its write data.
      - slopes times the high 4 bits of t, sums give fr and e
      - ``s7_*``
    * - 8
-     - fr times the low 6 bits of each displacement
-     - ``s8_*``
+     - fr times the low 6 bits of each displacement, force-bank read issue
+     - ``s8_*`` (bank read address pins)
    * - 9
-     - fr times the high 12 bits, force-bank read issue
-     - ``s9_*``
+     - fr times the high 12 bits, force-bank word from the macros (SRAM
+       stage)
+     - ``s9_*``, ``s9_read_word``
    * - 10
-     - bank word or forwarded value plus A's contribution, saturated
+     - read word or forwarded value plus A's contribution, saturated
      - ``s10_accumulator``
    * - 11
      - accumulator plus B's contribution in B's own adder, into the bank
@@ -374,13 +375,100 @@ A contribution reaches stage 10 in three parts: the high product, the low
 product shifted down by 6, and the rounding half. The accumulate adds them
 to the bank word with one carry-save step ahead of a single carry chain,
 with the rounding half as its carry-in. Stage 9 then holds a multiplier
-and no adder after it, and the final rounding sits in stages 10 and 11. Forwarding covers a
-read of a word that is written in the same or the previous cycle, which
-one- and two-atom replicas produce. The i-atom, replica and valid
+and no adder after it, and the final rounding sits in stages 10 and 11. The i-atom, replica and valid
 registers are carried per stage (``s0_atom_i``, ``sN_replica``,
 ``sN_valid``) so that no register fans out to the whole pipeline. The
 i-force share of a slot leaves 11 cycles after the slot's last issue
 cycle, and the energy of a pair 8 cycles after its issue.
+
+Force-bank update
+~~~~~~~~~~~~~~~~~
+
+One j-atom's update of its force-bank word is a read, two adds and a
+write. With the A pair's position read issued in cycle u and the B pair's
+in u+1, the cycles are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - force-bank work
+   * - u+8
+     - A in stage 8 presents the read address {replica, local slot}, which
+       the banks sample at the end of the cycle
+   * - u+9
+     - the word leaves the banks about 240 ps into the cycle (SS, derated)
+       and is registered in ``s9_read_word``
+   * - u+10
+     - A's add: the read word or a forwarded value plus A's contribution
+       into ``s10_accumulator``
+   * - u+11
+     - B's add onto ``s10_accumulator`` in its own adder, presented on the
+       banks' write pins and written at the end of the cycle
+
+A single sweep's pair has no B, and its write presents
+``s10_accumulator`` in u+11. The read is made only for a j-atom with an
+in-range A or B pair, and the write follows it by exactly three cycles.
+
+The next update of the same word can reach stage 10 before this one is in
+the bank. A paired sweep over a replica with one j-atom per pipeline
+updates a word every two cycles, and so does a single sweep that follows a
+paired sweep of such a replica. A single sweep after a paired sweep of a
+replica with two j-atoms per pipeline updates its second word three cycles
+after the paired sweep did (A0, B0, A1, B1, then A0, A1). With the next
+update's A pair issued d cycles after this one's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - d
+     - this update's write
+     - the next A pair's word
+   * - 1
+     - not yet made when the next add starts
+     - ``s10_accumulator`` (the scheduler makes no such order, but the
+       pipeline accepts it)
+   * - 2
+     - lands at the end of u+9, after the next read
+     - ``s11_forward``, the write data registered
+   * - 3
+     - lands at the end of u+8, on the edge that makes the next read
+     - the read word is loaded from ``s11_forward`` instead of the banks
+   * - 4 or more
+     - lands before the next read
+     - the read word
+
+A read of a word on the edge that writes it gives no valid data, and on
+the netlist the word is lost when the write clock comes first. No edge
+reads and writes one word unless the read word is replaced: by the
+forward for d = 3, and by zero for a second drain of a word cleared on the
+same edge. An assertion in ``rxf_pair_pipe`` checks it. The drain's clear
+follows its read by one cycle.
+
+At SS the three paths of an update are budgeted as follows, out of the
+970 ps that the uncertainty leaves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - path
+     - cycle
+     - budget
+   * - read, bank read clock to ``s9_read_word``
+     - u+9
+     - 240 ps clock-to-output, the forward mux and the register's setup,
+       about 330 ps, so the read clock needs no useful skew
+   * - accumulate, ``s9_*`` and forwards to ``s10_accumulator``
+     - u+10
+     - three-way select, carry-save step, 41-bit prefix adder and
+       saturation, about twenty SLVT cells, register to register
+   * - write, ``s10_accumulator`` to the bank write pins
+     - u+11
+     - B's adder and select, the wire to the bank and the macro's 55 ps
+       setup on its write clock
 
 Memories
 --------
@@ -429,10 +517,17 @@ budget is 2.0 mW for a single-port macro and 3.0 mW for a 1R1W macro.
 Operand reuse and access-gated clocks bring the estimates to about 1.5 mW
 for a position bank (one read every second cycle in the compute phase),
 ``0.13 + 2.69 f`` mW for a table and ``0.13 + 2.69 (2f - f^2)`` mW for a
-force bank, where f is the in-range share of pairs. A force bank stays
-within 3.0 mW for any f, and a table within 2.0 mW for f up to 0.69. These
-are estimates on the macros' typical-only models. The measured figures come
-from the sign-off power run on the workload (section "Results").
+force bank, where f is the in-range share of pairs. The formula counts
+the clock edges only. Every data, address and enable pin also takes
+0.013 pJ a transition, and a force bank's 64 write-data pins follow the
+accumulator, which changes in most cycles of a sweep with pairs in range.
+At full activity they add 0.2 to 0.4 mW, so a force bank with every pair
+in range reaches about 3.0 mW. A table stays within 2.0 mW for f up to
+0.69. The sign-off power workload (``+test=workload``) has an in-range
+share of 0.1685, at which the formula gives 0.96 mW a force bank and
+0.58 mW a table. These are estimates on the macros' typical-only models.
+The macro power report gives each macro's figure on that workload
+("rxf_unit: replica-exchange force unit", section "Targets and results").
 
 Timing budgets
 --------------
@@ -512,10 +607,15 @@ corner.
 
 Below the trunk the builder makes one tree for every register, and every
 register stands one clock gate below a leaf buffer. Each register clock
-gate is split by location into copies of at most 16 registers, and the
-ungated registers (and the three lockup latches) are grouped by location in
-the same way behind gates of the same cell (``ICGx3``) whose enable and
-test enable are tied high. The builder's sinks are then the gates' clock
+gate is split by location into copies of at most 16 registers within a
+20 um box, and the ungated registers (and the three lockup latches) are
+grouped by location in the same way behind gates of the same cell
+(``ICGx3``) whose enable and test enable are tied high. The box keeps the
+gate beside its registers where they are sparse: in run 14, without it,
+the reset pins' registers in the southwest shared a gate 20 um away with
+registers 40 um to the north, and that clock wire made them 47 ps early at
+SS and 31 ps late at FF against the mean arrival that the port budgets
+count from. The builder's sinks are then the gates' clock
 pins only, in clusters of at most 16 within 40 um, and a gate's delay at
 each corner is the same on every branch, so gated and ungated registers
 meet without a delay buffer. With registers as sinks and the gates below
@@ -547,8 +647,8 @@ The budget at SS, on the extracted routed wires:
      - built as
    * - trunk, ``clk`` pin to the tree root at the core centre
      - 110 ps
-     - two ``BUFx16f``; routed at double width and spacing on M4 to M7,
-       then at three widths and spacings from the closing ECO on
+     - two ``BUFx16f``, routed at three widths and three spacings on M4
+       to M7
    * - distribution, root to the leaf inputs
      - 130 ps, spread 40 ps
      - ``BUFx12f`` and ``BUFx16f`` (SLVT), clusters of 16 gates within
@@ -570,31 +670,23 @@ On run 11's placement the tree stage's estimate read 109.4 ps at the root,
 leaf inputs from 204.7 to 238.1 ps, gate inputs from 246.7 to 288.1 ps
 and registers from 270.9 to 321.9 ps at SS, with the macros between them.
 
-The 20 ps left of the skew limit is the room for the useful skew of the
-read clocks. Where a macro's read paths still miss setup at SS, the routed
-ECO (``flow/eco_route.tcl``) moves its read gate to the clock buffer output
-within 60 um that arrives earliest, provided that the gate's enable and
-the paths that its macro captures on that clock keep 100 ps of slack, and
-that the macro's clock then stays no more than 75 ps (the skew limit less
-5 ps) before the latest register clock. Where no such net brings the
-launch slack to the 10 ps margin, the ECO takes the net that does with the
-least gain, outside the window, because setup must be met. On this tree
-the net above a read gate's driver arrives 62 to 69 ps earlier, and in
-run 12 all four force banks' read gates took it, which sets the skew at
-SS (89.6 ps, against 51.0 ps over every sink at the tree stage). The same ECO resizes a clock driver whose register clock
-pins' slew at SS is over 62 ps, which stands about 4 ps under sign-off's
-60 ps at TT, since TT reads up to 0.90 times SS on the same pins. A buffer
-over 75 ps is split instead, and the two halves each stand at the centre
-of their own loads.
+The 20 ps left of the skew limit is margin. Since the force-bank read
+word is registered (section "Force-bank update"), no read path needs its
+read clock earlier than the tree gives it, and the flow never moves a clock
+pin outside the skew window. The routed ECO (``flow/eco_route.tcl``)
+resizes a clock driver whose register clock pins' slew at SS is over
+62 ps, which stands about 4 ps under sign-off's 60 ps at TT, since TT reads
+up to 0.90 times SS on the same pins. A buffer over 75 ps is split
+instead, and the two halves each stand at the centre of their own loads.
 
-The trunk's wires first take twice the minimum width and spacing on M4 to
-M7. A segment of such a wire shorter than 481 nm has a width that is an
-even multiple of the minimum, which the deck's M4.W.3 to M7.W.3 forbid, and
-a wire wider than the minimum needs 72 nm to its neighbours, where the
-rule keeps 48 nm; run 12 met both. The closing ECO therefore routes the
-trunk nets again at three widths and three spacings, an odd multiple that
-also keeps the wide-metal spacing. The closing ECO may also clock a
-capture register's gate about 24 ps later at SS through a buffer, where
+The trunk's wires take three times the minimum width and spacing on M4 to
+M7 from the tree stage on. A double width fails the deck: a segment of such
+a wire shorter than 481 nm has a width that is an even multiple of the
+minimum, which M4.W.3 to M7.W.3 forbid, and a wire wider than the minimum
+needs 72 nm to its neighbours, where a double spacing keeps 48 nm (run 12).
+
+The closing ECO may clock a capture register's gate about 24 ps later at
+SS through a buffer, where
 the registers behind that gate keep their setup and hold margins, and only
 while their clock passes the latest register clock by 10 ps at most, which
 bounds what the skew gains. Where that buffer would break a margin, the
