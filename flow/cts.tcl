@@ -89,20 +89,26 @@ utl::info FLW 30 "[llength $macro_gates] macro clock gates taken off the clock"
 # Register clock gates split by location
 # Synthesis gives one gate to each enable, up to 434 registers across a pipeline. A gate
 # with more than the split limit becomes copies with the same enable, one for each group
-# of nearby registers, found by halving along the longer side.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
+# of nearby registers, found by halving along the longer side until each group has at
+# most limit registers within a box of side extent (in database units).
+proc split_sinks {sinks limit extent} {
+  if {![llength $sinks]} {
+    return {}
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && max($width, $height) <= $extent)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $extent] \
+    [split_sinks [lrange $sorted $half end] $limit $extent]]
 }
+set group_extent [expr {round($gate_group_extent * $dbu)}]
 
 set split_gates 0
 set gate_copies 0
@@ -116,8 +122,8 @@ foreach gate [$block getInsts] {
     lassign [center [$iterm getInst]] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] <= $gate_split_limit} continue
-  set groups [split_sinks $sinks $gate_split_limit]
+  set groups [split_sinks $sinks $gate_split_limit $group_extent]
+  if {[llength $groups] == 1} continue
   incr split_gates
   set copy 0
   foreach group $groups {
@@ -168,7 +174,7 @@ if {$leaf_gates} {
       lassign [center [$iterm getInst]] x y
       lappend sinks [list $iterm $x $y]
     }
-    foreach group [split_sinks $sinks $gate_split_limit] {
+    foreach group [split_sinks $sinks $gate_split_limit $group_extent] {
       set sum_x 0
       set sum_y 0
       foreach sink $group {
@@ -274,17 +280,17 @@ for {set step 0} {$step <= $trunk_segments} {incr step} {
 set core_net $net
 move_pins $tree_pins $core_net
 
-# Double width and spacing on the trunk
+# Wide rule on the trunk
 set widths {}
 set spacings {}
 foreach name $trunk_ndr_layers {
   set layer [[ord::get_db_tech] findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  lappend widths $name [expr {$trunk_ndr_scale * [$layer getWidth] / double($dbu)}]
+  lappend spacings $name [expr {$trunk_ndr_scale * [$layer getSpacing] / double($dbu)}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 # The short net from the clk pin to the first buffer keeps the default rule, since a
-# double-width M5 wire onto the pin is not a rectangle (RECTONLY).
+# wide M5 wire onto the pin is not a rectangle (RECTONLY).
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

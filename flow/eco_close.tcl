@@ -1,8 +1,4 @@
-# Closing rounds of the routed ECO, on the extracted wires of 9_eco_hold: hold buffers out
-# of port paths that miss setup, register setup by sizing, hold buffers for endpoints
-# under the margins, far loads of nets over the slew margin, later clocks for capture
-# registers still under the setup margin, and nets whose wires are routed again. A
-# second pass repeats the round on the first one's routed and extracted result.
+# Closing rounds of the routed ECO on the extracted wires of the stage before
 #
 # ECO_MODE=judge times the input with one corner and one mode loaded (ECO_JUDGE_MODE,
 # ECO_CORNER), as sign-off does, and writes reports/STAGE_judge_MODE_CORNER.tsv.
@@ -38,16 +34,6 @@ set close_skew_buffer BUFx2_ASAP7_75t_SL
 set close_skew_delay_slow 24
 set close_skew_delay_fast 14
 set close_skew_growth 10
-# The trunk's rule from the tree stage (clock_trunk) gives M4 to M7 twice the minimum
-# width and spacing. A segment of such a wire under 481 nm long breaks M4.W.3 to M7.W.3
-# (a width that is an even multiple of the minimum), and wide metal needs 72 nm to other
-# wires where the rule keeps 48 nm (run 12's record). The trunk nets take a rule of
-# three widths and three spacings instead and are routed again.
-set close_trunk_rule clock_trunk
-set close_trunk_layers {M4 M5 M6 M7}
-set close_trunk_scale 3
-# Nets whose wires are routed again: _018582_ lay 60 nm from the trunk's wide wire on M4
-set close_reroute_nets {_018582_}
 
 # ECO_PASS 1 makes 9_eco_close from 9_eco_hold, and ECO_PASS 2 makes 9_eco_close2 from
 # it, judged again on its own routed wires
@@ -760,47 +746,6 @@ dict for {port_name record} $ports_over {
     $port_name $slew $name [get_full_name $cell] $master $target]
 }
 
-# 5. The trunk's new rule, and nets routed again
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach name $close_trunk_layers {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {$close_trunk_scale * [$layer getWidth] / double([$block getDbUnitsPerMicron])}]
-  lappend spacings $name [expr {$close_trunk_scale * [$layer getSpacing] / double([$block getDbUnitsPerMicron])}]
-}
-if {[$block findNonDefaultRule ${close_trunk_rule}_wide] eq "NULL"} {
-  create_ndr -name ${close_trunk_rule}_wide -width $widths -spacing $spacings
-}
-set trunk_nets 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne $close_trunk_rule} continue
-  assign_ndr -ndr ${close_trunk_rule}_wide -net [$net getName]
-  touch $net
-  incr trunk_nets
-  utl::info FLW 109 "[$net getName]: rule ${close_trunk_rule}_wide ($widths um wide)"
-}
-set wide_nets 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "${close_trunk_rule}_wide"} {
-    incr wide_nets
-  }
-}
-if {$wide_nets == 0} {
-  utl::error FLW 110 "no net has the rule $close_trunk_rule or ${close_trunk_rule}_wide"
-}
-if {$pass > 1} {
-  set close_reroute_nets {}
-}
-foreach name $close_reroute_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 103 "$name, listed to be routed again, is not in the database"
-  }
-  touch $net
-}
-utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, [llength $twinned] gates on their LVT twin, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized, $trunk_nets trunk nets on the wide rule, [llength $close_reroute_nets] nets listed to route again"
+utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, [llength $twinned] gates on their LVT twin, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized"
 
 eco_place_and_route $stage

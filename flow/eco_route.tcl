@@ -1,13 +1,6 @@
 # Routed ECO: clock and port edits, with only the touched nets routed again
 
 # Settings
-# Setup slack in ps that a read gate's enable and its macro's captures keep after the move
-set eco_rehang_room 100
-# Room in ps that a moved read clock keeps inside the skew limit, the farthest clock
-# buffer in um that it may move to, and the least gain in ps worth a move
-set eco_rehang_skew_room 5
-set eco_rehang_distance 60
-set eco_rehang_min_gain 3
 # Register clock slew in ps at SS above which a clock driver is resized. TT reads up to
 # 0.90 times SS, so this keeps the 60 ps limit at TT with a few ps to spare.
 set eco_clock_slew_max 62
@@ -55,129 +48,7 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# 1. Read gates on an earlier clock net
-# A read gate whose macro launches paths under the setup margin at SS takes its clock
-# from the clock buffer output within eco_rehang_distance, or the net above its driver,
-# that arrives earliest while its macro's clock stays inside the skew limit of the
-# latest register clock. Where that does not bring the launch slack to the margin, it
-# takes the earliest net that does, outside the limit. The wire to the new net is left
-# out of the estimate, so the real move gains a little less.
-set rehung 0
-set latest_register [lindex [register_arrival clk $corner_slow] 3]
-set earliest [expr {$latest_register - $skew_limit + $eco_rehang_skew_room}]
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend tree_buffers [list $inst {*}[center $inst] [clock_arrival [get_pins [$inst getName]/Y] clk $corner_slow]]
-  }
-}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $macros} continue
-  set macro [get_cells [$inst getName]]
-  foreach {pin levels} $read_clock_pins {
-    set clock_pin [$inst findITerm $pin]
-    if {$clock_pin eq "NULL"} continue
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} continue
-    set gate ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq ""} continue
-    set launched [worst -path_delay max -scene $slow_scene -from $macro]
-    if {$launched eq "" || $launched >= $eco_setup_margin} continue
-    set gate_name [$gate getName]
-    set enable [worst -path_delay max -scene $slow_scene -to [get_pins $gate_name/ENA]]
-    # Paths that the macro captures on this clock pin, its other clock left aside
-    set captured ""
-    foreach path [find_timing_paths -path_delay max -scene $slow_scene \
-        -to [get_pins -filter "direction == input" [$inst getName]/*] -group_path_count 10000 -endpoint_path_count 1] {
-      if {[get_full_name [get_property $path endpoint_clock_pin]] ne "[$inst getName]/$pin"} continue
-      set slack [get_property $path slack]
-      if {$captured eq "" || $slack < $captured} {
-        set captured $slack
-      }
-    }
-    set room [tcl::mathfunc::min [expr {$enable eq "" ? 1e9 : $enable}] [expr {$captured eq "" ? 1e9 : $captured}]]
-    if {$room < $eco_rehang_room} {
-      utl::warn FLW 63 [format "%s: launch slack %.1f ps, but only %.1f ps of room on its enable and captures; left in place" \
-        $gate_name $launched $room]
-      continue
-    }
-    set gate_clock [$gate findITerm CLK]
-    set gate_arrival [clock_arrival [get_pins $gate_name/CLK] clk $corner_slow]
-    set macro_clock [clock_arrival [get_pins [$inst getName]/$pin] clk $corner_slow]
-    lassign [center $gate] gate_x gate_y
-    set from [$gate_clock getNet]
-    set candidates {}
-    foreach candidate $tree_buffers {
-      lassign $candidate buffer x y arrival
-      if {$arrival eq "" || abs($x - $gate_x) + abs($y - $gate_y) > $eco_rehang_distance * [$block getDbUnitsPerMicron]} continue
-      lappend candidates [list [[$buffer findITerm Y] getNet] [expr {$gate_arrival - $arrival}]]
-    }
-    # The net above the gate's driver, wherever that driver stands
-    set driver ""
-    foreach iterm [$from getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      set parent_arrival [clock_arrival [get_pins [$driver getName]/A] clk $corner_slow]
-      if {$parent_arrival ne ""} {
-        lappend candidates [list [[$driver findITerm A] getNet] [expr {$gate_arrival - $parent_arrival}]]
-      }
-    }
-    # The largest gain inside the skew limit if it brings the launch slack to the margin;
-    # otherwise the smallest gain that does, outside the limit, since setup must be met
-    set needed [expr {$eco_setup_margin - $launched}]
-    set best ""
-    set best_gain $eco_rehang_min_gain
-    foreach candidate $candidates {
-      lassign $candidate net gain
-      if {$net ne $from && $gain > $best_gain && $macro_clock - $gain >= $earliest} {
-        set best $net
-        set best_gain $gain
-      }
-    }
-    if {$best eq "" || $best_gain < $needed} {
-      set inside $best
-      set inside_gain $best_gain
-      set best ""
-      foreach candidate $candidates {
-        lassign $candidate net gain
-        if {$net ne $from && $gain >= $needed && ($best eq "" || $gain < $best_gain)} {
-          set best $net
-          set best_gain $gain
-        }
-      }
-      if {$best eq ""} {
-        set best $inside
-        set best_gain $inside_gain
-      } else {
-        utl::warn FLW 77 [format "%s: launch slack %.1f ps needs %.1f ps, more than the skew limit leaves (clock after %.1f ps); moved %.1f ps earlier" \
-          $gate_name $launched $needed $earliest $best_gain]
-      }
-    }
-    if {$best eq ""} {
-      utl::warn FLW 75 [format "%s: launch slack %.1f ps, but no clock net within %g um or above its driver gains %.0f ps; left in place" \
-        $gate_name $launched $eco_rehang_distance $eco_rehang_min_gain]
-      continue
-    }
-    $gate_clock disconnect
-    $gate_clock connect $best
-    touch $from
-    touch $best
-    incr rehung
-    utl::info FLW 64 [format "%s: launch slack %.1f ps at %s, room %.1f ps; clock moved from %s to %s, %.1f ps earlier" \
-      $gate_name $launched $corner_slow $room [$from getName] [$best getName] $best_gain]
-  }
-}
-
-# 2. Clock drivers
+# 1. Clock drivers
 # A driver over eco_clock_slew_max is resized, and a buffer over eco_clock_split_slew
 # is split.
 # Register clock pins: flops and macros, without the clock gates' own inputs
@@ -287,7 +158,7 @@ dict for {name slew} $drivers {
   utl::info FLW 66 [format "%s: register clock slew %.1f ps at %s, %s to %s" $name $slew $corner_slow $master $target]
 }
 
-# 3. Hold buffers at input ports
+# 2. Hold buffers at input ports
 # Every endpoint of a port path under eco_port_hold_margin at either corner gets a buffer
 set buffered 0
 foreach port [all_inputs -no_clocks] {
@@ -317,7 +188,7 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
-# 4. Hold buffers out of port paths that miss setup
+# 3. Hold buffers out of port paths that miss setup
 # The flow's hold buffers (hold*) come out from the port end while the port keeps
 # eco_unbuffer_hold_margin of hold. A buffer costs about twice as much at SS as it
 # gives at FF.
@@ -389,7 +260,7 @@ foreach port [all_inputs -no_clocks] {
   utl::info FLW 119 [format "%s: setup slack %.1f ps at %s, hold slack %.1f ps; %s taken out, %.1f ps of hold room left" \
     $port_name $setup $corner_slow $hold [join $taken ", "] $room]
 }
-utl::info FLW 68 "$rehung read gates moved up, $resized clock drivers resized, $split split, $buffered hold buffers put in, $unbuffered taken out"
+utl::info FLW 68 "$resized clock drivers resized, $split split, $buffered hold buffers put in, $unbuffered taken out"
 
 # Legalise the new and resized cells and route the touched nets
 eco_place_and_route 9_eco_route

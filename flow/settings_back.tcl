@@ -9,7 +9,12 @@ set corner_fast FF
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_segments 1
 set tap_buffer BUFx6f_ASAP7_75t_SL
+# The trunk's wires on M4 to M7 take three widths and three spacings. A segment of a
+# double-width wire under 481 nm long breaks M4.W.3 to M7.W.3 (a width that is an even
+# multiple of the minimum), and wide metal needs 72 nm to its neighbours where a double
+# spacing keeps 48 nm.
 set trunk_ndr_layers {M4 M5 M6 M7}
+set trunk_ndr_scale 3
 set divider_register SDFHx4_ASAP7_75t_L
 set divider_inverter INVx4_ASAP7_75t_L
 set macro_gate_cell ICGx5_ASAP7_75t_L
@@ -24,6 +29,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL}
 # A register clock gate with more registers than this is split by location, and every
 # register gate gets a cell that drives that many registers with no buffer below it
 set gate_split_limit 16
+# A gate's registers also lie within a box of this side in um. Halving by count alone
+# left the reset pins' registers in the sparse southwest on a gate 20 um away, with a
+# clock wire that made them 47 ps early at SS and 31 ps late at FF (run 14).
+set gate_group_extent 20
 set register_gate_cell ICGx3_ASAP7_75t_SL
 # Ungated registers are grouped behind gates of the same cell with the enables tied
 # high, so that every register stands one gate below a leaf of the tree
