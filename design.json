@@ -42,7 +42,8 @@
       "+test=reset_ctl",
       "+test=reset_both",
       "+test=conflicts",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=forwarding"
     ]
   },
   "spec": "doc/plan.rst",
