@@ -139,6 +139,12 @@ The bench has at most twelve runs, which together take under 40 seconds.
        kind), ``CONFIG`` written during a step
    * - ``+test=random +seed=1``
      - random steps, sizes, positions and tables
+   * - ``+test=forwarding``
+     - force-bank words updated again 2 or 3 cycles later, by replicas of 1
+       to 6 j-atoms alone and interleaved, in paired, single and mixed
+       sweeps with every pair in range, drains in which every word is
+       non-zero, and a core reset in each cycle from a sweep's issue to its
+       last bank write, each followed by a full step
 
 Random start states
 -------------------
