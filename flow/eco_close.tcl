@@ -26,13 +26,8 @@ set close_far_share 0.75
 set close_slew_buffer BUFx12f_ASAP7_75t_L
 # Sizing rounds on the register paths under the setup margin
 set close_size_rounds 3
-# The buffer that clocks a capture register's gate later, and the delay it is taken to
-# add at SS and at FF: an SLVT BUFx2 beside an ICGx3, from the kit's tables at 40 ps of
-# input slew and 1.5 fF, with the derates. The latest register clock may move this
-# much later, which the skew then gains.
-set close_skew_buffer BUFx2_ASAP7_75t_SL
-set close_skew_delay_slow 24
-set close_skew_delay_fast 14
+# A capture gate's LVT twin may clock its registers this much after the latest register
+# clock, which bounds what the skew gains
 set close_skew_growth 10
 
 # ECO_PASS 1 makes 9_eco_close from 9_eco_hold, and ECO_PASS 2 makes 9_eco_close2 from
@@ -428,17 +423,20 @@ dict for {name master} $sized {
 }
 utl::info FLW 97 "[expr {[dict size $sized] - $reverted}] cells sized up, $reverted back"
 
-# 2b. Later clocks for capture registers
-# A clk to clk register endpoint still under the setup margin at SS gets a buffer in
-# front of the clock pin of the gate that clocks it, if every register behind that gate
-# keeps the setup margin at SS on the paths that it launches, and the hold margin at
-# either corner on the paths that it captures (the port margin from a port, the register
-# margin from a register), with the buffer's delay taken off, and its clock then passes
-# the latest register clock of the block by no more than close_skew_growth, which bounds
-# what the skew gains. The decision uses the buffer's delays above, not the session's
-# timing after the edit, which loses the leaf net's extracted wires.
-# Registers that capture from the control clock are left, since the session's fast
-# corner gives that clock the slow latency.
+# 2b. The LVT twin of a capture gate (second pass)
+# A clk to clk register endpoint still under the setup margin at SS gives the gate that
+# clocks it its LVT twin, which clocks its registers about 7 ps later at SS and 3 ps at
+# FF (run 14's record). The twin has the same footprint and pins, so no wire changes and
+# the session's timing after the swap is exact. The swap stays only if the endpoint
+# improves, the worst judged endpoint under the margin does not fall, and every register
+# behind the gate keeps the setup margin at SS on the paths that it launches, the hold
+# margin at SS and FF on the paths that it captures, and a clock no more than
+# close_skew_growth after the latest register clock. A port that those registers capture
+# keeps the port margin in every judged mode and corner, with the clock's measured move
+# taken off the judges' figures, since the session's fast corner gives the control clock
+# the slow latency and loads one mode only. Between registers, shift mode times the same
+# scan-in paths, and TT lies between SS and FF. It runs in the second pass only, after
+# the first pass's sizing and hold rounds have settled the paths that it is judged on.
 proc gate_registers {gate} {
   return [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
 }
@@ -449,10 +447,9 @@ foreach name $judged {
     dict set port_holds [lindex $hold 1] $name [lindex $hold 2]
   }
 }
-# delay_slow and delay_fast are taken off the session's timing; port_slow and port_fast
-# off the judges' port hold (SS and TT, and FF), since the session's fast corner gives
-# the control clock the slow latency and loads one mode only.
-proc registers_ok {clock_pins latest delay_slow delay_fast port_slow port_fast} {
+# The reason why a gate's registers refuse the swap, or "" when they keep every margin.
+# port_slow and port_fast are the clock's move at SS (for SS and TT) and at FF.
+proc registers_ok {clock_pins latest port_slow port_fast} {
   global slow_scene fast_scene close_setup_margin close_register_hold_margin corner_slow
   global close_port_hold_margin close_skew_growth port_holds
   sta::worst_slack_cmd max
@@ -462,16 +459,16 @@ proc registers_ok {clock_pins latest delay_slow delay_fast port_slow port_fast} 
       return "$cell is not a scan register"
     }
     set arrival [clock_arrival $clock_pin clk $corner_slow]
-    if {$arrival eq "" || $arrival + $delay_slow > $latest + $close_skew_growth} {
-      return [format "%s clock at %.1f ps would pass the latest register (%.1f ps) by more than %.0f ps" \
+    if {$arrival eq "" || $arrival > $latest + $close_skew_growth} {
+      return [format "%s clock at %.1f ps passes the latest register (%.1f ps) by more than %.0f ps" \
         $cell $arrival $latest $close_skew_growth]
     }
     set launched [worst -path_delay max -scene $slow_scene -from $clock_pin]
-    if {$launched ne "" && $launched - $delay_slow < $close_setup_margin} {
+    if {$launched ne "" && $launched < $close_setup_margin} {
       return [format "%s launches at %.1f ps of setup" $cell $launched]
     }
     set data [get_pins [list $cell/D $cell/SI]]
-    foreach scene [list $slow_scene $fast_scene] delay [list $delay_slow $delay_fast] {
+    foreach scene [list $slow_scene $fast_scene] {
       set paths [find_timing_paths -path_delay min -scene $scene -to $data -group_path_count 1]
       if {![llength $paths]} continue
       set path [lindex $paths 0]
@@ -479,7 +476,7 @@ proc registers_ok {clock_pins latest delay_slow delay_fast port_slow port_fast} 
       if {$launch ne "" && [get_full_name $launch] ne "clk"} {
         return "$cell captures from [get_full_name $launch]"
       }
-      if {[get_property $path slack] - $delay < $close_register_hold_margin} {
+      if {[get_property $path slack] < $close_register_hold_margin} {
         return [format "%s captures at %.1f ps of hold" $cell [get_property $path slack]]
       }
       # A port that the register captures keeps the port margin in every judged mode
@@ -519,35 +516,10 @@ foreach entry [entries func_SS setup_endpoint] {
   if {[lsearch -exact -index 0 $candidates $gate_name] >= 0} continue
   lappend candidates [list $gate_name $endpoint $now]
 }
-# Every decision is taken before the first edit
-set delayed_gates {}
-foreach candidate $candidates {
-  lassign $candidate gate_name endpoint now
-  set reason [registers_ok [gate_registers $gate_name] $latest_register $close_skew_delay_slow $close_skew_delay_fast \
-    $close_skew_delay_slow $close_skew_delay_fast]
-  if {$reason ne ""} {
-    utl::warn FLW 112 [format "%s: setup %.1f ps at SS; gate %s not delayed: %s" $endpoint $now $gate_name $reason]
-    continue
-  }
-  lappend delayed_gates [list $gate_name $endpoint $now]
-}
-
-# 2c. The LVT twin of a capture gate (second pass)
-# A gate that the buffer leaves, whose register still misses the setup margin at SS,
-# takes its LVT twin, which clocks its registers about 7 ps later at SS and 3 ps at FF
-# (run 14's record). The twin has the same footprint and pins, so no wire changes and
-# the session's timing after the swap is exact. The swap stays only if the endpoint
-# improves, the worst judged endpoint under the margin does not fall, and every register
-# behind the gate passes registers_ok on the session's timing after the swap, with the
-# clock's measured move taken off the judges' port hold. Between registers, shift mode
-# times the same scan-in paths, and TT lies between SS and FF. It runs in the second
-# pass only, after the first pass's sizing and hold rounds have settled the paths that
-# it is judged on.
 set twinned {}
 if {$pass == 2} {
   foreach candidate $candidates {
     lassign $candidate gate_name endpoint now
-    if {[lsearch -exact -index 0 $delayed_gates $gate_name] >= 0} continue
     set master [get_property [get_cells $gate_name] ref_name]
     set target [twin $master SL L]
     if {$target eq ""} continue
@@ -569,7 +541,7 @@ if {$pass == 2} {
     } elseif {[judged_setup] < [tcl::mathfunc::min $others $close_setup_margin] - 0.1} {
       set reason "another judged endpoint falls"
     } else {
-      set reason [registers_ok [gate_registers $gate_name] $latest_register 0 0 $later_slow $later_fast]
+      set reason [registers_ok [gate_registers $gate_name] $latest_register $later_slow $later_fast]
     }
     if {$reason ne ""} {
       replace_cell [get_cells $gate_name] $master
@@ -580,24 +552,6 @@ if {$pass == 2} {
     utl::info FLW 115 [format "%s: setup %.1f to %.1f ps at SS; gate %s from %s to %s, %.1f ps later at SS, %.1f ps at FF" \
       $endpoint $before $after $gate_name $master $target $later_slow $later_fast]
   }
-}
-
-set delayed 0
-foreach candidate $delayed_gates {
-  lassign $candidate gate_name endpoint now
-  set gate_db [db_inst $gate_name]
-  set box [$gate_db getBBox]
-  touch [[$gate_db findITerm CLK] getNet]
-  incr delayed
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $close_skew_buffer -load_pins [list [get_pins $gate_name/CLK]] \
-    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-    -buffer_name eco_close_skew_$delayed -net_name eco_close_skew_net_$delayed]]
-  lappend moved $buffer
-  foreach iterm [$buffer getITerms] {
-    touch [$iterm getNet]
-  }
-  utl::info FLW 113 [format "%s: setup %.1f ps at SS; gate %s clocked through %s" \
-    $endpoint $now $gate_name [$buffer getName]]
 }
 
 # 3. Hold buffers at endpoints under the margins in any mode and corner alone, where the
@@ -746,6 +700,6 @@ dict for {port_name record} $ports_over {
     $port_name $slew $name [get_full_name $cell] $master $target]
 }
 
-utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $delayed_gates] gates clocked later, [llength $twinned] gates on their LVT twin, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized"
+utl::info FLW 104 "$unbuffered hold cells out of port paths, [llength $twinned] gates on their LVT twin, $buffered hold buffers in, $split nets split for slew, $resized port drivers resized"
 
 eco_place_and_route $stage
