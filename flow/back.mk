@@ -22,6 +22,13 @@ $(BUILD)/7_cts.inputs: $(BUILD)/6_place.odb flow/cts.tcl flow/icg_arcs.tcl $(BAC
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
 
+# The tree stage's timing per pipeline stage with the tree's own clocks (make report-cts)
+.PHONY: report-cts
+report-cts: $(BUILD)/reports/7_cts_timing.txt
+
+$(BUILD)/reports/7_cts_timing.txt: $(BUILD)/7_cts.odb flow/report.tcl
+	$(call run,7_cts_report,STAGE=7_cts $(OPENROAD) flow/report.tcl)
+
 $(BUILD)/7_cts_shift.inputs: $(BUILD)/7_cts.odb flow/hold_shift.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE
 	$(stamp)
 

@@ -8,6 +8,18 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clocks of the tree once it is built, when no flop hangs on the clock port's net
+set tree_built 1
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[$iterm isInputSignal] && ([string match *DFF* $master] || [string match SDF* $master])} {
+    set tree_built 0
+  }
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set handle [open $reports/${stage}_timing.txt w]
 puts $handle "$design $stage, corner $corner_slow, constraints sdc/func.sdc with scan_en free"
 puts $handle ""
