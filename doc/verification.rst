@@ -102,8 +102,9 @@ The bench has at most twelve runs, which together take under 40 seconds.
        ``FIGURE pairs_per_kcycle N`` and gives the activity for power
    * - ``+test=short``
      - replicas of 48, 3, 2 and 1 j-atoms and odd i-atom counts, so lone
-       atoms run as single sweeps and one- and two-atom replicas exercise
-       forwarding; prints the rate for 48 atoms
+       atoms run as single sweeps; prints the rate for 48 atoms (a trace of
+       its force-bank accesses shows no word updated again within 3 cycles,
+       which ``+test=forwarding`` covers)
    * - ``+test=saturate``
      - saturation of every format: displacement beyond the 18-bit range in
        both directions and on each axis, r2 at and beyond 2^24, self
@@ -152,8 +153,9 @@ Random start states
 The unit powers up with every register and macro word at an unknown value.
 The four-state reset simulation shows that no control output stays unknown
 after reset, but not that the reset leaves the unit working. ``make
-reset-random-sim`` therefore runs the reset tests on the RTL from random
-two-state values and lets the bench's own checks judge each run. Verilator
+reset-random-sim`` therefore runs every bench run but ``+test=random`` on
+the RTL from random two-state values, with the RTL's assertions on, and
+lets the bench's own checks and the assertions judge each run. Verilator
 builds the bench with ``--x-assign unique --x-initial unique``, and each
 run draws every register, macro word and RTL ``x`` from its seed
 (``+verilator+seed+N +verilator+rand+reset+2``). Both resets are low from
@@ -177,25 +179,50 @@ and carry timing checks that Verilator does not take, so
    :header-rows: 1
    :widths: 22 26 14 14
 
-   * - run
+   * - runs
      - seeds
      - runs
      - passed
-   * - ``+test=reset_core``
-     - 1 to 16
-     - 16
-     - 16
-   * - ``+test=reset_ctl``
-     - 1 to 16
-     - 16
-     - 16
-   * - ``+test=reset_both``
-     - 1 to 16
-     - 16
-     - 16
+   * - ``workload``, ``short``, ``saturate``, ``swap``, ``phases``,
+       ``backpressure``, ``reset_core``, ``reset_ctl``, ``reset_both``,
+       ``conflicts``, ``forwarding``
+     - 1 to 16 each
+     - 176
+     - 176
 
-These runs are on the RTL of commit 89cea11. No run failed, so the random
-starts found no fault in the RTL.
+These runs are on the RTL of commit cea9699, where the force-bank read word
+is registered. No run failed.
+
+Force-bank forwarding
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant draw took no mutant from the force-bank read and its
+forwarding after the read word was registered, so each of the changes
+below was made by hand in a copy of ``rxf_pair_pipe`` and the bench built
+from it with Verilator (the RTL's assertions are on in every bench build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - change
+     - first failure
+   * - ``s8_forward_read`` tied low
+     - assertion ``read_write_one_word`` in ``+test=forwarding`` and
+       ``+test=saturate``
+   * - read address from stage 8 instead of stage 7
+     - the same assertion in both, and force mismatches in ``+test=short``
+       and ``+test=workload``
+   * - read forward compared with the stage-8 address
+     - the same assertion in ``+test=forwarding``, a force mismatch in
+       ``+test=saturate``
+   * - read forward compared without the replica bits
+     - force mismatches in ``+test=forwarding`` and ``+test=saturate``
+   * - ``s9_forward_write`` tied low
+     - a force mismatch in ``+test=forwarding`` only
+
+``+test=short`` and ``+test=workload`` pass with the forwards broken,
+because they never update a word again within 3 cycles.
 
 Assertions
 ~~~~~~~~~~

@@ -1,8 +1,10 @@
-# Reset tests of the bench on the RTL from random start states, in Verilator
+# Bench runs on the RTL from random start states with the assertions on, in Verilator
 
 RESET_RANDOM_DIR ?= $(BUILD)/reset_random
 RESET_RANDOM_BENCH := $(RESET_RANDOM_DIR)/obj/rxf_tb
-RESET_RANDOM_TESTS ?= reset_core reset_ctl reset_both
+# Every bench run but the random one, which draws its own cases from +seed
+RESET_RANDOM_TESTS ?= workload short saturate swap phases backpressure reset_core reset_ctl reset_both \
+  conflicts forwarding
 RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 VERILATOR ?= verilator
 
