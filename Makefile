@@ -118,7 +118,7 @@ include flow/back.mk
 
 report: $(BUILD)/reports/6_place_timing.txt
 
-$(BUILD)/reports/6_place_timing.txt: $(BUILD)/6_place.inputs $(BUILD)/6_place.odb flow/report.tcl
+$(BUILD)/reports/6_place_timing.txt: $(BUILD)/6_place.inputs $(BUILD)/6_place.odb flow/report.tcl flow/icg_arcs.tcl
 	$(call run,6_place_report,STAGE=6_place $(OPENROAD) flow/report.tcl)
 
 # Floorplan and scan targets, on the latest placed database (CI: after place_global)

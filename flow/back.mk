@@ -26,7 +26,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 .PHONY: report-cts
 report-cts: $(BUILD)/reports/7_cts_timing.txt
 
-$(BUILD)/reports/7_cts_timing.txt: $(BUILD)/7_cts.odb flow/report.tcl
+$(BUILD)/reports/7_cts_timing.txt: $(BUILD)/7_cts.odb flow/report.tcl flow/icg_arcs.tcl flow/settings_back.tcl
 	$(call run,7_cts_report,STAGE=7_cts $(OPENROAD) flow/report.tcl)
 
 $(BUILD)/7_cts_shift.inputs: $(BUILD)/7_cts.odb flow/hold_shift.tcl flow/icg_arcs.tcl $(BACK_COMMON) sdc/shift.sdc FORCE

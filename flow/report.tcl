@@ -1,15 +1,16 @@
 # Timing and size report of one stage's database at the slow corner (STAGE=6_place)
 
+source flow/icg_arcs.tcl
 source flow/open.tcl
 set stage $::env(STAGE)
 load_design $build/$stage.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clocks of the tree once it is built, when no flop hangs on the clock port's net
+# Clocks of the tree once it is built, when no flop hangs on the clock port's net, with
+# the tree stage's wire model for the clock nets.
 set tree_built 1
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   set master [[[$iterm getInst] getMaster] getName]
@@ -17,9 +18,16 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     set tree_built 0
   }
 }
+# The SDC is read again then, so that its port budgets count from the registers' mean
+# clock arrival as in the tree stage.
 if {$tree_built} {
-  set_propagated_clock [all_clocks]
+  source flow/settings_back.tcl
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock -layer $clock_wire_layer
 }
+estimate_parasitics -placement
+
 set handle [open $reports/${stage}_timing.txt w]
 puts $handle "$design $stage, corner $corner_slow, constraints sdc/func.sdc with scan_en free"
 puts $handle ""
