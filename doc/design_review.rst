@@ -6,8 +6,9 @@ the requirements and the plan. Each found fault is listed with the case
 that shows it, its severity, the fix that the specification now carries and
 the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
-the cases R12 to R14, and the review of the implementation runs added R15
-to R20.
+the cases R12 to R14, the review of the implementation runs added R15
+to R20, and the review of the registered force-bank read added R21 to
+R25.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +234,12 @@ to R20.
        M4.W.3 forbids, and keeps other wires 48 nm from a wide wire that
        needs 72 nm (run 12: two M4.W.3 markers and one M4 spacing marker).
      - moderate
-     - The closing ECO routes the trunk nets again on a rule of three
-       widths and three spacings.
-     - Run 13: the sign-off drc and routing checks (run 13's record)
+     - The trunk nets take a rule of three widths and three spacings. Runs
+       13 and 14 changed the rule in the closing ECO and routed the trunk
+       and one listed neighbour again. From run 15 the tree stage creates
+       that rule, so every route sees it.
+     - Runs 13 to 15: the sign-off drc and routing checks (run 15's
+       record)
    * - R20
      - Run 13's closing rounds left setup at SS 3.7 ps short on 8
        endpoints: the read of one force bank into seven of its
@@ -250,3 +254,66 @@ to R20.
        every port that those registers capture kept at 10 ps of hold in
        each judged mode and corner.
      - Run 14: the sign-off slack check (run 14's record)
+   * - R21
+     - The plan's stage 10 added the force-bank word into the accumulator
+       in the cycle in which it leaves the macro: 240 ps of clock-to-output
+       at SS with the macro derate, the forward select and the 40-bit
+       saturating add, about twenty SLVT cells. The read paths needed
+       their read clocks 10 to 59 ps earlier than the tree gave them, and
+       the routed ECO's moves of the read gates set the skew at 89.6 ps at
+       SS against 80 ps (runs 12 to 14).
+     - serious
+     - The read is issued in stage 8 and its word registered in stage 9
+       (``s9_read_word``), so the add starts from a register, with
+       ``LATENCY_RW`` still 12 (specification, section "Force-bank
+       update"). The routed ECO no longer moves read gates, and the flow
+       never moves a clock pin outside the skew window.
+     - Run 15: the read and accumulate setup at SS with the tree's own
+       clocks (``make report-cts``), the sign-off slack check and ``make
+       report-clock`` over every sink at SS, TT and FF (run 15's record)
+   * - R22
+     - ``ctl_phase``'s 800 ps output budget cannot be met if it is counted
+       from the ``clk`` pin, since the insertion delay alone takes more
+       than the 200 ps left in the cycle.
+     - minor
+     - No fault of the built design: every port budget counts from the
+       mean clock arrival at the block's registers (``at_mean_arrival``).
+       The integration notes say so for every port, with ``ctl_phase`` as
+       the example.
+     - The sign-off slack check of the output budgets and the integration
+       notes, section "Timing"
+   * - R23
+     - A read and a write of one force-bank word on one edge lose the word
+       on the netlist when the write clock comes first, since the 1R1W
+       macro defines no read of the word being written.
+     - serious
+     - No edge reads and writes one word unless the read word is
+       replaced, by the write data for an update three cycles after the
+       last and by zero for a second drain of a word cleared on the same
+       edge. The assertion ``read_write_one_word`` in ``rxf_pair_pipe``
+       checks it.
+     - The assertion in every bench run and in ``make reset-random-sim``,
+       ``+test=forwarding`` (drains with every word non-zero), and the
+       hand-made mutants of the verification plan, section "Force-bank
+       forwarding"
+   * - R24
+     - The stage table, read literally, asks the one adder per axis for
+       two adds in one cycle, since the A and the B pair of a j-atom are
+       one cycle apart.
+     - moderate
+     - The A and B pairs each have their own adder per axis, and the
+       specification gives the update of one j-atom cycle by cycle, from
+       the read address at u+8 to the write at u+11, with the forwarding
+       for each spacing of updates.
+     - ``+test=forwarding`` (replicas of one, two and three j-atoms per
+       pipeline in paired, single and mixed sweeps), ``+test=short``
+   * - R25
+     - A force bank's write-data pins toggle in most cycles of a sweep,
+       which adds 0.2 to 0.4 mW to the plan's formula, so a bank with every
+       pair in range reaches about 3.0 mW.
+     - minor
+     - The specification gives the data pins' share and the power
+       workload's in-range share (0.1685), at which the formula gives
+       0.96 mW a force bank.
+     - ``make report-macro-power`` on the release run, each bank's figure
+       on the workload (run 15's record)

@@ -139,7 +139,14 @@ Timing
 The port budgets of the specification (section "Timing budgets") are the
 block's side of the contract: an input may arrive up to its budget after
 the mean clock arrival at the block's registers, and an output leaves its
-budget before the next one. The integration SDC of each mode states them
+budget before the next one. Every port's budget counts from that mean
+arrival of its own clock (``clk`` or ``ctl_clk``) at that corner, never
+from the ``clk`` pin. For example, at run 15's tree stage ``ctl_phase``
+left its pin 441.7 ps after the ``clk`` edge at the pin at SS, its register
+being clocked at 285.0 ps. Counted from the mean register arrival (about
+300 ps) it meets its 800 ps budget, while counted from the pin it would
+miss by 271.7 ps, since the insertion delay alone takes more than the
+200 ps that the budget leaves in the cycle. The integration SDC of each mode states them
 as plain delays on ``clk`` and ``ctl_clk`` at the block's pins. Input
 delays there include the arrival at the block's registers and output
 delays have it taken off, at the slow corner for ``-max`` and at the fast

@@ -676,8 +676,7 @@ read clock earlier than the tree gives it, and the flow never moves a clock
 pin outside the skew window. The routed ECO (``flow/eco_route.tcl``)
 resizes a clock driver whose register clock pins' slew at SS is over
 62 ps, which stands about 4 ps under sign-off's 60 ps at TT, since TT reads
-up to 0.90 times SS on the same pins. A buffer over 75 ps is split
-instead, and the two halves each stand at the centre of their own loads.
+up to 0.90 times SS on the same pins.
 
 The trunk's wires take three times the minimum width and spacing on M4 to
 M7 from the tree stage on. A double width fails the deck: a segment of such
@@ -685,17 +684,15 @@ a wire shorter than 481 nm has a width that is an even multiple of the
 minimum, which M4.W.3 to M7.W.3 forbid, and a wire wider than the minimum
 needs 72 nm to its neighbours, where a double spacing keeps 48 nm (run 12).
 
-The closing ECO may clock a capture register's gate about 24 ps later at
-SS through a buffer, where
-the registers behind that gate keep their setup and hold margins, and only
-while their clock passes the latest register clock by 10 ps at most, which
-bounds what the skew gains. Where that buffer would break a margin, the
-second closing round gives the gate its LVT twin instead, which has the
-same footprint and pins and clocks its registers about 7 ps later at SS
-and 3 ps at FF without a wire changed; the swap stays only where the
-endpoint gains and every register behind the gate keeps the same setup,
-hold and skew bounds on the timing after the swap, and each port that
-those registers capture keeps 10 ps of hold in every mode and corner.
+Where a register still misses the 10 ps setup margin at SS after the
+closing ECO's sizing, the second closing round may give the register's
+clock gate its LVT twin, which has the same footprint and pins and clocks
+its registers about 7 ps later at SS and 3 ps at FF without a wire
+changed. The swap stays only where the endpoint gains and every register
+behind the gate keeps its setup and hold margins, with its clock no more
+than 10 ps after the latest register clock, which bounds what the skew
+gains. Each port that those registers capture must also keep 10 ps of
+hold in every mode and corner.
 
 Scan
 ----
@@ -768,3 +765,14 @@ Changes after the freeze:
   so that the netlist's ``log_entry[0][k]`` took ``step_entry[k+5]`` and
   the proof paired the wrong flops. The register read value is unchanged.
 
+- cea9699, the force-bank read registered: the read address is presented
+  in stage 8 and the read word registered in stage 9 (``s9_read_word``),
+  with the write data taken as the read word for an update three cycles
+  after the last, and the assertion ``read_write_one_word``. Reason: the
+  read data left the macro 240 ps into the cycle at SS and the accumulate
+  add followed in the same cycle, so the routed ECO took clock time from
+  the four force banks' read clocks, which set the skew at 89.6 ps at SS
+  against 80 ps in runs 12 to 14 (design review, R21). ``LATENCY_RW``, the
+  ports and every result are unchanged, and the bench passes with no case
+  changed. The bench, coverage and mutants checks pass on it, with the new
+  run ``+test=forwarding``. Run 15 is its first flow run.
