@@ -268,9 +268,12 @@ R25.
        ``LATENCY_RW`` still 12 (specification, section "Force-bank
        update"). The routed ECO no longer moves read gates, and the flow
        never moves a clock pin outside the skew window.
-     - Run 15: the read and accumulate setup at SS with the tree's own
-       clocks (``make report-cts``), the sign-off slack check and ``make
-       report-clock`` over every sink at SS, TT and FF (run 15's record)
+     - Run 15: at the tree stage the read into ``s9_read_word`` keeps
+       650 ps of setup at SS with the tree's own clocks (``make
+       report-cts``); after routing ``make report-clock`` on sign-off's
+       parasitics gives 44.7, 36.2 and 35.0 ps of skew over every sink at
+       SS, TT and FF. Setup at SS now misses on the stage-9 multiplier,
+       listed with its cause (run 15's record)
    * - R22
      - ``ctl_phase``'s 800 ps output budget cannot be met if it is counted
        from the ``clk`` pin, since the insertion delay alone takes more
@@ -315,5 +318,5 @@ R25.
      - The specification gives the data pins' share and the power
        workload's in-range share (0.1685), at which the formula gives
        0.96 mW a force bank.
-     - ``make report-macro-power`` on the release run, each bank's figure
-       on the workload (run 15's record)
+     - ``make report-macro-power`` on run 15: 0.72 to 0.78 mW for each
+       force bank on the workload (run 15's record)

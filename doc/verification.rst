@@ -308,8 +308,8 @@ Mutants
 
 The mutant run (``signoff run signoff/rxf_unit.toml --only
 lock,design,bench,coverage,mutants``) catches 29 of the 30 mutants drawn over
-all modules and 19 of the 20 drawn in control logic in run 14's sign-off
-(runs 13 and 14 alike). Three more were proved equivalent by the tool. The
+all modules and 19 of the 20 drawn in control logic in run 15's sign-off,
+on the RTL of cea9699 (runs 13 to 15 alike). Three more were proved equivalent by the tool. The
 two survivors cannot change any port, for the reasons in the table. They
 stay survivors because the tool gives up on a proof after about a minute,
 and mutant 100 holds only in states that the step sequence can reach.

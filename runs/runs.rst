@@ -162,3 +162,16 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 12,090 (91,360 cells)
+   * - run 15 (``run15.rst``)
+     - 5c24ec4 (RTL cea9699, the force-bank read registered), from an
+       emptied build folder in a clean clone; its twin in the working
+       checkout's build folder
+     - routed, filled, GDS; whole sign-off run and own checks in the
+       twin; not a release
+     - -21.0 (extracted, sign-off; the stage-9 multiplier, 4 endpoints
+       with ``ctl_rst_n``)
+     - -0.051 (extracted, sign-off)
+     - +9.1 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 12,182 (91,160 cells)

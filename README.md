@@ -17,46 +17,45 @@ cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.3 (run 14) is the release.** Run 14 ran this flow from
-an emptied build folder in a clean clone and ends in SIGNOFF PASS with all
-29 checks that apply passed: setup +2.7 ps at SS (the read of one force
-bank into its accumulator), the control outputs +27.7 ps, hold +7.9 ps
-(`ctl_rst_n` in `shift` at FF), which keeps the 5 ps left to the top
-level, and clock slew 44.5 ps at TT against 60 ps. Its views equal those
-of a second build of the same flow (run 14's twin), which `signoff`'s
-`rebuilt` check holds them to. Of the project's own checks only the
-clock tree's skew misses its limit: 89.6 ps at SS against 80 ps (70.8 ps
-at TT, 62.3 ps at FF), listed in `signoff/pending` after three attempts at
-its causes (below and `runs/run11.rst`), with insertion 316.6 ps and the
-control subtree 128.7 ps within their limits.
+**Status: release 1.3 (run 14) is the release; this commit is not
+released and not signed off.** Release 1.3 ends in SIGNOFF PASS with all
+29 checks that apply passed, but misses the clock skew requirement: 89.6 ps
+at SS against 80 ps, because the routed ECO moved the force banks' read
+clocks early for the reads into the accumulators. This commit removes that
+cause in the RTL: the force-bank read is issued a stage earlier and its
+word registered before the accumulate add (specification, section
+"Force-bank update"), and the flow no longer moves any clock pin outside
+the skew window. Its run 15 meets the skew requirement after routing on
+sign-off's parasitics (44.7 ps at SS, 36.2 ps at TT, 35.0 ps at FF) and
+holds every other figure of release 1.3 but one: setup at SS misses by
+21.0 ps on four endpoints, three of them the stage-9 multiplier
+(`s8_force` into `s9_force_high`) and one `ctl_rst_n` into its first
+register (-10.1 ps). The miss stands in `signoff/pending` with its causes
+(`runs/run15.rst`), and the next release waits for it.
 
-Against run 13, the second closing round of the routed ECO now gives a
-capture register's clock gate its LVT twin where the later-clock buffer
-would break a hold margin: the twin clocks the gate's registers about
-7 ps later at SS and 3 ps at FF without a wire changed. In run 14 it took
-13 gates and closed run 13's last 8 setup misses at SS (-3.7 ps) without
-moving the latest register clock (`runs/run14.rst`).
-
-| figure | release 1.3 (run 14) | run 13 | release 1.2 (run 10) |
+| figure | run 15 (this commit) | release 1.3 (run 14) | release 1.2 (run 10) |
 |---|---|---|---|
-| setup WNS at SS, sign-off | +2.7 ps (a force bank's read), control outputs +27.7 ps | -3.7 ps (the same read), control outputs +27.7 ps | +2.3 ps |
-| hold WNS, sign-off | +7.9 ps | +7.8 ps | +8.1 ps at FF |
-| skew over every sink, SS / TT / FF | 89.6 / 70.8 / 62.3 ps | 89.6 / 70.8 / 62.0 ps | 125.2 / 98.2 / 85.4 ps |
-| insertion at SS, `clk` / `ctl_clk` | 316.6 / 317.3 ps | 316.6 / 317.3 ps | 334.7 / 355.8 ps |
-| control subtree (150 ps) | 128.7 ps | 128.7 ps | 163.0 ps |
-| repeatable rebuild | yes: views equal to the twin's (`rebuilt` passed) | yes, from an emptied folder (views equal) | no (views differed by 1 to 4 ps) |
-| sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF OPEN (slack) | SIGNOFF PASS, 29 checks |
-| power on the workload (TT), cell area | 31.18 mW, 12,090 um2 | 31.19 mW, 12,090 um2 | 31.63 mW, 12,023 um2 |
+| setup WNS at SS, sign-off | -21.0 ps (stage-9 multiplier, 4 endpoints), `ctl_rst_n` -10.1 ps | +2.7 ps (a force bank's read), control outputs +27.7 ps | +2.3 ps |
+| placed setup WNS at SS (aim -50 ps) | -5.3 ps, meets the aim | -54.7 ps, misses the aim | -54.7 ps, misses the aim |
+| hold WNS, sign-off | +9.1 ps | +7.9 ps | +8.1 ps at FF |
+| skew over every sink, SS / TT / FF | 44.7 / 36.2 / 35.0 ps | 89.6 / 70.8 / 62.3 ps | 125.2 / 98.2 / 85.4 ps |
+| insertion at SS, `clk` / `ctl_clk` | 304.9 / 321.5 ps | 316.6 / 317.3 ps | 334.7 / 355.8 ps |
+| control subtree (150 ps) | 132.8 ps | 128.7 ps | 163.0 ps |
+| repeatable rebuild | see `runs/run15.rst` | yes: views equal to the twin's (`rebuilt` passed) | no (views differed by 1 to 4 ps) |
+| sign-off verdict | SIGNOFF FAIL (slack; record holds release 1.3's figures) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| power on the workload (TT), cell area | 31.44 mW, 12,182 um2 | 31.18 mW, 12,090 um2 | 31.63 mW, 12,023 um2 |
 
 ## Targets and results
 
 The figures are release 1.3's (run 14, `runs/run14.rst`), from its
-`make signoff` and own checks on sign-off's parasitics.
+`make signoff` and own checks on sign-off's parasitics, since this commit
+is not released. Where run 15 (this commit's flow, `runs/run15.rst`)
+differs, the row gives it too.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.7 ps extracted (`pipe[0].u_pipe.u_frc_a` read into `s10_accumulator[1][12]`), sign-off slack check; `ctl_rst_n` into its reset synchroniser +4.7 ps; the flow's last estimate reads +2.7 ps between registers and -5.5 ps on `ctl_rst_n` (the flow's own extraction), against the +10 ps that it aims at; release 1.2: +2.3 ps | run 14 |
-| placed timing | WNS no worse than -50 ps at SS | -54.7 ps (runs 8 and 10), -56.4 ps (run 7), -23.4 ps (run 6) | runs 6 to 10; run 14's placement equals run 12's |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | run 15: -21.0 ps (missed, listed in `signoff/pending`). Release 1.3: +2.7 ps extracted (`pipe[0].u_pipe.u_frc_a` read into `s10_accumulator[1][12]`), sign-off slack check; `ctl_rst_n` into its reset synchroniser +4.7 ps; the flow's last estimate reads +2.7 ps between registers and -5.5 ps on `ctl_rst_n` (the flow's own extraction), against the +10 ps that it aims at; release 1.2: +2.3 ps | run 14 |
+| placed timing | WNS no worse than -50 ps at SS | run 15: -5.3 ps, which meets the aim. Release 1.3: -54.7 ps, which missed it (runs 8 to 14; -56.4 ps in run 7, -23.4 ps in run 6) | run 15; runs 6 to 10, run 14's placement equals run 12's |
 | hold | slack >= 0 in every mode and corner | +7.9 ps at FF (`ctl_rst_n` in `shift`), which keeps the 5 ps that the block leaves to the top level, +8.0 ps between registers at FF, +16.5 ps at TT, +25.3 ps at SS | run 14, sign-off slack check |
 | output budgets | every port within its budget | pass; the control outputs +27.7 ps at SS over one `clk` cycle | run 14, sign-off slack check |
 | slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 274.8 ps at SS) | run 14, sign-off electrical check |
@@ -69,7 +68,7 @@ The figures are release 1.3's (run 14, `runs/run14.rst`), from its
 | SLVT share | at most 32% of cells | 11.70% (10,687 of 91,360 cells) | run 14, `make report-utilization` |
 | macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 14, sign-off goals check |
 | insertion delay | 350 ps (420 ps through the divider) at SS | 316.6 ps at SS (`u_energy.low[1][93]`); `ctl_clk` 317.3 ps | run 14, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 89.6 ps at SS, 70.8 ps at TT, 62.3 ps at FF, macros included, from the read clock of `pipe[1].u_pipe.u_frc_a` at 227.0 ps, which the routed ECO moved early for setup; listed after three attempts at its causes | run 14, `make report-clock` |
+| skew | 80 ps at SS | run 15: 44.7 ps at SS, 36.2 ps at TT, 35.0 ps at FF, macros included, met. Release 1.3: 89.6 ps at SS, 70.8 ps at TT, 62.3 ps at FF, from the read clock of `pipe[1].u_pipe.u_frc_a` at 227.0 ps, which the routed ECO moved early for setup | run 15 and run 14, `make report-clock` |
 | divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.0, 102.6, 128.7 ps | run 14, `make report-clock` |
 | routing overflow | none | 0 on M2 to M7 | run 14's global route and incremental routes |
 | routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 14, sign-off routing check |
@@ -82,19 +81,22 @@ The figures are release 1.3's (run 14, `runs/run14.rst`), from its
 | stage balance | every pipeline logic stage at 70% or more, routed | 79.1% to 93.4% | run 14, `make report-stage` |
 | scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 14, `make scan-shift-sim` |
 | four-state reset | no unknown control output after reset | passes | synthesis netlist of run 14, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | 48 of 48 runs pass (3 tests, 16 seeds each, both resets 4 cycles from time 0) | RTL of 89cea11, `make reset-random-sim` in run 14's sign-off |
+| resets from random starts | reset tests pass at the minimum reset length | run 15: 176 of 176 runs pass (11 bench runs with the assertions on, 16 seeds each, both resets 4 cycles from time 0). Release 1.3: 48 of 48 (3 tests) | RTL of cea9699 in run 15's sign-off; RTL of 89cea11 in run 14's |
 | coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 14, sign-off coverage check |
 | mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 14, sign-off mutants check |
 | hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 14, sign-off rebuilt check |
 
-Open items, each with its figure and cause, are listed in `signoff/pending`.
+Open items, each with its figure and cause, are listed in `signoff/pending`:
+run 15's setup at SS, and the sign-off record, which still holds release
+1.3's figures.
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Release 1.3
 
 Release 1.3 of `rxf_unit` is built from commit 14cc683 (run 14); the
-commits after it change no flow file and add run 14's views, records and
-documents. Releases 1.2 (56de428, run 10), 1.1 (b777927, run 9) and 1.0
+commits after it up to cb598cc change no flow file and add run 14's views,
+records and documents. Later commits change the RTL and the flow (run 15)
+and are not released, so the release is rebuilt from its own commit. Releases 1.2 (56de428, run 10), 1.1 (b777927, run 9) and 1.0
 (38c42f9, run 8) are superseded; a clean rebuild of release 1.2 did not
 repeat it (`runs/run11.rst`). The whole flow ran in a clean clone from an
 emptied build folder, and the release was made as:
@@ -166,8 +168,8 @@ The test command, which CI runs through `.ci/run`, is
 After synthesis it runs two parts side by side, each with its own log in
 `build/ci/`, which is printed when the part fails. `ci-function` checks
 that the generated cases match the model, runs the model's own test, runs
-the reset tests on the RTL from random start states (`make
-reset-random-sim`) and runs `signoff` on the bench with coverage and
+every bench run but the random one on the RTL from random start states
+with the assertions on (`make reset-random-sim`) and runs `signoff` on the bench with coverage and
 mutants. `ci-flow` runs the flow through global placement, the self-test
 of the flow's clock-gate timing views (`make flow-selftest`), the early
 sign-off on the globally placed database and the check of that database
@@ -190,17 +192,16 @@ flow part 452 s in all and the function part 372 s beside it), against
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
 `place_global`, `place` (repair and legal placement, without the cells'
 mirroring, whose result depends on the process's memory layout), `cts` (the tree, with every register one clock gate below a
-leaf, and repair at SS and FF in `func`), `hold_shift` (hold repair with the `shift` constraints),
+leaf and each gate's registers within 20 um, the trunk on its wide rule,
+and repair at SS and FF in `func`), `hold_shift` (hold repair with the `shift` constraints),
 `route_global`, `route` and `final` (fill, `final.odb`, `final.def`,
 `final.v`, `final.gds` and the placement picture, which `make picture`
 redraws from them). `eco` (extraction of the routed
 wires and threshold-voltage swaps on the paths under the setup margin) and
 `eco_shift` (swaps taken back on `shift` hold paths) come between `route`
-and `final` and route nothing again; `eco_route` (read gates moved to an
-earlier clock net nearby where their macros' paths miss setup, inside the
-skew limit, clock drivers resized or split where the
-register clock slew is high, hold buffers at input ports and hold buffers
-taken out of port paths that miss setup) and `eco_hold` (threshold-voltage
+and `final` and route nothing again; `eco_route` (clock drivers resized
+where the register clock slew is high, and hold buffers at input ports)
+and `eco_hold` (threshold-voltage
 swaps on paths that those edits left under the setup margin, then hold
 buffers at register endpoints that they left under 8 ps) place only their
 new, moved or resized cells and route only the nets that they touch.
@@ -212,14 +213,13 @@ corners loaded the control clock takes the slow latency up to the divider
 at FF too; it then takes the flow's hold cells out of port paths that miss
 setup while every judged mode and corner keeps 10 ps of hold, gives the
 cells of register paths under the setup margin their SLVT twins or larger
-sizes, clocks a capture register's gate later through a buffer where every
+sizes, in the second round gives a capture register's gate its LVT twin
+(about 7 ps later at SS, 3 ps at FF, with no wire changed) where every
 register behind it keeps its margins and the latest register clock moves
-by 10 ps at most, in the second round gives a gate that the buffer would
-break its LVT twin (about 7 ps later at SS, 3 ps at FF, with no wire
-changed) under the same bounds, puts hold buffers at endpoints under the hold margins in any mode
-and corner, gives the far loads of a net over 92% of its slew limit a
-buffer of their own and an output over it a larger driver, and moves the
-trunk nets to a rule of three widths and spacings (`flow/eco_close.tcl`).
+by 10 ps at most, puts hold buffers at endpoints under the hold margins in
+any mode and corner, and gives the far loads of a net over 92% of its slew
+limit a buffer of their own and an output over it a larger driver
+(`flow/eco_close.tcl`).
 `make -j6 eco-report` times the last of them one mode and one corner a
 session. Every stage from the tree on, and the
 clock and stage reports, time the registers behind clock gates through
@@ -229,7 +229,9 @@ through a gate whose enable is held at 1; `make flow-selftest` shows it
 refusing a bad view, and `make reports-selftest` shows the clock report
 failing with the kit's views.
 Each saves its database in `build/rxf_unit/` and reruns only when the
-content of an input changes. `make report` writes the placement reports.
+content of an input changes. `make report` writes the placement reports
+and `make report-cts` the tree stage's timing per pipeline stage with the
+tree's own clocks.
 
 The project's own checks are `make reports` (utilization and SLVT share,
 insertion and skew per corner, stage balance with the clone list, macro
