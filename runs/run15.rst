@@ -99,10 +99,16 @@ placement met its -50 ps aim for the first time since run 6 (-5.3 ps,
 against run 14's -54.7 ps). The worst path moved to the stage-9
 multiplier, 36.7 and 37.6 ps short at the tree stage on both pipelines,
 where run 14's tree stage read -14.5 and -2.5 ps with the old RTL and the
-trial -14.9 and -2.3 ps. The tree settings therefore do not explain it;
-the placement of the new RTL does. The picture shows pipeline 0's table
-stages (s5 to s7) spread into the force stages' area in the northeast, and
-pipeline 1's around its force banks, where run 14 kept them apart.
+trial -14.9 and -2.3 ps. The tree settings therefore do not explain it,
+and the placement of the new RTL does. The read address now comes from
+``s7_replica`` and ``s7_slot``, which were placed beside the force banks
+(x 127 to 133 um, where run 14 had them at 80 to 86 um), and the picture
+shows pipeline 0's table stages (s5 to s7) spread into the force stages'
+area in the northeast. The stage-9 registers spread east with them
+(``s9_force_high`` up to x 174.7 um against 166.8 um), and the routed
+stage-9 paths came out about 7 to 14 ps longer (931.6 and 935.8 ps in
+pipelines 0 and 1 against 925.2 and 921.9 ps in run 14's stage-balance
+report).
 
 Routed and signed off
 ---------------------
@@ -220,3 +226,35 @@ stages 5 to 9, not the clock.
 Repeatability
 -------------
 
+.. list-table::
+   :header-rows: 1
+
+   * - output (MD5, first 12 digits)
+     - run 15 and its twin
+   * - ``1_synth.v``, ``6_place.odb``, ``7_cts.odb``, ``9_route.odb``
+     - equal byte for byte (ea95defee9ae, ef96fcc15e85, 327ebd22181f,
+       6721af609ebe)
+   * - ``9_eco.odb``, ``9_eco_route.odb``, ``9_eco_hold.odb``
+     - equal byte for byte
+   * - extracted SPEF of every routed ECO stage and both closing rounds,
+       without the date line
+     - equal (the second closing round's b4b8626d9e11)
+   * - ``final.v``
+     - equal (2deced0b143e)
+   * - ``8_route_global.odb``, ``9_eco_close.odb``, ``9_eco_close2.odb``,
+       ``final.odb``, ``final.gds``
+     - not equal byte for byte, while the next stage's database, the
+       extracted wires and the netlist are equal, as for the routed ECO
+       stages of runs 12 to 14
+
+The mirroring, tried again
+--------------------------
+
+The placement stage ran as it did before the flow dropped the mirroring
+(``optimize_mirroring`` after the legal placement) on run 15's
+``5_place_global.odb``, in two fresh sessions at the flow's 12 threads,
+started side by side from the release clone and from the working
+checkout with build folders of different name lengths. Both mirrored
+21,582 cells (HPWL 314,984.3 to 310,836.1 um) and wrote equal databases.
+Run 14's pair on its own input had mirrored 20,260 and 20,261 cells, so
+the flow still does not mirror.

@@ -141,8 +141,11 @@ globally placed database as the placement stage ran it before, repair and
 legal placement followed by `optimize_mirroring` in one session: two
 fresh sessions started side by side from two folders, with equal logs up to
 the mirroring, mirrored 20,260 and 20,261 cells and wrote different
-databases (run 14's record). The tool's result still follows the process,
-so the flow still leaves the cells unmirrored.
+databases (run 14's record). Tried again on run 15's globally placed
+database in the same way, from the release clone and from the working
+checkout: both sessions mirrored 21,582 cells and wrote equal databases
+(run 15's record). One agreeing pair does not undo run 14's disagreeing
+one on its input, so the flow still leaves the cells unmirrored.
 
 ## Documents
 
