@@ -265,29 +265,38 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 14 ran this flow (14cc683) in a clean clone from an emptied build
-folder, every stage from synthesis on, then `make -j6 eco-report`, `make
-signoff` with `--record`, `make -j3 views` and `make integration-figures`. Its twin ran the same
-commit in a copy of run 13's build folder, where make found every stage
-up to the detailed route up to date by content and ran the routed ECO, its
-closing rounds and the final stage again; there `make -j6 eco-report`,
-`make -j3 views-update` and `make signoff` ran, and its views are the
-committed ones (`runs/run14.rst`). The rule that run 14 adds was first
-tried on run 13's database with sign-off's parasitics, one mode and corner
-a session, and its second closing round was run alone on a copy of run
-13's build folder (`runs/run14.rst`). Runs 11 to 13 are in their records.
+Run 15 ran this commit's flow (5c24ec4, with the RTL of cea9699) in a
+clean clone from an emptied build folder, every stage from synthesis on.
+Its twin ran the same flow in the working checkout's build folder, first
+through the tree stage, where `make report-cts` and `make report-clock`
+judged the change, then to the final stage beside the clone. The two
+gave equal databases up to the routed ECO, equal extracted wires and an
+equal final netlist. The twin then ran `make signoff` (SIGNOFF FAIL on
+slack, with `rebuilt` and `record` against release 1.3's views and figures)
+and the own checks, and its views were committed; in the clone, `signoff
+run --only rebuilt` held its own rebuilt views equal to them. A trial ran
+the new tree stage alone on run 14's placed database. Run 15's placed
+database was placed again with the mirroring in two fresh sessions
+(`runs/run15.rst`). The mutant run, the bench with the new run
+`+test=forwarding` and `make reset-random-sim` ran on the RTL of cea9699,
+and CI's `make ci` passed on a clean clone of f065372.
 
-On the release's commit with its record written (cb598cc), `signoff run
-signoff/rxf_unit.toml --release` in the release clone also ended in
-SIGNOFF PASS: 30 passed, the record among them (`runs/run14.rst`).
+Release 1.3's run 14 ran in a clean clone from an emptied build folder,
+with `make signoff --record`, `make -j3 views` and `make
+integration-figures`; its twin ran in a copy of run 13's build folder, and
+`signoff run --release` passed on cb598cc (`runs/run14.rst`). Runs 11 to
+13 are in their records.
 
-Not run: flat timing with the top level. `duplicates` still pairs the group
-centres of the split gates and the always-enabled gates in
-`flow/cts.tcl` (8 lines), the hold-buffer insertion of the ECO stages
-(`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin loop of
-`flow/eco_route.tcl` and `flow/eco_close.tcl`, two path walks inside
-`flow/eco_close.tcl`, and the stages' opening lines. The tree stage still
-creates the trunk's double-width rule that the closing ECO replaces. The
-DRC deck ran on 61 windows of the die, as `signoff` chooses them. The
-macro figures rest on the kit's typical-only macro models. `make ci` runs
-in CI on each landed commit.
+Not run on run 15: `make -j6 eco-report`, `make -j3 views` and `make
+integration-figures`, since it is not released, so the integration notes'
+figures stay release 1.3's. Not run at all: flat timing with the top
+level. `duplicates` still pairs the group centres of the split gates and
+the always-enabled gates in `flow/cts.tcl`, the hold-buffer insertion of
+the ECO stages (`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the
+buffer-pin loop of `flow/eco_route.tcl` and `flow/eco_close.tcl`, two path
+walks inside `flow/eco_close.tcl`, the area sums of `flow/floorplan.tcl`
+and `flow/report.tcl`, and the stages' opening and closing lines; this
+change adds the case builders' common opening in `model/gen_cases.py` and
+declaration lists of the RTL. The DRC deck ran on 61 windows of the die,
+as `signoff` chooses them. The macro figures rest on the kit's
+typical-only macro models. `make ci` runs in CI on each landed commit.
