@@ -67,19 +67,23 @@ def clock_sources(cells):
     for position, (kind, _, pins, _, _) in enumerate(cells):
         if not FLOP.match(kind):
             continue
-        frontier = [pins.get("QN") or pins.get("Q")]
+        # Each net is walked once, since reconvergent AO22 logic would otherwise
+        # multiply the frontier at every level
+        frontier = {pins.get("QN") or pins.get("Q")}
+        seen = set(frontier)
         for _ in range(32):
-            following = []
+            following = set()
             for net in frontier:
                 for sink, pin in sinks.get(net, []):
                     sink_kind, _, sink_pins, _, _ = cells[sink]
                     if pin in CLOCK_PINS and sink != position:
                         sources.add(position)
                     elif re.match(r"^(INV|BUF|HB)", sink_kind) and pin == "A":
-                        following.append(sink_pins.get("Y"))
+                        following.add(sink_pins.get("Y"))
                     elif sink_kind.startswith("AO22"):
-                        following.append(sink_pins.get("Y"))
-            frontier = [net for net in following if net]
+                        following.add(sink_pins.get("Y"))
+            frontier = {net for net in following if net and net not in seen}
+            seen |= frontier
             if position in sources or not frontier:
                 break
     return sources
