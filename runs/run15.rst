@@ -182,6 +182,18 @@ Every other check of ``signoff`` passed, with coverage at 99.9% of lines
 and 97.2% of branches and mutants at 29 of 30 (all) and 19 of 20
 (control), as in run 14.
 
+In that run the scan shift simulation did not finish: the script that
+prepares the netlist (``scripts/gatesim_netlist.py``) walked from every
+flop through buffers and AO22 cells to find the ones that drive a clock,
+without remembering the nets that it had walked, and on run 15's netlist
+the reconvergent AO22 logic multiplied its frontier at every level. It
+ran 35 min and was stopped, so the check failed. The walk now takes each
+net once (2 s on run 15's netlist, and the same output as before on run
+14's), and ``make own-checks`` then passed every own check on the same
+database: utilization and SLVT share, skew and insertion, stage balance,
+macro power, scan shift (8 chains of 1,273 and 1,274 flops, 3 lockup
+latches), the four-state reset, the random-start runs and the self-tests.
+
 What limits setup
 -----------------
 
