@@ -1,8 +1,10 @@
-Run 15: release 1.4, the force-bank read registered
-===================================================
+Run 15: the force-bank read registered
+======================================
 
-Run 15 is the first flow run of the RTL change cea9699 and release 1.4's
-run. ``make -j6 final`` ran on 5c24ec4 in a clean clone from an emptied
+Run 15 is the first flow run of the RTL change cea9699, made as the
+candidate for release 1.4. It meets the skew requirement and misses setup
+at SS, so it is not released. ``make -j6 final`` ran on 5c24ec4 in a clean
+clone from an emptied
 build folder, every stage from synthesis on at the flow's 12 threads. Its
 twin is the build folder of the working checkout, which took the same
 RTL through the tree stage for the judgement below and then ran the
