@@ -41,7 +41,7 @@ register (-10.1 ps). The miss stands in `signoff/pending` with its causes
 | skew over every sink, SS / TT / FF | 44.7 / 36.2 / 35.0 ps | 89.6 / 70.8 / 62.3 ps | 125.2 / 98.2 / 85.4 ps |
 | insertion at SS, `clk` / `ctl_clk` | 304.9 / 321.5 ps | 316.6 / 317.3 ps | 334.7 / 355.8 ps |
 | control subtree (150 ps) | 132.8 ps | 128.7 ps | 163.0 ps |
-| repeatable rebuild | see `runs/run15.rst` | yes: views equal to the twin's (`rebuilt` passed) | no (views differed by 1 to 4 ps) |
+| repeatable rebuild | yes: the clean clone's rebuilt views equal the twin's committed ones (`rebuilt` passed) | yes: views equal to the twin's (`rebuilt` passed) | no (views differed by 1 to 4 ps) |
 | sign-off verdict | SIGNOFF FAIL (slack; record holds release 1.3's figures) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | power on the workload (TT), cell area | 31.44 mW, 12,182 um2 | 31.18 mW, 12,090 um2 | 31.63 mW, 12,023 um2 |
 
