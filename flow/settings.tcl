@@ -70,6 +70,8 @@ set place_repair_passes 200
 set slew_margin 20
 set cap_margin 10
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DFFASRHQN*}
+# Reset ports whose first register stands beside the port's input buffer
+set pin_register_ports {rst_n ctl_rst_n}
 
 # Scan
 set scan_chains 8

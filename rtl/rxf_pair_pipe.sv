@@ -61,10 +61,12 @@ module rxf_pair_pipe #(
   // cycle, so the new word is in the bank 12 cycles after the cycle that issued the position read.
   localparam int LATENCY_RW = 12;
 
-  // Operand splits that balance stages 3 and 4, 6 and 7, and 8 and 9
+  // Operand splits that balance stages 3 and 4, 6 and 7, and 8 and 9. The force's split of
+  // ds gives stage 8 nine unsigned and stage 9 nine signed partial products, so each of the
+  // two multipliers needs four carry-save levels ahead of its carry chain.
   localparam int SQUARE_LOW_BITS = 9;
   localparam int T_LOW_BITS = 12;
-  localparam int FORCE_LOW_BITS = 6;
+  localparam int FORCE_LOW_BITS = 9;
 
   localparam logic signed [39:0] FORCE_MAX = {1'b0, {39{1'b1}}};
   localparam logic signed [39:0] FORCE_MIN = {1'b1, {39{1'b0}}};
@@ -538,7 +540,7 @@ module rxf_pair_pipe #(
   // Stage 9: contribution and force-bank read word
 
   logic signed [36:0] s9_force_high [3];
-  logic signed [24:0] s9_force_low [3];
+  logic signed [FORCE_LOW_BITS+18:0] s9_force_low [3];
   logic [2:0]         s9_round;
   logic               s9_forward_accumulator;
   logic               s9_forward_write;
@@ -553,7 +555,7 @@ module rxf_pair_pipe #(
 
     always_ff @(posedge clk) begin
       s9_force_high[axis] <= s8_hit ? product_high <<< (FORCE_LOW_BITS - 6) : 37'sd0;
-      s9_force_low[axis] <= s8_hit ? 25'(s8_product_low[axis] >>> 6) : 25'sd0;
+      s9_force_low[axis] <= s8_hit ? (FORCE_LOW_BITS+19)'(s8_product_low[axis] >>> 6) : '0;
       s9_round[axis] <= s8_hit & s8_product_low[axis][5];
     end
   end
