@@ -91,5 +91,96 @@ foreach port [all_inputs -no_clocks] {
 
 utl::info FLW 68 "$resized clock drivers resized, $buffered hold buffers put in"
 
+# 3. Register gates onto leaf nets
+# The tree builder hangs a register gate that stands apart straight on a net above the
+# leaves. In run 16 that was the reset pin registers' gate at the south edge, 70 um of wire
+# from its driver, which clocked them 80 ps before the mean register clock at SS and 6 ps
+# after it at FF. ctl_rst_n then kept two hold buffers and missed setup at SS. Such a gate
+# moves to the nearest leaf net of its own tree, where its clock tracks the other gates'
+# at every corner. The moved pin lands nearer the mean, inside the skew window. This edit
+# comes last, since the extracted parasitics do not hold the new connection.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc drives_master {net pattern} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  if {[drives_master $output BUF*] || ![drives_master $output ICG*]} continue
+  lappend leaves [list $output [tree_root $output] {*}[center $inst]]
+}
+
+set regated 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set clock [[$gate findITerm CLK] getNet]
+  set output [[$gate findITerm GCLK] getNet]
+  if {$clock eq "NULL" || $output eq "NULL" || ![drives_master $clock BUF*]} continue
+  # Macro gates stand on a leaf's input net on purpose
+  set macro 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+  }
+  if {$macro} continue
+
+  set root [tree_root $clock]
+  lassign [center $gate] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root leaf_x leaf_y
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 124 "[$gate getName] stands above the leaves of [$root getName], which has no leaf net"
+    continue
+  }
+  touch $clock
+  touch $best
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $best
+  incr regated
+  utl::info FLW 125 [format "%s: from %s to the leaf net %s, %.1f um away" [$gate getName] \
+    [$clock getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+utl::info FLW 126 "$regated register gates moved onto leaf nets"
+
 # Legalise the new and resized cells and route the touched nets
 eco_place_and_route 9_eco_route
