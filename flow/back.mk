@@ -60,7 +60,7 @@ $(BUILD)/9_eco_shift.inputs: $(BUILD)/9_eco.odb flow/eco.tcl flow/eco_swap.tcl f
 $(BUILD)/9_eco_shift.odb: $(BUILD)/9_eco_shift.inputs
 	$(call run,9_eco_shift,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 
-# Routed ECO: clock drivers, port hold buffers and register gates above the leaves, with the touched nets
+# Routed ECO: clock drivers and port hold buffers, with the touched nets
 # routed again; its extraction runs in a session of its own
 $(BUILD)/9_eco_route.inputs: $(BUILD)/9_eco_shift.odb flow/eco_route.tcl flow/eco_edit.tcl flow/icg_arcs.tcl $(BACK_COMMON) FORCE
 	$(stamp)

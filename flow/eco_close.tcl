@@ -9,8 +9,8 @@
 # Setup slack in ps at SS that a port or register path should keep, as in the ECO stages
 set close_setup_margin 10
 # Hold in ps that a port path keeps when hold buffers come out: the top level's 5 ps and
-# 5 ps for the gap to sign-off's extraction
-set close_port_hold_margin 10
+# 3 ps for the gap to sign-off's extraction, as for the register hold buffers
+set close_port_hold_margin 8
 # Hold in ps under which an endpoint gets a buffer: port paths as above, register paths
 # the top level's 5 ps and 3 ps for the new wires
 set close_port_buffer_margin 10
@@ -237,10 +237,11 @@ proc unbuffer {name {route 1}} {
 }
 
 # 1. Hold buffers out of port paths that miss setup
-# A port under the setup margin at SS alone loses its hold cells from the port end while
-# its worst hold path in each mode and corner alone keeps close_port_hold_margin, each
-# cell taken with its delay on that path. A cell off that path counts with its largest
-# delay on the others.
+# A port under the setup margin at SS alone loses hold cells, tried from the port end,
+# while its worst hold path in each mode and corner alone keeps close_port_hold_margin,
+# each cell taken with its delay on that path. A cell that does not fit is passed over,
+# since a later one can be smaller. A cell off that path counts with its largest delay on
+# the others.
 set unbuffered 0
 foreach entry [entries func_SS setup_port] {
   set cells [lassign $entry kind port setup]
@@ -274,7 +275,7 @@ foreach entry [entries func_SS setup_port] {
         set fits 0
       }
     }
-    if {!$fits} break
+    if {!$fits} continue
     dict for {name room} $rooms {
       set delay [expr {[dict exists $delays $name $cell] ? [dict get $delays $name $cell] : [dict get $largest $cell]}]
       dict set rooms $name [expr {$room - $delay}]
