@@ -7,8 +7,8 @@ that shows it, its severity, the fix that the specification now carries and
 the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
 the cases R12 to R14, the review of the implementation runs added R15
-to R20, and the review of the registered force-bank read added R21 to
-R25.
+to R20, the review of the registered force-bank read added R21 to
+R25, and the review of run 15 added R26 and R27.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,24 @@ R25.
        0.96 mW a force bank.
      - ``make report-macro-power`` on run 15: 0.72 to 0.78 mW for each
        force bank on the workload (run 15's record)
+   * - R26
+     - The split of the force times ds gave stage 8 six bits and stage 9
+       twelve, so stage 9's multiplier held twelve partial-product rows
+       and five carry-save levels, about 940 ps of SLVT cells at SS, and
+       missed setup by 21.0 ps after routing (run 15).
+     - serious
+     - The split is 9 and 9 bits (``FORCE_LOW_BITS``), so both stages have
+       nine rows and four levels, with the contribution unchanged bit for
+       bit (specification, section "Pair pipeline").
+     - Run 16: ``make report-cts`` at the tree stage and the sign-off
+       slack check (run 16's record); every bench run, bit-exact
+   * - R27
+     - The plan gives the reset ports 170 ps and puts their registers at
+       their pins, but global placement put ``ctl_rst_n``'s register 38 um
+       away on a gate of its own, and the port path missed setup at SS by
+       10.1 ps behind three hold buffers (run 15).
+     - moderate
+     - The placement stage moves both reset registers beside their input
+       buffers (specification, section "Timing budgets").
+     - Run 16: the sign-off slack check of ``ctl_rst_n`` in every mode
+       and corner (run 16's record)

@@ -357,10 +357,10 @@ so that no path runs from a force bank's read data to its write data.
      - slopes times the high 4 bits of t, sums give fr and e
      - ``s7_*``
    * - 8
-     - fr times the low 6 bits of each displacement, force-bank read issue
+     - fr times the low 9 bits of each displacement, force-bank read issue
      - ``s8_*`` (bank read address pins)
    * - 9
-     - fr times the high 12 bits, force-bank word from the macros (SRAM
+     - fr times the high 9 bits, force-bank word from the macros (SRAM
        stage)
      - ``s9_*``, ``s9_read_word``
    * - 10
@@ -570,6 +570,13 @@ Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``), so the insertion delay of the tree does not eat the
 budgets.
 
+The placement stage moves the first register of ``rst_n`` and of
+``ctl_rst_n`` beside the port's input buffer before legal placement, from
+run 16 on. Global placement had put ``ctl_rst_n``'s register 38 um north
+of its pin near the control logic that it feeds, alone on a clock gate, and
+in run 15 its 170 ps path held three hold buffers and missed setup at SS by
+10.1 ps (run 15's record).
+
 Floorplan
 ---------
 
@@ -776,3 +783,13 @@ Changes after the freeze:
   ports and every result are unchanged, and the bench passes with no case
   changed. The bench, coverage and mutants checks pass on it, with the new
   run ``+test=forwarding``. Run 15 is its first flow run.
+- 3c4e05f, the split of the force's multiplication by ds between stages 8
+  and 9 (``FORCE_LOW_BITS``) moves from 6 and 12 bits to 9 and 9, so that
+  each stage's multiplier has nine partial-product rows and four carry-save
+  levels, where stage 9 had twelve rows and five levels. The low product
+  shifted down by 6 widens from 25 to 28 bits; the contribution is the same
+  bit for bit. Reason: in run 15's sign-off timing at SS, the stage-9
+  multiplier missed setup by 21.0 ps in pipeline 1 and 15.6 ps in pipeline
+  0, with stage 8 at 11 ps of slack. The bench passes with no case
+  changed, and the coverage and mutants checks pass on it. Run 16 is its
+  first flow run.

@@ -307,15 +307,18 @@ Mutants
 -------
 
 The mutant run (``signoff run signoff/rxf_unit.toml --only
-lock,design,bench,coverage,mutants``) catches 29 of the 30 mutants drawn over
-all modules and 19 of the 20 drawn in control logic in run 15's sign-off,
-on the RTL of cea9699 (runs 13 to 15 alike). Three more were proved equivalent by the tool. The
-two survivors cannot change any port, for the reasons in the table. They
-stay survivors because the tool gives up on a proof after about a minute,
-and mutant 100 holds only in states that the step sequence can reach.
-Mutant 102, which this table listed as a survivor in earlier runs, is
-caught in run 14 by ``+test=saturate``, so the reason given for it before
-(that no port sees it) did not hold; its row is taken out.
+lock,design,bench,coverage,mutants``) on the RTL of 3c4e05f catches 28 of
+the 30 mutants drawn over all modules and 19 of the 20 drawn in control
+logic. Three more were proved equivalent by the tool. On the RTL of
+cea9699 (runs 13 to 15) it caught 29 of 30, and the draw over all modules
+now takes mutant 30 in the energy reduction, which no bench run reaches.
+The three survivors cannot change any port within a bench run, for the
+reasons in the table. Mutants 1 and 100 stay survivors because the tool
+gives up on a proof after about a minute, and mutant 100 holds only in
+states that the step sequence can reach. Mutant 102, which this table
+listed as a survivor in earlier runs, is caught in run 14 by
+``+test=saturate``, so the reason given for it before (that no port sees
+it) did not hold; its row is taken out.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +333,15 @@ caught in run 14 by ``+test=saturate``, so the reason given for it before
      - Stage 7 keeps bits 32 to 8 of the sum. The constant 128 has no bit
        below bit 7, so bits 6 to 0 of the other operand make no carry, and
        bit 3 never reaches a kept bit.
+   * - 30
+     - bit 3 of ``carry_up`` (replica 3) stuck at 0 in the energy
+       reduction's ``at_max`` test
+     - ``at_max`` matters only when a 48-bit partial sum is about to pass
+       its largest value, which takes about 2\ :sup:`23` pairs of the
+       largest energy in one step (section "What the bench cannot reach").
+       The bench's runs together must stay under 40 seconds, so this is a
+       listed miss of the bench and not an equivalent mutant. The model's
+       own test covers the saturation rule.
    * - 100
      - ``step_state == STEP_RUN`` stuck at 1 in ``beat_ready``
      - Every use of ``beat_ready`` is gated by ``beat_valid``, which needs a
