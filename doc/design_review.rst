@@ -270,10 +270,10 @@ R25, and the review of run 15 added R26 and R27.
        never moves a clock pin outside the skew window.
      - Run 15: at the tree stage the read into ``s9_read_word`` keeps
        650 ps of setup at SS with the tree's own clocks (``make
-       report-cts``); after routing ``make report-clock`` on sign-off's
-       parasitics gives 44.7, 36.2 and 35.0 ps of skew over every sink at
-       SS, TT and FF. Setup at SS now misses on the stage-9 multiplier,
-       listed with its cause (run 15's record)
+       report-cts``). Release 1.4 (run 16): ``make report-clock`` on
+       sign-off's parasitics gives 59.7, 46.8 and 44.5 ps of skew over
+       every sink at SS, TT and FF, and the sign-off slack check passes
+       (run 16's record)
    * - R22
      - ``ctl_phase``'s 800 ps output budget cannot be met if it is counted
        from the ``clk`` pin, since the insertion delay alone takes more
@@ -318,8 +318,8 @@ R25, and the review of run 15 added R26 and R27.
      - The specification gives the data pins' share and the power
        workload's in-range share (0.1685), at which the formula gives
        0.96 mW a force bank.
-     - ``make report-macro-power`` on run 15: 0.72 to 0.78 mW for each
-       force bank on the workload (run 15's record)
+     - ``make report-macro-power`` on run 16: 0.72 to 0.78 mW for each
+       force bank on the workload (run 16's record)
    * - R26
      - The split of the force times ds gave stage 8 six bits and stage 9
        twelve, so stage 9's multiplier held twelve partial-product rows
@@ -329,8 +329,9 @@ R25, and the review of run 15 added R26 and R27.
      - The split is 9 and 9 bits (``FORCE_LOW_BITS``), so both stages have
        nine rows and four levels, with the contribution unchanged bit for
        bit (specification, section "Pair pipeline").
-     - Run 16: ``make report-cts`` at the tree stage and the sign-off
-       slack check (run 16's record); every bench run, bit-exact
+     - Run 16: both multiplier stages keep about 16 ps at the tree stage
+       (``make report-cts``), and the sign-off slack check passes at +10.1
+       ps (run 16's record); every bench run, bit-exact
    * - R27
      - The plan gives the reset ports 170 ps and puts their registers at
        their pins, but global placement put ``ctl_rst_n``'s register 38 um
@@ -339,5 +340,6 @@ R25, and the review of run 15 added R26 and R27.
      - moderate
      - The placement stage moves both reset registers beside their input
        buffers (specification, section "Timing budgets").
-     - Run 16: the sign-off slack check of ``ctl_rst_n`` in every mode
-       and corner (run 16's record)
+     - Run 16: the sign-off slack check, where ``ctl_rst_n`` is the worst
+       setup path at +10.1 ps, with 13.4 ps of hold in ``shift`` at FF in the flow's
+       extraction (run 16's record)

@@ -8,8 +8,8 @@ and what its ports need. The ports and their behaviour are in the interface
 document, and the budgets behind the timing in the specification.
 
 Every figure below comes from the views of one run, in the table at the
-end, which ``make integration-figures`` writes. They are those of run 14,
-release 1.3's run, whose views are committed.
+end, which ``make integration-figures`` writes. They are those of run 16,
+release 1.4's run, whose views are committed.
 
 Outline and pins
 ----------------
@@ -109,8 +109,8 @@ Scan
 ----
 
 Every flip-flop is in one of eight chains from ``scan_in[i]`` to
-``scan_out[i]``. In run 14, chain 4 has 1,242 flip-flops and the other
-seven have 1,243 each, with three lockup latches. In functional mode ``scan_en``,
+``scan_out[i]``. In run 16, five chains have 1,273 flip-flops and three
+have 1,274, with three lockup latches. In functional mode ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1 and the chains shift
@@ -202,7 +202,7 @@ the figures come last, because they read the sign-off and clock reports:
    git add views && git commit
    make signoff
    make -j3 views
-   make integration-figures VIEWS_RUN_NAME="run 14"
+   make integration-figures VIEWS_RUN_NAME="run 16"
    git add doc/integration_figures.rst
 
 ``make -j3 views`` builds every view in ``build/rxf_unit/views/``, checks

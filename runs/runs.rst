@@ -175,3 +175,16 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 12,182 (91,160 cells)
+   * - run 16 (``run16.rst``), release 1.4
+     - 08a9648 (RTL 3c4e05f, the stage-9 multiplier split 9 and 9 bits),
+       from an emptied build folder in a clean clone, the routed ECO and
+       later stages run again after 0ec9712 was taken out; its twin in
+       the working checkout's build folder
+     - routed, filled, GDS, whole sign-off run and own checks in the
+       clone; SIGNOFF PASS
+     - +10.1 (extracted, sign-off; ``ctl_rst_n``), +10.5 between registers
+     - 0 (extracted, sign-off)
+     - +5.9 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 11,880 (87,752 cells)

@@ -8,124 +8,126 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 14 placement by unit](runs/run14_layout.png)
+![Run 16 placement by unit](runs/run16_layout.png)
 
-The picture is run 14's final placement (`make picture`), with each standard
+The picture is run 16's final placement (`make picture`), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
 cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.3 (run 14) is the release; this commit is not
-released and not signed off.** Release 1.3 ends in SIGNOFF PASS with all
-29 checks that apply passed, but misses the clock skew requirement: 89.6 ps
-at SS against 80 ps, because the routed ECO moved the force banks' read
-clocks early for the reads into the accumulators. This commit removes that
-cause in the RTL: the force-bank read is issued a stage earlier and its
-word registered before the accumulate add (specification, section
-"Force-bank update"), and the flow no longer moves any clock pin outside
-the skew window. Its run 15 meets the skew requirement after routing on
-sign-off's parasitics (44.7 ps at SS, 36.2 ps at TT, 35.0 ps at FF) and
-holds every other figure of release 1.3 but one: setup at SS misses by
-21.0 ps on four endpoints, three of them the stage-9 multiplier
-(`s8_force` into `s9_force_high`) and one `ctl_rst_n` into its first
-register (-10.1 ps). The miss stands in `signoff/pending` with its causes
-(`runs/run15.rst`), and the next release waits for it.
+**Status: release 1.4 (run 16) is the release.** It ends in SIGNOFF PASS
+with all 28 checks that apply passed and every own check passed, with no
+pending item. Release 1.3 missed the clock skew requirement (89.6 ps at SS
+against 80 ps), because the routed ECO moved the force banks' read clocks
+early for the reads into the accumulators. Release 1.4 removes that cause
+in the RTL: the force-bank read is issued a stage earlier and its word
+registered before the accumulate add (specification, section "Force-bank
+update"), and the flow moves no clock pin outside the skew window. Its
+first run (run 15) then missed setup on the stage-9 multiplier, so the
+multiplication by the displacement is now split 9 and 9 bits between
+stages 8 and 9, and the reset ports' first registers stand at their pins.
+Run 16 meets skew (59.7 ps at SS, 46.8 ps at TT, 44.5 ps at FF over every
+sink with the macros), setup at SS with +10.1 ps and hold with +5.9 ps in
+every mode and corner, on sign-off's parasitics.
 
-| figure | run 15 (this commit) | release 1.3 (run 14) | release 1.2 (run 10) |
+| figure | release 1.4 (run 16) | run 15 (not released) | release 1.3 (run 14) |
 |---|---|---|---|
-| setup WNS at SS, sign-off | -21.0 ps (stage-9 multiplier, 4 endpoints), `ctl_rst_n` -10.1 ps | +2.7 ps (a force bank's read), control outputs +27.7 ps | +2.3 ps |
-| placed setup WNS at SS (aim -50 ps) | -5.3 ps, meets the aim | -54.7 ps, misses the aim | -54.7 ps, misses the aim |
-| hold WNS, sign-off | +9.1 ps | +7.9 ps | +8.1 ps at FF |
-| skew over every sink, SS / TT / FF | 44.7 / 36.2 / 35.0 ps | 89.6 / 70.8 / 62.3 ps | 125.2 / 98.2 / 85.4 ps |
-| insertion at SS, `clk` / `ctl_clk` | 304.9 / 321.5 ps | 316.6 / 317.3 ps | 334.7 / 355.8 ps |
-| control subtree (150 ps) | 132.8 ps | 128.7 ps | 163.0 ps |
-| repeatable rebuild | yes: the clean clone's rebuilt views equal the twin's committed ones (`rebuilt` passed) | yes: views equal to the twin's (`rebuilt` passed) | no (views differed by 1 to 4 ps) |
-| sign-off verdict | SIGNOFF FAIL (slack; record holds release 1.3's figures) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| power on the workload (TT), cell area | 31.44 mW, 12,182 um2 | 31.18 mW, 12,090 um2 | 31.63 mW, 12,023 um2 |
+| setup WNS at SS, sign-off | +10.1 ps (`ctl_rst_n`); between registers +10.5 ps | -21.0 ps (stage-9 multiplier, 4 endpoints), `ctl_rst_n` -10.1 ps | +2.7 ps (a force bank's read), `ctl_rst_n` +4.7 ps |
+| placed setup WNS at SS (aim -50 ps) | -1.1 ps, meets the aim | -5.3 ps, meets the aim | -54.7 ps, misses the aim |
+| hold WNS, sign-off | +5.9 ps (`shift` at FF), +8.3 ps in `func` | +9.1 ps | +7.9 ps |
+| skew over every sink, SS / TT / FF | 59.7 / 46.8 / 44.5 ps | 44.7 / 36.2 / 35.0 ps | 89.6 / 70.8 / 62.3 ps |
+| insertion at SS, `clk` / `ctl_clk` | 309.7 / 319.9 ps | 304.9 / 321.5 ps | 316.6 / 317.3 ps |
+| control subtree (150 ps) | 132.6 ps | 132.8 ps | 128.7 ps |
+| repeatable rebuild | yes: the clean clone's rebuilt views equal the twin's committed ones (`rebuilt` passed) | yes | yes |
+| sign-off verdict | SIGNOFF PASS, 28 checks | SIGNOFF FAIL (slack) | SIGNOFF PASS, 29 checks |
+| power on the workload (TT), cell area | 30.83 mW, 11,880 um2 | 31.44 mW, 12,182 um2 | 31.18 mW, 12,090 um2 |
 
 ## Targets and results
 
-The figures are release 1.3's (run 14, `runs/run14.rst`), from its
-`make signoff` and own checks on sign-off's parasitics, since this commit
-is not released. Where run 15 (this commit's flow, `runs/run15.rst`)
-differs, the row gives it too.
+The figures are release 1.4's (run 16, `runs/run16.rst`), from the release
+clone's `make signoff` with `--record` and its own checks, on sign-off's
+parasitics.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | run 15: -21.0 ps (missed, listed in `signoff/pending`). Release 1.3: +2.7 ps extracted (`pipe[0].u_pipe.u_frc_a` read into `s10_accumulator[1][12]`), sign-off slack check; `ctl_rst_n` into its reset synchroniser +4.7 ps; the flow's last estimate reads +2.7 ps between registers and -5.5 ps on `ctl_rst_n` (the flow's own extraction), against the +10 ps that it aims at; release 1.2: +2.3 ps | run 14 |
-| placed timing | WNS no worse than -50 ps at SS | run 15: -5.3 ps, which meets the aim. Release 1.3: -54.7 ps, which missed it (runs 8 to 14; -56.4 ps in run 7, -23.4 ps in run 6) | run 15; runs 6 to 10, run 14's placement equals run 12's |
-| hold | slack >= 0 in every mode and corner | +7.9 ps at FF (`ctl_rst_n` in `shift`), which keeps the 5 ps that the block leaves to the top level, +8.0 ps between registers at FF, +16.5 ps at TT, +25.3 ps at SS | run 14, sign-off slack check |
-| output budgets | every port within its budget | pass; the control outputs +27.7 ps at SS over one `clk` cycle | run 14, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 274.8 ps at SS) | run 14, sign-off electrical check |
-| clock slew | sign-off's clock limits | 44.5 ps at TT against 60 ps (`u_swap.beta_a[8]`), no pin over | run 14, sign-off clocks check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 14's sign-off |
-| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 89cea11 |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,461 at synthesis; 91,360 after the tree, repair, routing and the ECO | run 14 |
-| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 14, sign-off goals check |
-| utilization | 53% at the floorplan, 1.2:1 | 52.9% at the floorplan (the frozen netlist's 52.9%); 57.5% of the core less macros and halos after routing | run 14, `make report-utilization` |
-| SLVT share | at most 32% of cells | 11.70% (10,687 of 91,360 cells) | run 14, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 14, sign-off goals check |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 316.6 ps at SS (`u_energy.low[1][93]`); `ctl_clk` 317.3 ps | run 14, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | run 15: 44.7 ps at SS, 36.2 ps at TT, 35.0 ps at FF, macros included, met. Release 1.3: 89.6 ps at SS, 70.8 ps at TT, 62.3 ps at FF, from the read clock of `pipe[1].u_pipe.u_frc_a` at 227.0 ps, which the routed ECO moved early for setup | run 15 and run 14, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.0, 102.6, 128.7 ps | run 14, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 | run 14's global route and incremental routes |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 14, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 14, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass | run 14 |
-| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 9,996 of 10,004 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 14, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.81%, VSS 0.87% | run 14, sign-off ir check |
-| power | (figure) | 31.18 mW on the workload (TT) | run 14, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.98 mW per macro, 7.74 mW in all | run 14, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 79.1% to 93.4% | run 14, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,242 and 1,243 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 14, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 14, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | run 15: 176 of 176 runs pass (11 bench runs with the assertions on, 16 seeds each, both resets 4 cycles from time 0). Release 1.3: 48 of 48 (3 tests) | RTL of cea9699 in run 15's sign-off; RTL of 89cea11 in run 14's |
-| coverage | 90% lines and branches | 99.9% lines, 97.1% branches | run 14, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | run 14, sign-off mutants check |
-| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 14, sign-off rebuilt check |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 (the flow aims at +10 ps) | +10.1 ps extracted, `ctl_rst_n` into its first register; between registers +10.5 ps (`u_swap.exp_index[2]` to `working_labels[0]`), the force banks' write data +11.1 ps; the control outputs +13.6 ps | run 16, sign-off slack check |
+| placed timing | WNS no worse than -50 ps at SS | -1.1 ps (4 endpoints, -2.0 ps in all), which meets the aim (run 15: -5.3 ps; release 1.3: -54.7 ps, missed) | run 16, `make report` |
+| hold | slack >= 0 in every mode and corner, 5 ps kept for the top level | +5.9 ps in `shift` at FF (`frc_ready`), +8.3 ps in `func` at FF, +14.6 ps at TT, +21.9 ps at SS | run 16, sign-off slack check |
+| output budgets | every port within its budget | pass; the control outputs +13.6 ps at SS over one `clk` cycle | run 16, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 260.3 ps at FF) | run 16, sign-off electrical check |
+| clock slew | sign-off's clock limits | 43.3 ps at TT against 60 ps (`u_axi_regs.log_entry[13][6]`), no pin over | run 16, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 16's sign-off |
+| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 3c4e05f |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,634 at synthesis; 87,752 after the tree, repair, routing and the ECO | run 16 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 16, sign-off goals check |
+| utilization | 53% at the floorplan, 1.2:1 | 53.1% at the floorplan (the frozen netlist's 52.9%); 56.5% of the core less macros and halos after routing | run 16, `make report-utilization` |
+| SLVT share | at most 32% of cells | 12.00% (10,527 of 87,752 cells) | run 16, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 16, sign-off goals check |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 309.7 ps at SS (`pipe[1].u_pipe.s9_read_word[0][57]`); `ctl_clk` 319.9 ps | run 16, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 59.7 ps at SS, 46.8 ps at TT, 44.5 ps at FF, macros included, from `ctl_rst_n`'s register (249.9 ps at SS) to the latest sink | run 16, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.3, 101.0, 132.6 ps | run 16, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 | run 16's global route and incremental routes |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 16, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 16, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 16 |
+| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 10,253 of 10,266 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 16, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.91%, VSS 0.99% | run 16, sign-off ir check |
+| power | (figure) | 30.83 mW on the workload (TT) | run 16, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 16, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 77.0% to 93.6% | run 16, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,273 and 1,274 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 16, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 16, `make reset-x-sim` |
+| resets from random starts | reset tests pass at the minimum reset length | 176 of 176 runs pass (11 bench runs with the assertions on, 16 seeds each, both resets 4 cycles from time 0) | run 16, `make reset-random-sim` |
+| coverage | 90% lines and branches | 99.9% lines, 97.2% branches | run 16, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 95% of control (19 of 20); release 1.3 had 96.7% of all, and the new draw's mutant 30 lies in the energy saturation, which no bench run reaches (verification plan, section "Mutants") | run 16, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 16, sign-off rebuilt check |
 
-Open items, each with its figure and cause, are listed in `signoff/pending`:
-run 15's setup at SS, and the sign-off record, which still holds release
-1.3's figures.
-The block is flat, so flat timing across a hierarchy does not apply.
+Nothing is listed in `signoff/pending`. The block is flat, so flat timing
+across a hierarchy does not apply.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 of `rxf_unit` is built from commit 14cc683 (run 14); the
-commits after it up to cb598cc change no flow file and add run 14's views,
-records and documents. Later commits change the RTL and the flow (run 15)
-and are not released, so the release is rebuilt from its own commit. Releases 1.2 (56de428, run 10), 1.1 (b777927, run 9) and 1.0
-(38c42f9, run 8) are superseded; a clean rebuild of release 1.2 did not
-repeat it (`runs/run11.rst`). The whole flow ran in a clean clone from an
-emptied build folder, and the release was made as:
+Release 1.4 of `rxf_unit` is built from commit 08a9648 (run 16, RTL
+3c4e05f); the commits after it change no flow or RTL file and add run 16's
+views, record and documents. Releases 1.3 (14cc683, run 14), 1.2 (56de428,
+run 10), 1.1 (b777927, run 9) and 1.0 (38c42f9, run 8) are superseded.
+The whole flow ran in a clean clone from an emptied build folder, and the
+release was made as:
 
     make -j6 final                   # every stage, the routed ECO and its closing rounds included
-    make -j3 views-update            # LEF and Liberty views, committed (here from run 14's twin)
+    make -j3 views-update            # LEF and Liberty views, committed (here from run 16's twin)
     make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 8 --record'
     make -j3 views
-    make integration-figures VIEWS_RUN_NAME="run 14"
+    make integration-figures VIEWS_RUN_NAME="run 16"
 
-The committed views come from run 14's twin, a second build of the same
-flow in run 13's build folder; the release's own `make signoff` held its
-rebuilt views equal to them (`rebuilt`, 4 of 4).
+The clone's `make -j6 final` ran every stage from synthesis on 3c4e05f. A
+rule tried in the routed ECO (0ec9712) was taken out again (08a9648), and
+the clone and its twin were stopped and ran again from the routed ECO on;
+make compares the content of each stage's inputs, and the stages before the
+routed ECO have the same inputs on 08a9648, so their databases stand as
+built (run 16's record). The committed views come from run 16's twin, a
+second build of the same commits in the working checkout's build folder;
+the release's own `make signoff` held its rebuilt views equal to them
+(`rebuilt`, 4 of 4). The twin's databases equal the clone's byte for byte
+up to the routed ECO's input, but for the global route's database, whose
+next stage is equal again as in runs 12 to 15. From the routed ECO on the
+databases differ byte for byte while every extracted SPEF (without its
+date line) and the final netlist are equal.
 
-What passed: all 29 checks of `signoff` that apply (SIGNOFF PASS), among
+What passed: all 28 checks of `signoff` that apply (SIGNOFF PASS), among
 them setup and hold in both modes at every corner, the clock checks,
 routing, DRC, LVS, the proof against the RTL, equivalence, gate
-simulation, IR drop, power, the electrical checks, the goals, the record
-and the rebuilt views; the own checks of utilization and SLVT share, stage
-balance, macro power, scan shift, four-state reset and random-start
-resets, and their self-tests. What is open: the clock tree's skew at SS
-(89.6 ps against 80 ps), own check, listed in `signoff/pending` after
-three attempts at its causes: the four force banks' read paths need their
-read clocks earlier than the tree gives them, and the routed ECO takes the
-net above each read gate for setup. The flow's last setup estimate also
-stays under the +10 ps that it aims at (+2.7 ps between registers, -5.5 ps
-on `ctl_rst_n`, which sign-off passes at +4.7 ps). To rebuild: empty
-`build/`, check out the release and run the commands above; `make views`
-writes every hand-off view into `build/rxf_unit/views/`.
+simulation, IR drop, power, the electrical checks, the goals and the
+rebuilt views; the record was written (`runs/signoff.csv`). `lock` had
+nothing to compare in the release clone, which has no locked limits beside
+it; `signoff lock` passes in the working checkout. The own checks of
+utilization and SLVT share, insertion and skew, stage balance, macro power,
+scan shift, four-state reset and random-start resets, and their
+self-tests, passed. Nothing is open. To rebuild: empty `build/`, check out
+the release and run the commands above; `make views` writes every hand-off
+view into `build/rxf_unit/views/`.
 
 tool: OpenROAD's `optimize_mirroring` gives a result that follows the
 process's memory layout, not only the database: on one database it
@@ -193,7 +195,8 @@ flow part 452 s in all and the function part 372 s beside it), against
 0f7d7b0 took 17 min 13 s while two flow runs shared the machine.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`,
-`place_global`, `place` (repair and legal placement, without the cells'
+`place_global`, `place` (input buffers, the reset ports' first registers
+beside theirs, repair and legal placement, without the cells'
 mirroring, whose result depends on the process's memory layout), `cts` (the tree, with every register one clock gate below a
 leaf and each gate's registers within 20 um, the trunk on its wide rule,
 and repair at SS and FF in `func`), `hold_shift` (hold repair with the `shift` constraints),
@@ -214,7 +217,8 @@ its input with one mode and one corner loaded a session, as `signoff`
 does (six judges, which `make -j6` runs side by side), since with both
 corners loaded the control clock takes the slow latency up to the divider
 at FF too; it then takes the flow's hold cells out of port paths that miss
-setup while every judged mode and corner keeps 10 ps of hold, gives the
+setup while every judged mode and corner keeps 8 ps of hold (a cell
+that does not fit is passed over and the next one tried), gives the
 cells of register paths under the setup margin their SLVT twins or larger
 sizes, in the second round gives a capture register's gate its LVT twin
 (about 7 ps later at SS, 3 ps at FF, with no wire changed) where every
@@ -265,38 +269,31 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 15 ran this commit's flow (5c24ec4, with the RTL of cea9699) in a
-clean clone from an emptied build folder, every stage from synthesis on.
-Its twin ran the same flow in the working checkout's build folder, first
-through the tree stage, where `make report-cts` and `make report-clock`
-judged the change, then to the final stage beside the clone. The two
-gave equal databases up to the routed ECO, equal extracted wires and an
-equal final netlist. The twin then ran `make signoff` (SIGNOFF FAIL on
-slack, with `rebuilt` and `record` against release 1.3's views and figures)
-and the own checks, and its views were committed; in the clone, `signoff
-run --only rebuilt` held its own rebuilt views equal to them. A trial ran
-the new tree stage alone on run 14's placed database. Run 15's placed
-database was placed again with the mirroring in two fresh sessions
-(`runs/run15.rst`). The mutant run, the bench with the new run
-`+test=forwarding` and `make reset-random-sim` ran on the RTL of cea9699,
-and CI's `make ci` passed on a clean clone of f065372.
+Run 16 ran the release in a clean clone from an emptied build folder, with
+`make signoff --record`, `make -j3 views` and `make integration-figures`,
+and its twin ran the same commits in the working checkout's build folder,
+where the placement and the tree stage were judged (`make report` and the
+tree stage's own `make report-cts`, and `make report-clock` on
+`7_cts.odb`), the reset port path was timed one mode and one corner a
+session on the routed ECO's extractions, and the views for the commit were
+built. A trial ran the routed ECO with the gate move of 0ec9712 on the
+twin's database; the move went into both builds and was taken out again
+(`runs/run16.rst`). The mutant and coverage runs on the RTL of 3c4e05f
+ran ahead of the flow, and CI's `make ci` passed on a clean clone of the
+release's documentation commit.
 
-Release 1.3's run 14 ran in a clean clone from an emptied build folder,
-with `make signoff --record`, `make -j3 views` and `make
-integration-figures`; its twin ran in a copy of run 13's build folder, and
-`signoff run --release` passed on cb598cc (`runs/run14.rst`). Runs 11 to
-13 are in their records.
+Release 1.3's run 14 and runs 11 to 15 are in their records.
 
-Not run on run 15: `make -j6 eco-report`, `make -j3 views` and `make
-integration-figures`, since it is not released, so the integration notes'
-figures stay release 1.3's. Not run at all: flat timing with the top
-level. `duplicates` still pairs the group centres of the split gates and
-the always-enabled gates in `flow/cts.tcl`, the hold-buffer insertion of
-the ECO stages (`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the
-buffer-pin loop of `flow/eco_route.tcl` and `flow/eco_close.tcl`, two path
-walks inside `flow/eco_close.tcl`, the area sums of `flow/floorplan.tcl`
-and `flow/report.tcl`, and the stages' opening and closing lines; this
-change adds the case builders' common opening in `model/gen_cases.py` and
-declaration lists of the RTL. The DRC deck ran on 61 windows of the die,
-as `signoff` chooses them. The macro figures rest on the kit's
-typical-only macro models. `make ci` runs in CI on each landed commit.
+Not run: `make -j6 eco-report` on run 16, and `signoff run --release`
+(which release 1.3 passed on cb598cc). Not run at all: flat timing with
+the top level. `duplicates` still pairs the group centres of the split
+gates and the always-enabled gates in `flow/cts.tcl`, the hold-buffer
+insertion of the ECO stages (`flow/eco_hold.tcl` and
+`flow/eco_close.tcl`), the buffer-pin loop of `flow/eco_route.tcl` and
+`flow/eco_close.tcl`, two path walks inside `flow/eco_close.tcl`, the area
+sums of `flow/floorplan.tcl` and `flow/report.tcl`, the stages' opening and
+closing lines, the case builders' common opening in `model/gen_cases.py`
+and declaration lists of the RTL; the changes since run 15 add none
+(`duplicates --change` from 7d522a4). The DRC deck ran on 61 windows of the die, as `signoff` chooses
+them. The macro figures rest on the kit's typical-only macro models. `make
+ci` runs in CI on each landed commit.
