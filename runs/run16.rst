@@ -251,5 +251,8 @@ Repeatability
    * - LEF and Liberty views rebuilt in the clone
      - equal to the twin's committed ones (``rebuilt``, 4 of 4)
 
-Not run on run 16: ``make -j6 eco-report``. The DRC deck ran on 61 of the
+``signoff run signoff/rxf_unit.toml -j 8 --release`` then ran in the
+clone on 8c65c65, the commit with this record: SIGNOFF PASS, 29 passed,
+with ``record`` comparing the figures just written. Not run on run 16:
+``make -j6 eco-report``. The DRC deck ran on 61 of the
 die's 304 windows, as ``signoff`` chose them.

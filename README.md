@@ -41,7 +41,7 @@ every mode and corner, on sign-off's parasitics.
 | insertion at SS, `clk` / `ctl_clk` | 309.7 / 319.9 ps | 304.9 / 321.5 ps | 316.6 / 317.3 ps |
 | control subtree (150 ps) | 132.6 ps | 132.8 ps | 128.7 ps |
 | repeatable rebuild | yes: the clean clone's rebuilt views equal the twin's committed ones (`rebuilt` passed) | yes | yes |
-| sign-off verdict | SIGNOFF PASS, 28 checks | SIGNOFF FAIL (slack) | SIGNOFF PASS, 29 checks |
+| sign-off verdict | SIGNOFF PASS, 28 checks (`lock` had no locked limits to compare in the release clone) | SIGNOFF FAIL (slack) | SIGNOFF PASS, 29 checks |
 | power on the workload (TT), cell area | 30.83 mW, 11,880 um2 | 31.44 mW, 12,182 um2 | 31.18 mW, 12,090 um2 |
 
 ## Targets and results
@@ -125,7 +125,8 @@ nothing to compare in the release clone, which has no locked limits beside
 it; `signoff lock` passes in the working checkout. The own checks of
 utilization and SLVT share, insertion and skew, stage balance, macro power,
 scan shift, four-state reset and random-start resets, and their
-self-tests, passed. Nothing is open. To rebuild: empty `build/`, check out
+self-tests, passed, and `signoff run --release` passed on 8c65c65 with
+the record compared (29 checks). Nothing is open. To rebuild: empty `build/`, check out
 the release and run the commands above; `make views` writes every hand-off
 view into `build/rxf_unit/views/`.
 
@@ -279,13 +280,14 @@ session on the routed ECO's extractions, and the views for the commit were
 built. A trial ran the routed ECO with the gate move of 0ec9712 on the
 twin's database; the move went into both builds and was taken out again
 (`runs/run16.rst`). The mutant and coverage runs on the RTL of 3c4e05f
-ran ahead of the flow, and CI's `make ci` passed on a clean clone of the
-release's documentation commit.
+ran ahead of the flow, and CI's `make ci` passed on a clean clone of
+8c65c65 in 9 min 21 s, while a sign-off run shared the machine.
 
 Release 1.3's run 14 and runs 11 to 15 are in their records.
 
-Not run: `make -j6 eco-report` on run 16, and `signoff run --release`
-(which release 1.3 passed on cb598cc). Not run at all: flat timing with
+`signoff run --release` passed on 8c65c65 in the release clone (SIGNOFF
+PASS, 29 checks with the record now compared; `lock` not applicable
+there). Not run: `make -j6 eco-report` on run 16. Not run at all: flat timing with
 the top level. `duplicates` still pairs the group centres of the split
 gates and the always-enabled gates in `flow/cts.tcl`, the hold-buffer
 insertion of the ECO stages (`flow/eco_hold.tcl` and
