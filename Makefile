@@ -139,19 +139,21 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # Model and cases, the bench with coverage and mutants, the flow through global
-# placement, the early sign-off on the placed database and the floorplan targets.
-# The bench part and the flow part run side by side, each with its own log.
+# placement, the early sign-off on the placed database and the floorplan targets, and
+# the patched model, bench, coverage and mutants of ECO 1. The parts run side by side,
+# each with its own log.
 
-SIGNOFF := signoff run signoff/rxf_unit.toml -j 4
+SIGNOFF_FLAGS ?= -j 4
+SIGNOFF := signoff run signoff/rxf_unit.toml $(SIGNOFF_FLAGS)
 CI_LOGS := build/ci
-CI_PARTS := ci-function ci-flow
+CI_PARTS := ci-function ci-flow ci-eco-function
 
 .PHONY: ci $(CI_PARTS) $(CI_PARTS:%=%-logged)
 
 # Synthesis runs ahead of both parts, because gate simulations in ci-function read its
 # netlist and two makes must not build it at the same time.
 ci: $(BUILD)/1_synth.v
-	@$(MAKE) --no-print-directory -j2 -k $(CI_PARTS:%=%-logged)
+	@$(MAKE) --no-print-directory -j3 -k $(CI_PARTS:%=%-logged)
 
 $(CI_PARTS:%=%-logged): %-logged:
 	@mkdir -p $(CI_LOGS)
@@ -168,6 +170,11 @@ ci-function:
 	python3 -m unittest model/test_model.py
 	$(MAKE) reset-random-sim
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-sources
+	cd $(ECO_SRC) && python3 -m unittest model/test_model.py
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
 
 ci-flow:
 	$(MAKE) --no-print-directory PLACE_TIMING_DRIVEN=0 $(BUILD)/5_place_global.odb
@@ -192,12 +199,13 @@ include scripts/reports.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
-# make signoff builds the flow to GDS (a stage reruns only when the content of an
-# input changed) and the LEF and Liberty views that sign-off holds equal to the
-# committed ones, runs the sign-off command in full, and then the project's own checks
-# and their self-tests on what it judged. The command exits non-zero when a failed
-# check is not on its pending list; signoff_checks.sh does the same for the own checks
-# with signoff/pending. Either failure fails the target, after both have run.
+# make signoff builds release 1.4's flow to GDS (a stage reruns only when the content of
+# an input changed), ECO 1 on its final database, and the LEF and Liberty views that
+# sign-off holds equal to the committed ones. It then runs the sign-off command in full
+# on each configuration, with the project's own checks on what each judged. The command
+# exits non-zero when a failed check is not on its pending list; signoff_checks.sh does
+# the same for the own checks with signoff/pending. Any failure fails the target, after
+# all have run.
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_balance=report-stage \
@@ -206,11 +214,14 @@ OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_b
 
 .PHONY: signoff own-checks
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 	$(MAKE) --no-print-directory -j3 $(REBUILT_VIEWS)
+	$(MAKE) --no-print-directory -j3 $(ECO_VIEWS_ARGS) views-rebuilt
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF_ECO) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks:
@@ -248,3 +259,9 @@ own-checks-selftest:
 # Hand-off views
 
 include flow/views.mk
+
+
+# ---------------------------------------------------------------------------
+# ECO 1 on release 1.4
+
+include eco/eco.mk

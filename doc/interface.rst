@@ -260,8 +260,8 @@ writes to them are ignored, both with an OKAY response. A read answers one
    * - 0x000
      - ``ID``
      - RO
-     - 0x52584601
-     - block identifier
+     - 0x52584602
+     - block identifier, by revision (see below)
    * - 0x004
      - ``CONFIG``
      - RW
@@ -310,6 +310,12 @@ writes to them are ignored, both with an OKAY response. A read answers one
      - RO, core
      - 0xE4
      - [2r+1:2r] temperature index held by replica r
+   * - 0x028
+     - ``LOG_PEEK``
+     - RO
+     - 0
+     - the oldest log entry, left in the log; 0 when the log is empty
+       (revision 2)
    * - 0x030 + 4k
      - ``BETA[k]``
      - RW
@@ -420,6 +426,61 @@ next step's end see one consistent step.
 
 A ``SWAP_LOG`` read on an empty log returns 0 and changes nothing. An entry
 pushed in the same control cycle as a pop is kept.
+
+Reading the log without removing an entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``LOG_PEEK`` read returns the same word as a ``SWAP_LOG`` read would, in
+the ``SWAP_LOG`` format, but leaves the entry in the log, so a debugger can
+look at the log and a host can retry a read without losing an entry. A
+write to ``LOG_PEEK`` is ignored with an OKAY response.
+
+A read's value is taken on the ``ctl_clk`` edge one cycle after its address
+is accepted, and a step's entry enters the log on the edge that raises
+``STEP_DONE``. When both fall on the same edge, the read sees the log as it
+stood before that edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - result
+   * - ``LOG_PEEK`` read on the edge of a push, log empty
+     - the read returns 0; the new entry is in the log for the next read
+   * - ``LOG_PEEK`` read on the edge of a push, log full (16 entries)
+     - the read returns the oldest entry; the new entry is dropped and
+       ``LOG_OVERFLOW`` is set, as without the read
+   * - ``LOG_PEEK`` read, then a ``SWAP_LOG`` read as the next read
+     - both return the oldest entry, and the ``SWAP_LOG`` read removes it
+   * - ``SWAP_LOG`` read, then a ``LOG_PEEK`` read as the next read
+     - the ``LOG_PEEK`` read returns the entry after the removed one, or 0
+       when the log is then empty
+
+The next read on the port can have its address accepted at the earliest two
+``ctl_clk`` cycles after the previous read's value was taken, when
+``rready`` is high, so every pop or push between two reads is seen by the
+second. A ``SWAP_LOG`` read on the edge of a push behaves as described
+above.
+
+Revisions
+~~~~~~~~~
+
+``ID`` tells the revisions of the block apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - ``ID``
+     - releases
+     - change
+   * - 0x52584601
+     - 1.0 to 1.4
+     - first revision; 0x028 is unmapped and reads 0
+   * - 0x52584602
+     - 1.5
+     - ``LOG_PEEK`` at 0x028, made as an ECO on release 1.4's layout
 
 Resets
 ------

@@ -793,3 +793,20 @@ Changes after the freeze:
   0, with stage 8 at 11 ps of slack. The bench passes with no case
   changed, and the coverage and mutants checks pass on it. Run 16 is its
   first flow run.
+
+Release 1.4 (run 16) is the last release built from the RTL. Later changes
+are ECOs on its routed database, so that the RTL, model, bench, constraints
+and flow scripts of release 1.4 stay as they are and ``make`` still
+rebuilds its database:
+
+- ECO 1, ``LOG_PEEK`` and ``ID`` revision 2 (interface document, sections
+  "Reading the log without removing an entry" and "Revisions"). Reason: a
+  ``SWAP_LOG`` read removes the entry that it returns, so a debugger could
+  not look at the log without draining it, and a host that retried a read
+  lost an entry. ``LOG_PEEK`` at 0x028 returns the oldest entry without a
+  pop, and ``ID`` reads 0x52584602. The RTL, model and bench changes are
+  patches in ``eco/``, applied by ``make`` to a copy in the ECO's build
+  folder. In the netlist the read mux sees word 8 (``SWAP_LOG``) where the
+  address is word 10 (``LOG_PEEK``), while the log's pop decode keeps the
+  real address; the record of run 17 gives the gates. Its sign-off
+  configuration is ``signoff/rxf_unit_eco1.toml``.

@@ -9,15 +9,17 @@
 # reads the whole run's report and the clock report, so make views comes after make
 # signoff. The views take the final products as they are and never run a flow stage.
 
-.PHONY: views views-update integration-figures views-report views-report-selftest
+.PHONY: views views-update views-rebuilt integration-figures views-report views-report-selftest
 
 VIEWS := $(BUILD)/views
-VIEWS_SIGNOFF := build/signoff/views
+VIEWS_SIGNOFF ?= build/signoff/views
+VIEWS_CONFIG ?= signoff/rxf_unit.toml
+VIEWS_COMMITTED ?= views
 VIEWS_SPEF := $(VIEWS_SIGNOFF)/parasitics
 VIEW_CORNERS := SS TT FF
 VIEW_SCRIPTS := flow/views.tcl flow/icg_arcs.tcl flow/settings.tcl flow/settings_back.tcl flow/libraries.tcl
 VIEWS_RUN = BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/views.tcl
-COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
+COMMITTED_VIEWS := $(VIEWS_COMMITTED)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_COMMITTED)/$(DESIGN)_$(corner).lib)
 REBUILT_VIEWS := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
@@ -47,7 +49,7 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)/%.spef $(BUILD)/final.odb
 # One run writes the three corners' parasitics. They are kept, since make would
 # otherwise delete them as intermediate files of the views.
 $(VIEW_CORNERS:%=$(VIEWS_SPEF)/%.spef) &: $(BUILD)/final.odb
-	signoff run signoff/rxf_unit.toml -j 4 --only parasitics --out $(VIEWS_SIGNOFF)
+	signoff run $(VIEWS_CONFIG) -j 4 --only parasitics --out $(VIEWS_SIGNOFF)
 	@for file in $(VIEW_CORNERS:%=$(VIEWS_SPEF)/%.spef); do \
 	  test -s $$file || { echo "$$file was not written by the parasitics check"; exit 1; }; done
 
@@ -85,8 +87,10 @@ $(VIEWS)/timing/check_shift_%.tsv: $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS_SPEF)/%.
 # whole sign-off run. integration-figures writes the figures table of the integration
 # notes from the views, the clock report and the whole run's report.
 views-update: $(REBUILT_VIEWS)
-	@mkdir -p views
-	cp $(REBUILT_VIEWS) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(REBUILT_VIEWS) $(VIEWS_COMMITTED)/
+
+views-rebuilt: $(REBUILT_VIEWS)
 
 integration-figures: views
 	python3 scripts/views_report.py --lef views/$(DESIGN).lef --views views --sdc sdc/func.sdc \
