@@ -283,6 +283,89 @@ Limits
   netlists from random starts, with the bench's default initial reset of
   9 edges.
 
+ECO 1 bench
+-----------
+
+ECO 1 (``LOG_PEEK`` and ``ID`` revision 2) changes the model, the case
+generator and the bench by patches in ``eco/``, which ``make eco-sources``
+applies to a copy in ``build/rxf_unit_eco1/src`` before it writes that
+copy's case files. Every run reads ``ID`` as 0x52584602. The patched bench
+reads its case files from that copy, and its sign-off configuration
+(``signoff/rxf_unit_eco1.toml``) names the patched RTL and bench. The
+bench still has twelve runs, so the new cases extend ``+test=swap``. Of
+the twelve case files only ``swap.txt`` changes beyond the ``ID`` value.
+
+Two case lines place a read on an exact ``ctl_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - line
+     - meaning
+   * - ``T addr data mask``
+     - the ``R`` read with no delay on any channel. A ``T`` that follows a
+       ``T`` must have its address accepted two ``ctl_clk`` cycles after
+       the first read took its value, the earliest the interface allows,
+       and the bench fails otherwise
+   * - ``S addr data mask``
+     - a read whose value is taken on the edge that pushes the log entry of
+       the step-end beat on the ``P`` line before it (only ``F`` lines
+       between). That step is the step end alone, with ``ctl_irq`` low and
+       ``STEP_DONE`` enabled, and an earlier lone step end of the same
+       parity must have raised ``ctl_irq``, from which the bench takes the
+       push's latency. Afterwards it checks on ``ctl_irq`` that the push
+       fell on the read's edge
+
+The model takes an ``S`` read ahead of its step, because the read sees the
+log as it stood before the push. ``+test=swap`` then covers each case of
+the interface document (section "Reading the log without removing an
+entry"): an ``S`` read of ``LOG_PEEK`` on an empty log (0, and the entry
+is in the log afterwards), an ``S`` read of ``LOG_PEEK`` on a full log (the
+oldest entry, with ``LOG_OVERFLOW`` and ``IRQ_STATUS.ERROR`` set and 16
+entries kept), an ``S`` read of ``SWAP_LOG`` on a full log (the pop keeps
+the new entry), chains of ``T`` reads (``LOG_PEEK``, ``SWAP_LOG``,
+``LOG_PEEK``) after each of its swap steps, ``LOG_PEEK`` and ``SWAP_LOG``
+alternating through the 17 pops at its end, a write to ``LOG_PEEK`` with
+one entry held (OKAY, nothing changes) and a read of 0x02C (0).
+``+test=conflicts`` already read 0x028 and 0x02C and wrote 0x028 on an
+empty log, with unchanged values.
+
+The mutant draw of sign-off's run on the patched RTL took no mutant from the
+changed lines, nor did the draws of seeds 2 and 3. Each change below was
+therefore made by hand in a copy of the patched ``rxf_axi_regs`` and the
+patched bench run on it (all twelve runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - change
+     - first failure
+   * - the ``LOG_PEEK`` case item removed
+     - ``+test=swap``, the first ``LOG_PEEK`` read (0 for an entry)
+   * - a ``LOG_PEEK`` read pops the log
+     - ``+test=swap``, the ``SWAP_LOG`` read after the peek
+   * - ``LOG_PEEK`` returns the entry pushed on its edge
+     - ``+test=swap``, the ``S`` read on an empty log
+   * - a ``LOG_PEEK`` read on the push edge makes room in a full log
+     - ``+test=swap``, ``STATUS``, ``IRQ_STATUS`` and ``LOG_COUNT`` after it
+   * - ``ADDR_LOG_PEEK`` set to 0x00B or 0x008, or the empty test stuck at 1
+     - ``+test=swap``, the first ``LOG_PEEK`` read
+   * - the empty test stuck at 0
+     - ``+test=swap``, a peek on the emptied log
+   * - one of the zero bits 7 to 3 set
+     - ``+test=swap``, the first ``LOG_PEEK`` reads
+   * - an entry bit stuck (parity, each accept flag, a label bit, a step
+       bit)
+     - ``+test=swap``
+   * - ``BLOCK_ID`` bit 0 inverted
+     - every run, at the ``ID`` read
+
+The release RTL fails the patched bench at the ``ID`` read, and the
+release bench still passes on the release RTL. A pop and a push on one
+edge with a log that is not full is still not placed by any case.
+
 What the bench cannot reach
 ---------------------------
 
@@ -297,7 +380,8 @@ file cannot pin down.
 * A log entry lost because its step ends during the control reset's hold.
 * A table write taken in the same cycle as a step's first beat.
 * A ``SEED`` write held while a swap is evaluated.
-* A log push in the same control cycle as a pop.
+* A log push in the same control cycle as a pop, except with a full log
+  (the patched bench of ECO 1 places that one).
 * A change of ``BETA`` or ``EXP`` while a swap is evaluated, which the
   interface leaves undefined. One mutant of the swap unit's state decode
   (it repeats the accept step during the multiply) would show only there.

@@ -23,18 +23,7 @@ $(ECO_SRC)/done: $(ECO_BUILD)/src.inputs
 	cp -r rtl model tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_BUILD)/logs/cases.log
-	touch $@
-
-# Synthesis of the patched RTL, the reference for equivalence
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-$(ECO_BUILD)/1_synth.inputs: $(ECO_SRC)/done flow/synth.tcl flow/clock_gate_bypass.v flow/settings.tcl flow/libraries.tcl FORCE
-	$(stamp)
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.inputs
-	@mkdir -p $(ECO_BUILD)/logs
-	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 || \
-	  { tail -n 30 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(ECO_BUILD)/src.inputs $@
 
 # ---------------------------------------------------------------------------
 # The ECO on release 1.4's final database
@@ -59,6 +48,18 @@ endef
 # A make that runs the release's rules on the ECO's folder (views, own checks) leaves
 # these rules out, since the release's final stage then names the same files
 ifneq ($(BUILD),$(ECO_BUILD))
+
+# Synthesis of the patched RTL, the reference for equivalence
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.inputs: $(ECO_SRC)/done flow/synth.tcl flow/clock_gate_bypass.v flow/settings.tcl flow/libraries.tcl FORCE
+	$(stamp)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.inputs
+	@mkdir -p $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 || \
+	  { tail -n 30 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+
 
 eco-plan: $(ECO_BUILD)/1_eco_plan.tcl
 eco-route: $(ECO_BUILD)/1_eco.odb
@@ -174,3 +175,21 @@ $(ECO1_REPORTS): $(ECO_BUILD)/reports/1_eco_%.txt: $(ECO_BUILD)/1_eco.odb flow/e
   flow/icg_arcs.tcl flow/settings.tcl flow/libraries.tcl sdc/func.sdc sdc/shift.sdc
 	$(call eco_run,1_eco_report_$*,REPORT_STAGE=1_eco REPORT_MODE=$(word 1,$(subst _, ,$*)) \
 	  REPORT_CORNER=$(word 2,$(subst _, ,$*)) $(ECO_OPENROAD) flow/eco_report.tcl)
+
+# Liberty figures of release 1.4 and the ECO side by side, for the integration notes;
+# a view cut short must fail the comparison
+.PHONY: eco-views-compare
+ECO_RUN_NAME ?= run 17
+
+eco-views-compare:
+	python3 scripts/views_compare.py --before views --after views/eco1 --before-name "release 1.4 (run 16)" \
+	  --after-name "release 1.5 ($(ECO_RUN_NAME))" --rst doc/integration_eco1_figures.rst
+	@mkdir -p $(ECO_BUILD)/selftest/cut
+	@cp views/eco1/$(DESIGN)_SS.lib views/eco1/$(DESIGN)_TT.lib $(ECO_BUILD)/selftest/cut/
+	@head -n -40 views/eco1/$(DESIGN)_FF.lib > $(ECO_BUILD)/selftest/cut/$(DESIGN)_FF.lib
+	@if python3 scripts/views_compare.py --before views --after $(ECO_BUILD)/selftest/cut --before-name a \
+	    --after-name b > $(ECO_BUILD)/selftest/views_compare.log 2>&1; then \
+	  echo "FAIL: views_compare.py passed a Liberty file cut short"; exit 1; fi
+	@grep -q '^views_compare: FAIL: .*$(DESIGN)_FF.lib' $(ECO_BUILD)/selftest/views_compare.log || \
+	  { echo "FAIL: views_compare.py did not name the cut file"; exit 1; }
+	@echo "eco-views-compare selftest: PASS"
