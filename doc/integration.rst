@@ -209,6 +209,30 @@ the figures come last, because they read the sign-off and clock reports:
 the integration SDC against the modes' own constraints, and writes the
 report below (``build/rxf_unit/views/report.txt``).
 
+Release 1.5 (ECO 1)
+-------------------
+
+Release 1.5 is release 1.4 with ECO 1 (``LOG_PEEK`` and ``ID`` revision 2,
+interface document, sections "Reading the log without removing an entry"
+and "Revisions"), made on release 1.4's routed database. Its views are in
+``views/eco1/`` and are built by the same rules in
+``build/rxf_unit_eco1/views/`` (``make eco-views``; ``make views`` builds
+both releases). The top level sees no change at the ports or pins: the
+outline, every pin's name, order, layer and shape, the supply straps and
+the clock tree are release 1.4's, which sign-off's ``frozen`` check holds
+and ``make eco-lef-pins`` compares in the LEF. A copy of release 1.5 can
+replace a copy of release 1.4 without a change to the top level's floorplan
+or routing.
+
+The ECO's gates sit inside the control port's read path, between
+registers, so the Liberty arcs move only by what the new loads and wires
+do to the neighbouring nets. The table compares the worst figure of each
+port group in the two releases' views (``make eco-views-compare``). The
+control port's outputs keep their clock-to-output delays, and its inputs
+move by at most 0.4 ps.
+
+.. include:: integration_eco1_figures.rst
+
 Figures
 -------
 

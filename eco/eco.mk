@@ -193,3 +193,17 @@ eco-views-compare:
 	@grep -q '^views_compare: FAIL: .*$(DESIGN)_FF.lib' $(ECO_BUILD)/selftest/views_compare.log || \
 	  { echo "FAIL: views_compare.py did not name the cut file"; exit 1; }
 	@echo "eco-views-compare selftest: PASS"
+
+# The changed paths before and after, at SS and FF in func (make -j4 eco1-paths)
+ECO1_PATHS := $(foreach corner,SS FF,$(RELEASE_BUILD)/reports/9_eco_close2_paths_func_$(corner).txt \
+  $(ECO_BUILD)/reports/1_eco_paths_func_$(corner).txt)
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_PATHS)
+
+$(RELEASE_BUILD)/reports/9_eco_close2_paths_func_%.txt: $(RELEASE_BUILD)/9_eco_close2.odb eco/paths.tcl flow/one_corner.tcl
+	PATHS_BUILD=$(RELEASE_BUILD) PATHS_STAGE=9_eco_close2 PATHS_MODE=func PATHS_CORNER=$* $(OPENROAD) eco/paths.tcl \
+	  > $(ECO_BUILD)/logs/paths_release_$*.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/paths_release_$*.log; exit 1; }
+
+$(ECO_BUILD)/reports/1_eco_paths_func_%.txt: $(ECO_BUILD)/1_eco.odb eco/paths.tcl flow/one_corner.tcl
+	PATHS_BUILD=$(ECO_BUILD) PATHS_STAGE=1_eco PATHS_MODE=func PATHS_CORNER=$* $(OPENROAD) eco/paths.tcl \
+	  > $(ECO_BUILD)/logs/paths_eco_$*.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/paths_eco_$*.log; exit 1; }

@@ -199,6 +199,7 @@ class Simulator:
         self.random = random.Random(seed)
         self.state = {}
         self.value = {}
+        self.supports = {}
 
     def set_state(self, register, value):
         self.state[register] = value & MASK
@@ -220,63 +221,47 @@ class Simulator:
         self.value[net] = value
         return value
 
-    def net(self, net):
-        """The net's signature, evaluated back to registers, macros and ports."""
+    def walk(self, net, memo, leaf, gate):
+        """Evaluates a net back to registers, macros and ports, without recursion.
+
+        leaf(net, instance) gives a leaf's result (instance None for a port), and
+        gate(function, {pin: result}) a logic cell's.
+        """
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.value:
+            if current in memo:
                 stack.pop()
                 continue
             driver = self.netlist.driver.get(current)
             if driver is None:
-                self.leaf(current)
+                memo[current] = leaf(current, None)
                 stack.pop()
                 continue
             name, pin = driver
             _, pins, info = self.netlist.cells[name]
             if info["sequential"] or info["outputs"][pin] is None:
-                self.leaf(current)
+                memo[current] = leaf(current, name)
                 stack.pop()
                 continue
-            missing = [plain(pins[p]) for p in info["inputs"] if p in pins and plain(pins[p]) not in self.value]
+            inputs = {p: plain(pins[p]) for p in info["inputs"] if p in pins}
+            missing = [n for n in inputs.values() if n not in memo]
             if missing:
                 stack.extend(missing)
                 continue
-            values = {p: self.value[plain(pins[p])] for p in info["inputs"] if p in pins}
-            self.value[current] = evaluate(info["outputs"][pin], values)
+            memo[current] = gate(info["outputs"][pin], {p: memo[n] for p, n in inputs.items()})
             stack.pop()
-        return self.value[net]
+        return memo[net]
+
+    def net(self, net):
+        """The net's signature."""
+        return self.walk(net, self.value, lambda current, _: self.leaf(current), evaluate)
 
     def support(self, net):
         """Registers, macros and ports that a net depends on."""
-        if not hasattr(self, "supports"):
-            self.supports = {}
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.supports:
-                stack.pop()
-                continue
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                self.supports[current] = frozenset([current])
-                stack.pop()
-                continue
-            name, pin = driver
-            _, pins, info = self.netlist.cells[name]
-            if info["sequential"] or info["outputs"][pin] is None:
-                self.supports[current] = frozenset([STATE.match(name).group(1)])
-                stack.pop()
-                continue
-            inputs = [plain(pins[p]) for p in info["inputs"] if p in pins]
-            missing = [n for n in inputs if n not in self.supports]
-            if missing:
-                stack.extend(missing)
-                continue
-            self.supports[current] = frozenset().union(*(self.supports[n] for n in inputs))
-            stack.pop()
-        return self.supports[net]
+        return self.walk(net, self.supports,
+                         lambda current, name: frozenset([STATE.match(name).group(1) if name else current]),
+                         lambda _, inputs: frozenset().union(*inputs.values()))
 
     def cone(self, net):
         """Nets of the combinational cone behind a net."""
@@ -358,7 +343,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
-                        help="swap two log bits in the plan, for the self-test of the plan's check")
+                        help="leave the last rewired pin out, for the self-test of the plan's check")
     options = parser.parse_args()
 
     library = read_liberty(options.liberty)
@@ -583,6 +568,7 @@ def main():
 
     complements = {positive: net for net, positive in literal_nets}
     clones = {}
+    clone_source = {}
 
     def split(load, pin, alias):
         """Moves a load to the alias, or clones a gate that also feeds other logic."""
@@ -596,6 +582,7 @@ def main():
         if load not in clones:
             clone_net = f"eco1_clone_{len(clones)}"
             clones[load] = clone_net
+            clone_source[f"eco1_clone{len(clones) - 1}"] = load
             plan_cells.append((f"eco1_clone{len(clones) - 1}", kind,
                                {p: plain(n) for p, n in pins.items() if p != output_pin} | {output_pin: clone_net}))
             for next_load, next_pin in netlist.loads.get(output, []):
@@ -628,9 +615,49 @@ def main():
         cell(f"{alias}_gate", master, {pin: nets[name] for pin, name in assignment.items()} | {"Y": alias})
         for load, pin in loads:
             split(load, pin, alias)
-    lines.append(f"clones of gates that also feed the log's pop and count: {len(clones)}")
+    lines.append(f"gates that also feed the log's pop and count, cloned: {len(clones)}")
 
-    # The read mux with the alias
+    # Rewired pins that change nothing are left alone, and clones that then feed nothing
+    # are dropped
+    new_data = patched_signatures(netlist, simulator, data, rewire, plan_cells, library)
+    for entry in list(rewire):
+        trial = [other for other in rewire if other != entry]
+        if patched_signatures(netlist, simulator, data, trial, plan_cells, library) == new_data:
+            rewire = trial
+    # A cloned buffer is bypassed, and clones of equal gates on equal nets are merged
+    def replace_net(old, new):
+        nonlocal_rewire = [(cell, pin, new if net == old else net) for cell, pin, net in rewire]
+        cells = [(name, master, {pin: new if net == old and pin != "Y" else net for pin, net in pins.items()})
+                 for name, master, pins in plan_cells]
+        return nonlocal_rewire, cells
+
+    for name, master, pins in list(plan_cells):
+        if name.startswith("eco1_clone") and base(master).startswith("BUF"):
+            plan_cells = [cell for cell in plan_cells if cell[0] != name]
+            rewire, plan_cells = replace_net(pins["Y"], pins["A"])
+    merged = True
+    while merged:
+        merged = False
+        seen = {}
+        for name, master, pins in plan_cells:
+            key = (base(master), tuple(sorted((pin, net) for pin, net in pins.items() if pin != "Y")))
+            if name.startswith("eco1_clone") and key in seen:
+                plan_cells = [cell for cell in plan_cells if cell[0] != name]
+                rewire, plan_cells = replace_net(pins["Y"], seen[key])
+                merged = True
+                break
+            seen[key] = pins["Y"]
+    while True:
+        used = {net for _, _, net in rewire} | {net for _, _, pins in plan_cells for pin, net in pins.items() if pin != "Y"}
+        unused = [cell for cell in plan_cells if cell[2]["Y"] not in used]
+        if not unused:
+            break
+        plan_cells = [cell for cell in plan_cells if cell not in unused]
+    lines.append(f"after pruning unneeded pins and merging clones: {len(plan_cells)} cells, "
+                 f"{len(rewire)} pins rewired")
+
+    if options.corrupt:
+        rewire = rewire[:-1]
     new_data = patched_signatures(netlist, simulator, data, rewire, plan_cells, library)
     entry_of = {rdata_bit(bit): bit for bit in range(LOG_BITS)}
 
@@ -679,7 +706,11 @@ def main():
         new_data[bit] = evaluate(function, values)
         rewire.append((register, "D", new))
 
-    # Check of the plan: the patched read mux on the same patterns
+    # Check of the plan: the patched read mux on the same patterns, from the registers' D
+    # pins as the plan leaves them
+    pins_after = {(cell, pin): net for cell, pin, net in rewire}
+    tops = {bit: pins_after.get((rdata[f"u_axi_regs.rdata[{bit}]"], "D"), data[bit]) for bit in range(32)}
+    new_data = patched_signatures(netlist, simulator, tops, rewire, plan_cells, library)
     errors = 0
     for bit in range(32):
         old = simulator.net(data[bit])
@@ -688,14 +719,13 @@ def main():
             expected |= id_word
         if bit in entry_of:
             expected |= peek_word & nonempty & head_entry[entry_of[bit]]
-        if options.corrupt and bit == 9:
-            expected ^= peek_word & nonempty & (head_entry[entry_of[8]] ^ head_entry[entry_of[9]])
         if new_data[bit] != expected:
             errors += 1
             lines.append(f"MISMATCH rdata[{bit}] on {bin(new_data[bit] ^ expected).count('1')} of {WIDTH} patterns")
     lines.append(f"plan: {len(plan_cells)} cells, {len(rewire)} pins rewired")
     for name, master, pins in plan_cells:
-        lines.append(f"  {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
+        source = f" (copy of {clone_source[name]})" if name in clone_source else ""
+        lines.append(f"  {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) + source)
 
     def odb(name):
         """A name as the database keeps it, with its brackets escaped."""

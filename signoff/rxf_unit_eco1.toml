@@ -83,12 +83,13 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 start = "build/rxf_unit/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# What the ECO may change, from its plan (run 17's record): 11 gates, no cell removed,
-# resized or moved, and 28 nets routed again (the 11 new nets and the 17 nets that lost
-# a rewired pin), with room for one neighbour of each gate that the router may rip up
+# What the ECO may change, from its plan (run 17's record): 9 gates, no cell removed,
+# resized or moved, and 24 nets routed again (the 9 new nets, the 12 nets that gain a
+# gate input and the 3 nets that lose a rewired pin), with room for one neighbour of
+# each gate that the router may rip up
 [[goal]]
 figure = "cells_added"
-max = 11
+max = 9
 
 [[goal]]
 figure = "cells_removed"
@@ -104,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 39
+max = 33
