@@ -8,7 +8,8 @@ the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
 the cases R12 to R14, the review of the implementation runs added R15
 to R20, the review of the registered force-bank read added R21 to
-R25, and the review of run 15 added R26 and R27.
+R25, the review of run 15 added R26 and R27, and the change request after
+release 1.4 added R28.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +344,18 @@ R25, and the review of run 15 added R26 and R27.
      - Run 16: the sign-off slack check, where ``ctl_rst_n`` is the worst
        setup path at +10.1 ps, with 13.4 ps of hold in ``shift`` at FF in the flow's
        extraction (run 16's record)
+   * - R28
+     - A ``SWAP_LOG`` read removes the entry that it returns, so a debugger
+       cannot look at the log without draining it, and a host that retries
+       a read loses an entry (release 1.4).
+     - moderate
+     - ``LOG_PEEK`` at 0x028 returns the oldest entry without a pop, and
+       ``ID`` reads 0x52584602 (interface document, sections "Reading the
+       log without removing an entry" and "Revisions"), made as ECO 1 on
+       release 1.4's routed database (specification, section "RTL
+       freeze").
+     - Run 17: the patched bench's ``+test=swap`` with every same-edge
+       and back-to-back case, the hand mutants of the changed logic
+       (verification plan, section "ECO 1 bench"), and ``signoff`` on
+       ``signoff/rxf_unit_eco1.toml`` with ``equiv`` against the
+       resynthesised patched RTL (run 17's record)

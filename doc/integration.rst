@@ -228,8 +228,8 @@ The ECO's gates sit inside the control port's read path, between
 registers, so the Liberty arcs move only by what the new loads and wires
 do to the neighbouring nets. The table compares the worst figure of each
 port group in the two releases' views (``make eco-views-compare``). The
-control port's outputs keep their clock-to-output delays, and its inputs
-move by at most 0.4 ps.
+control port's outputs keep their clock-to-output delays, and its inputs'
+setup and hold move by at most 0.3 ps.
 
 .. include:: integration_eco1_figures.rst
 

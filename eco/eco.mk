@@ -65,12 +65,15 @@ eco-plan: $(ECO_BUILD)/1_eco_plan.tcl
 eco-route: $(ECO_BUILD)/1_eco.odb
 eco-final: $(ECO_BUILD)/final.gds
 
-# Release 1.4's final database and the flow's extraction of its wires
+# Release 1.4's final database, the flow's extraction of its wires, and the scan chains and
+# floorplan figures that the own checks read
 $(ECO_BUILD)/0_release.odb: $(RELEASE_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $(RELEASE_BUILD)/final.odb $@.new
 	cp $(RELEASE_BUILD)/9_eco_close2_extracted.spef $(ECO_BUILD)/0_release.spef
 	cp $(RELEASE_BUILD)/5_scan_chains.tsv $(ECO_BUILD)/5_scan_chains.tsv
+	@mkdir -p $(ECO_BUILD)/reports
+	cp $(RELEASE_BUILD)/reports/2_floorplan_size.txt $(ECO_BUILD)/reports/2_floorplan_size.txt
 	mv $@.new $@
 
 $(ECO_BUILD)/1_eco_plan.inputs: $(RELEASE_BUILD)/final.v eco/find_patch.py scripts/gatesim_netlist.py FORCE
