@@ -198,6 +198,12 @@ include scripts/reports.mk
 
 
 # ---------------------------------------------------------------------------
+# ECO 1 on release 1.4
+
+include eco/eco.mk
+
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # make signoff builds release 1.4's flow to GDS (a stage reruns only when the content of
 # an input changed), ECO 1 on its final database, and the LEF and Liberty views that
@@ -260,8 +266,3 @@ own-checks-selftest:
 
 include flow/views.mk
 
-
-# ---------------------------------------------------------------------------
-# ECO 1 on release 1.4
-
-include eco/eco.mk
