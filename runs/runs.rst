@@ -188,3 +188,16 @@ clocks until the tree exists.
      - 0 (M2 to M7)
      - 0 router markers; deck clean (drc check)
      - 11,880 (87,752 cells)
+   * - run 17 (``run17.rst``), release 1.5
+     - a75a5a6: ECO 1 (``LOG_PEEK``, ``ID`` revision 2) on release 1.4's
+       final database, 9 gates and 24 nets routed again; release 1.4
+       rebuilt on dc044e9 from an emptied build folder in a clean clone;
+       its twin in the working checkout's build folder
+     - ECO placed and routed, filled, GDS, both configurations' whole
+       sign-off runs and own checks in the clone; SIGNOFF PASS on both
+     - +10.1 (extracted, sign-off; ``ctl_rst_n``)
+     - 0 (extracted, sign-off)
+     - +5.9 (worst of every mode and corner), extracted
+     - 0 (release 1.4); no congestion in the ECO's incremental route
+     - 0 router markers; deck clean (drc check)
+     - 11,881 (87,761 cells)

@@ -8,93 +8,115 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 16 placement by unit](runs/run16_layout.png)
+![Run 17 placement by unit](runs/run17_layout.png)
 
-The picture is run 16's final placement (`make picture`), with each standard
+The picture is run 17's final placement (its final stage), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
 cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.4 (run 16) is the release.** It ends in SIGNOFF PASS
-with all 28 checks that apply passed and every own check passed, with no
-pending item. Release 1.3 missed the clock skew requirement (89.6 ps at SS
-against 80 ps), because the routed ECO moved the force banks' read clocks
-early for the reads into the accumulators. Release 1.4 removes that cause
-in the RTL: the force-bank read is issued a stage earlier and its word
-registered before the accumulate add (specification, section "Force-bank
-update"), and the flow moves no clock pin outside the skew window. Its
-first run (run 15) then missed setup on the stage-9 multiplier, so the
-multiplication by the displacement is now split 9 and 9 bits between
-stages 8 and 9, and the reset ports' first registers stand at their pins.
-Run 16 meets skew (59.7 ps at SS, 46.8 ps at TT, 44.5 ps at FF over every
-sink with the macros), setup at SS with +10.1 ps and hold with +5.9 ps in
-every mode and corner, on sign-off's parasitics.
+**Status: release 1.5 (run 17) is the release.** It is release 1.4 with
+ECO 1, made on release 1.4's final routed database: `LOG_PEEK` at 0x028
+returns the oldest swap-log entry without removing it, and `ID` reads
+0x52584602 (interface document, sections "Reading the log without
+removing an entry" and "Revisions"). Release 1.4's RTL, model, bench,
+constraints and flow scripts are unchanged, and `make` still rebuilds its
+database; the RTL, model and bench changes are patches in `eco/`. The ECO
+adds 9 gates, removes, resizes and moves none, and routes 24 nets again.
+Both sign-off configurations, `signoff/rxf_unit.toml` (release 1.4) and
+`signoff/rxf_unit_eco1.toml` (ECO 1), end in SIGNOFF PASS on run 17, every
+own check passes on each final database, and nothing is pending.
 
-| figure | release 1.4 (run 16) | run 15 (not released) | release 1.3 (run 14) |
-|---|---|---|---|
-| setup WNS at SS, sign-off | +10.1 ps (`ctl_rst_n`); between registers +10.5 ps | -21.0 ps (stage-9 multiplier, 4 endpoints), `ctl_rst_n` -10.1 ps | +2.7 ps (a force bank's read), `ctl_rst_n` +4.7 ps |
-| placed setup WNS at SS (aim -50 ps) | -1.1 ps, meets the aim | -5.3 ps, meets the aim | -54.7 ps, misses the aim |
-| hold WNS, sign-off | +5.9 ps (`shift` at FF), +8.3 ps in `func` | +9.1 ps | +7.9 ps |
-| skew over every sink, SS / TT / FF | 59.7 / 46.8 / 44.5 ps | 44.7 / 36.2 / 35.0 ps | 89.6 / 70.8 / 62.3 ps |
-| insertion at SS, `clk` / `ctl_clk` | 309.7 / 319.9 ps | 304.9 / 321.5 ps | 316.6 / 317.3 ps |
-| control subtree (150 ps) | 132.6 ps | 132.8 ps | 128.7 ps |
-| repeatable rebuild | yes: the clean clone's rebuilt views equal the twin's committed ones (`rebuilt` passed) | yes | yes |
-| sign-off verdict | SIGNOFF PASS, 28 checks (`lock` had no locked limits to compare in the release clone) | SIGNOFF FAIL (slack) | SIGNOFF PASS, 29 checks |
-| power on the workload (TT), cell area | 30.83 mW, 11,880 um2 | 31.44 mW, 12,182 um2 | 31.18 mW, 12,090 um2 |
+| figure | release 1.5 (run 17, ECO 1) | release 1.4 (run 16) |
+|---|---|---|
+| setup WNS at SS, sign-off | +10.1 ps (`ctl_rst_n`), as in release 1.4; the changed read paths keep 430 ps in the 2 ns control cycle | +10.1 ps (`ctl_rst_n`); between registers +10.5 ps |
+| hold WNS, sign-off | +5.9 ps (`shift` at FF), +8.3 ps in `func` | +5.9 ps (`shift` at FF), +8.3 ps in `func` |
+| skew over every sink, SS / TT / FF | 59.7 / 46.8 / 44.5 ps | 59.7 / 46.8 / 44.5 ps |
+| insertion at SS, `clk` / `ctl_clk` | 309.7 / 320.2 ps | 309.7 / 319.9 ps |
+| cells, cell area | 87,761, 11,881 um2 | 87,752, 11,880 um2 |
+| power on the workload (TT) | 30.83 mW | 30.83 mW |
+| what the ECO changed (sign-off `frozen`) | 9 cells added, 0 removed, 0 resized, 0 moved, 24 nets routed again; ports, pins, pin order, outline, clock tree and placement unchanged | |
+| sign-off verdict | SIGNOFF PASS on both configurations: 28 checks on `rxf_unit.toml`, 29 on `rxf_unit_eco1.toml` (with `frozen`) | SIGNOFF PASS, 28 checks |
 
 ## Targets and results
 
-The figures are release 1.4's (run 16, `runs/run16.rst`), from the release
-clone's `make signoff` with `--record` and its own checks, on sign-off's
-parasitics.
+The figures are release 1.5's (run 17, `runs/run17.rst`), from the release
+clone's `make signoff` with `--record` and its own checks on the ECO's
+final database, on sign-off's parasitics. Release 1.4's figures are in its
+record (`runs/run16.rst`), and run 17's rebuild of release 1.4 passed its
+own configuration as well.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 (the flow aims at +10 ps) | +10.1 ps extracted, `ctl_rst_n` into its first register; between registers +10.5 ps (`u_swap.exp_index[2]` to `working_labels[0]`), the force banks' write data +11.1 ps; the control outputs +13.6 ps | run 16, sign-off slack check |
-| placed timing | WNS no worse than -50 ps at SS | -1.1 ps (4 endpoints, -2.0 ps in all), which meets the aim (run 15: -5.3 ps; release 1.3: -54.7 ps, missed) | run 16, `make report` |
-| hold | slack >= 0 in every mode and corner, 5 ps kept for the top level | +5.9 ps in `shift` at FF (`frc_ready`), +8.3 ps in `func` at FF, +14.6 ps at TT, +21.9 ps at SS | run 16, sign-off slack check |
-| output budgets | every port within its budget | pass; the control outputs +13.6 ps at SS over one `clk` cycle | run 16, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 260.3 ps at FF) | run 16, sign-off electrical check |
-| clock slew | sign-off's clock limits | 43.3 ps at TT against 60 ps (`u_axi_regs.log_entry[13][6]`), no pin over | run 16, sign-off clocks check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 16's sign-off |
-| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 3c4e05f |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 77,634 at synthesis; 87,752 after the tree, repair, routing and the ECO | run 16 |
-| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 16, sign-off goals check |
-| utilization | 53% at the floorplan, 1.2:1 | 53.1% at the floorplan (the frozen netlist's 52.9%); 56.5% of the core less macros and halos after routing | run 16, `make report-utilization` |
-| SLVT share | at most 32% of cells | 12.00% (10,527 of 87,752 cells) | run 16, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 16, sign-off goals check |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 309.7 ps at SS (`pipe[1].u_pipe.s9_read_word[0][57]`); `ctl_clk` 319.9 ps | run 16, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 59.7 ps at SS, 46.8 ps at TT, 44.5 ps at FF, macros included, from `ctl_rst_n`'s register (249.9 ps at SS) to the latest sink | run 16, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.3, 101.0, 132.6 ps | run 16, `make report-clock` |
-| routing overflow | none | 0 on M2 to M7 | run 16's global route and incremental routes |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 16, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 16, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass | run 16 |
-| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 10,253 of 10,266 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 16, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.91%, VSS 0.99% | run 16, sign-off ir check |
-| power | (figure) | 30.83 mW on the workload (TT) | run 16, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 16, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 77.0% to 93.6% | run 16, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,273 and 1,274 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 16, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of run 16, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | 176 of 176 runs pass (11 bench runs with the assertions on, 16 seeds each, both resets 4 cycles from time 0) | run 16, `make reset-random-sim` |
-| coverage | 90% lines and branches | 99.9% lines, 97.2% branches | run 16, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 95% of control (19 of 20); release 1.3 had 96.7% of all, and the new draw's mutant 30 lies in the energy saturation, which no bench run reaches (verification plan, section "Mutants") | run 16, sign-off mutants check |
-| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 16, sign-off rebuilt check |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 (the flow aims at +10 ps) | +10.1 ps extracted, `ctl_rst_n` into its first register, as in release 1.4; the control outputs +13.6 ps; the read data registers that the ECO changed keep 430 ps in the 2 ns control cycle | run 17, sign-off slack check; `make eco1-paths` |
+| placed timing | WNS no worse than -50 ps at SS | -1.1 ps (release 1.4's placement, which the ECO keeps) | run 16, `make report` |
+| hold | slack >= 0 in every mode and corner, 5 ps kept for the top level | +5.9 ps in `shift` at FF (`frc_ready`), +8.3 ps in `func` at FF, +14.4 ps at TT, +21.9 ps at SS | run 17, sign-off slack check |
+| output budgets | every port within its budget | pass; the control outputs +13.6 ps at SS over one `clk` cycle | run 17, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 260.3 ps at FF) | run 17, sign-off electrical check |
+| clock slew | sign-off's clock limits | 43.4 ps at TT against 60 ps (`u_axi_regs.log_entry[13][6]`), no pin over | run 17, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload` on the patched RTL, run 17's sign-off |
+| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 3c4e05f, unchanged by the ECO |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 87,761 (release 1.4's 87,752 and the ECO's 9 gates); 77,178 in the synthesis of the patched RTL | run 17 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2, unchanged (`frozen`) | run 17, sign-off goals and frozen checks |
+| utilization | 53% at the floorplan, 1.2:1 | 53.1% at the floorplan (release 1.4); 56.5% of the core less macros and halos after the ECO | run 17, `make report-utilization` |
+| SLVT share | at most 32% of cells | 12.00% (10,528 of 87,761 cells) | run 17, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 17, sign-off goals check |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 309.7 ps at SS (`pipe[1].u_pipe.s9_read_word[0][57]`); `ctl_clk` 320.2 ps | run 17, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 59.7 ps at SS, 46.8 ps at TT, 44.5 ps at FF, macros included, from `ctl_rst_n`'s register (249.9 ps at SS) to the latest sink | run 17, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.3, 101.0, 132.8 ps | run 17, `make report-clock` |
+| routing overflow | none | release 1.4: 0 on M2 to M7; the ECO's incremental global route reported no congestion | runs 16 and 17 |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts; the ECO's detailed route ended with 0 violations | run 17, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 17, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass; `equiv` proves the ECO's netlist against the synthesis of the patched RTL (every output, register, clock, reset and macro input) | run 17 |
+| proof against the RTL | pass | pass against the patched RTL: every port, output, clock, reset and macro input; 10,252 of 10,266 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 17, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 0.91%, VSS 0.99% | run 17, sign-off ir check |
+| power | (figure) | 30.83 mW on the workload (TT) | run 17, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 17, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 77.0% to 93.6% | run 17, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,273 and 1,274 flops, 3 lockup latches; the shift simulation passes on the ECO's `final.v` | run 17, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist of the patched RTL, run 17, `make reset-x-sim` |
+| resets from random starts | reset tests pass at the minimum reset length | 176 of 176 runs pass on the patched RTL and bench (11 bench runs with the assertions on, 16 seeds each, both resets 4 cycles from time 0) | run 17, `make eco-reset-random-sim` |
+| coverage | 90% lines and branches | 99.9% lines, 97.2% branches, patched RTL | run 17, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 95% of control (19 of 20), patched RTL; no mutant was drawn in the changed lines, whose hand mutants the bench catches (verification plan, section "ECO 1 bench") | run 17, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones; the ECO's LEF pins equal release 1.4's | pass (4 of 4 for each configuration); 397 pins with 413 shapes equal | run 17, sign-off rebuilt checks, `make eco-lef-pins` |
 
 Nothing is listed in `signoff/pending`. The block is flat, so flat timing
 across a hierarchy does not apply.
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 of `rxf_unit` is ECO 1 on release 1.4 (base release, commit
+08a9648, run 16). It is built from commit a75a5a6 (run 17): release 1.4's
+stages from the same files, then ECO 1's stages in
+`build/rxf_unit_eco1/`. The commits after a75a5a6 change no flow, RTL or
+ECO file and add run 17's record, figures and documents. In a clean clone
+from an emptied build folder, release 1.4's flow ran on dc044e9, and the
+clone then took the ECO's commits, which change no input of release 1.4's
+stages, so make kept their databases:
+
+    make -j6 final                   # release 1.4, every stage
+    make signoff SIGNOFF_FLAGS='-j 10 --record'   # ECO 1, views, both configurations, own checks
+    make -j3 views                   # both releases' hand-off views
+    make eco-views-compare ECO_RUN_NAME="run 17"
+
+The committed views of ECO 1 (`views/eco1/`) come from the twin, the
+working checkout's build of the same commits; the release's `make signoff`
+held its rebuilt views equal to them (`rebuilt`). Closed: the change
+request (design review, R28), with the bench's same-edge and back-to-back
+cases, the sign-off of both configurations and the own checks on each
+final database. Open: nothing is pending. A pop and a push on one edge
+with a log that is not full is placed by no bench case (verification plan,
+section "What the bench cannot reach").
+
+## Release 1.4, the base release
 
 Release 1.4 of `rxf_unit` is built from commit 08a9648 (run 16, RTL
-3c4e05f); the commits after it change no flow or RTL file and add run 16's
-views, record and documents. Releases 1.3 (14cc683, run 14), 1.2 (56de428,
-run 10), 1.1 (b777927, run 9) and 1.0 (38c42f9, run 8) are superseded.
-The whole flow ran in a clean clone from an emptied build folder, and the
-release was made as:
+3c4e05f), and is the base of release 1.5. Releases 1.3 (14cc683, run 14),
+1.2 (56de428, run 10), 1.1 (b777927, run 9) and 1.0 (38c42f9, run 8) are
+superseded. The whole flow ran in a clean clone from an emptied build
+folder, and the release was made on its own commits as:
 
     make -j6 final                   # every stage, the routed ECO and its closing rounds included
     make -j3 views-update            # LEF and Liberty views, committed (here from run 16's twin)
@@ -126,9 +148,10 @@ it; `signoff lock` passes in the working checkout. The own checks of
 utilization and SLVT share, insertion and skew, stage balance, macro power,
 scan shift, four-state reset and random-start resets, and their
 self-tests, passed, and `signoff run --release` passed on 8c65c65 with
-the record compared (29 checks). Nothing is open. To rebuild: empty `build/`, check out
+the record compared (29 checks). To rebuild: empty `build/`, check out
 the release and run the commands above; `make views` writes every hand-off
-view into `build/rxf_unit/views/`.
+view into `build/rxf_unit/views/`. Run 17 rebuilt it from an emptied
+folder on dc044e9 with the same final netlist and extracted SPEFs.
 
 tool: OpenROAD's `optimize_mirroring` gives a result that follows the
 process's memory layout, not only the database: on one database it
@@ -304,32 +327,38 @@ report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 16 ran the release in a clean clone from an emptied build folder, with
-`make signoff --record`, `make -j3 views` and `make integration-figures`,
-and its twin ran the same commits in the working checkout's build folder,
-where the placement and the tree stage were judged (`make report` and the
-tree stage's own `make report-cts`, and `make report-clock` on
-`7_cts.odb`), the reset port path was timed one mode and one corner a
-session on the routed ECO's extractions, and the views for the commit were
-built. A trial ran the routed ECO with the gate move of 0ec9712 on the
-twin's database; the move went into both builds and was taken out again
-(`runs/run16.rst`). The mutant and coverage runs on the RTL of 3c4e05f
-ran ahead of the flow, and CI's `make ci` passed on a clean clone of
-8c65c65 in 9 min 21 s, while a sign-off run shared the machine.
+Run 17 ran release 1.4's flow in a clean clone from an emptied build
+folder on dc044e9, took the ECO's commits there (a75a5a6), and ran `make
+signoff SIGNOFF_FLAGS='-j 10 --record'`, which made ECO 1 and its views
+and ran both sign-off configurations and the own checks on each final
+database; then `make -j3 views`. Its twin, the working checkout's build,
+ran the ECO on run 16's twin database. There the plan was developed, the
+first plan's database (11 gates, 45 moved pins) and the final plan's
+passed every sign-off check but `record`, the own checks ran on the ECO's
+database, the changed paths were timed before and after (`make -j4
+eco1-paths`) and the ECO's views were built for the commit. The clone's
+and the twin's ECO netlists and extracted SPEFs are equal (run 17's
+record). The bench, coverage and mutants of the patched RTL ran with the
+ECO's configuration, and hand mutants of the changed logic ran in a
+scratch build (verification plan, section "ECO 1 bench"). CI's `make ci`
+passed on a clean clone of bef247a in 12 min 32 s.
 
-Release 1.3's run 14 and runs 11 to 15 are in their records.
+Release 1.4's runs and release 1.3's run 14 are in their records.
 
-`signoff run --release` passed on 8c65c65 in the release clone (SIGNOFF
-PASS, 29 checks with the record now compared; `lock` not applicable
-there). Not run: `make -j6 eco-report` on run 16. Not run at all: flat timing with
-the top level. `duplicates` still pairs the group centres of the split
-gates and the always-enabled gates in `flow/cts.tcl`, the hold-buffer
-insertion of the ECO stages (`flow/eco_hold.tcl` and
-`flow/eco_close.tcl`), the buffer-pin loop of `flow/eco_route.tcl` and
-`flow/eco_close.tcl`, two path walks inside `flow/eco_close.tcl`, the area
-sums of `flow/floorplan.tcl` and `flow/report.tcl`, the stages' opening and
-closing lines, the case builders' common opening in `model/gen_cases.py`
-and declaration lists of the RTL; the changes since run 15 add none
-(`duplicates --change` from 7d522a4). The DRC deck ran on 61 windows of the die, as `signoff` chooses
-them. The macro figures rest on the kit's typical-only macro models. `make
-ci` runs in CI on each landed commit.
+Not run: `make -j6 eco1-report` and `make -j6 eco-report`
+on run 17 (the sign-off slack check and `make eco1-paths` stand for the
+ECO's timing). Not run at all: flat timing with the top level. A pop and a
+push on one edge with a log that is not full is placed by no bench case.
+`duplicates` still pairs the group centres of the split gates and the
+always-enabled gates in `flow/cts.tcl`, the hold-buffer insertion of the
+ECO stages (`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin
+loop of `flow/eco_route.tcl` and `flow/eco_close.tcl`, two path walks
+inside `flow/eco_close.tcl`, the area sums of `flow/floorplan.tcl` and
+`flow/report.tcl`, the stages' opening and closing lines (now
+`eco/eco1.tcl` too), the case builders' common opening in
+`model/gen_cases.py` and declaration lists of the RTL; the ECO adds the
+log wrapper of its own stages in `eco/eco.mk`, beside the Makefile's, and
+two walks of the netlist in `eco/find_patch.py` (`duplicates --change`
+from dc044e9). The DRC deck ran on the windows of
+the die that `signoff` chooses. The macro figures rest on the kit's
+typical-only macro models. `make ci` runs in CI on each landed commit.
