@@ -243,6 +243,10 @@ In the clone, ``make signoff SIGNOFF_FLAGS='-j 10 --record'`` gave:
   synthesis, 176 random-start reset runs of the patched bench, the plan's
   self-test and the LEF pins against release 1.4's.
 
+``signoff run --release`` then passed on b9fe74a for both configurations,
+with the record compared (29 and 30 checks), and ``make -j3 views`` built
+both releases' views, reports and self-tests.
+
 ``lock`` has nothing to compare in the clone, which has no locked limits
 beside it; ``signoff lock`` and the ECO configuration's ``--only lock``
 pass in the working checkout.

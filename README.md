@@ -207,9 +207,9 @@ against the floorplan and scan targets. `ci-eco-function` applies ECO 1's
 patches to a copy of the RTL, model and bench (`make eco-sources`), runs
 the patched model's own test and runs `signoff` on the patched bench with
 coverage and mutants (`signoff/rxf_unit_eco1.toml`). CI fails when any
-part fails. A clean clone of bef247a took 12 min 32 s (the ECO part 401 s,
-the function part 494 s, the flow part 615 s) while a flow run, sign-off runs and timing
-sessions shared the machine.
+part fails. A clean clone of b9fe74a took 14 min 52 s (the ECO part 561 s,
+the function part 634 s, the flow part 728 s) while two sign-off runs and
+the views shared the machine; bef247a took 12 min 32 s beside a flow run.
 
 CI places the design without the timing-driven iterations of global
 placement (`PLACE_TIMING_DRIVEN=0`), since none of its checks (constraints,
@@ -341,11 +341,15 @@ and the twin's ECO netlists and extracted SPEFs are equal (run 17's
 record). The bench, coverage and mutants of the patched RTL ran with the
 ECO's configuration, and hand mutants of the changed logic ran in a
 scratch build (verification plan, section "ECO 1 bench"). CI's `make ci`
-passed on a clean clone of bef247a in 12 min 32 s.
+passed on a clean clone of b9fe74a in 14 min 52 s.
 
 Release 1.4's runs and release 1.3's run 14 are in their records.
 
-Not run: `make -j6 eco1-report` and `make -j6 eco-report`
+`signoff run --release` passed on b9fe74a in the release clone on both
+configurations, with the record compared: SIGNOFF PASS with 29 checks on
+`signoff/rxf_unit.toml` and 30 on `signoff/rxf_unit_eco1.toml` (`lock`
+not applicable there). `make -j3 views` built both releases' views in the
+clone, with their reports and self-tests. Not run: `make -j6 eco1-report` and `make -j6 eco-report`
 on run 17 (the sign-off slack check and `make eco1-paths` stand for the
 ECO's timing). Not run at all: flat timing with the top level. A pop and a
 push on one edge with a log that is not full is placed by no bench case.
