@@ -139,14 +139,13 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # Model and cases, the bench with coverage and mutants, the flow through global
-# placement, the early sign-off on the placed database and the floorplan targets, and
-# the patched model, bench, coverage and mutants of ECO 1. The parts run side by side,
-# each with its own log.
+# placement, the early sign-off on the placed database and the floorplan targets. The
+# parts run side by side, each with its own log.
 
 SIGNOFF_FLAGS ?= -j 4
 SIGNOFF := signoff run signoff/rxf_unit.toml $(SIGNOFF_FLAGS)
 CI_LOGS := build/ci
-CI_PARTS := ci-function ci-flow ci-eco-function
+CI_PARTS := ci-function ci-flow
 
 .PHONY: ci $(CI_PARTS) $(CI_PARTS:%=%-logged)
 
@@ -171,11 +170,6 @@ ci-function:
 	$(MAKE) reset-random-sim
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-sources
-	cd $(ECO_SRC) && python3 -m unittest model/test_model.py
-	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
-
 ci-flow:
 	$(MAKE) --no-print-directory PLACE_TIMING_DRIVEN=0 $(BUILD)/5_place_global.odb
 	$(MAKE) flow-selftest
@@ -198,20 +192,13 @@ include scripts/reports.mk
 
 
 # ---------------------------------------------------------------------------
-# ECO 1 on release 1.4
-
-include eco/eco.mk
-
-
-# ---------------------------------------------------------------------------
 # Sign-off
-# make signoff builds release 1.4's flow to GDS (a stage reruns only when the content of
-# an input changed), ECO 1 on its final database, and the LEF and Liberty views that
-# sign-off holds equal to the committed ones. It then runs the sign-off command in full
-# on each configuration, with the project's own checks on what each judged. The command
-# exits non-zero when a failed check is not on its pending list; signoff_checks.sh does
-# the same for the own checks with signoff/pending. Any failure fails the target, after
-# all have run.
+# make signoff builds the flow to GDS (a stage reruns only when the content of an input
+# changed) and the LEF and Liberty views that sign-off holds equal to the committed ones.
+# It then runs the sign-off command in full, and the project's own checks on what it
+# judged. The command exits non-zero when a failed check is not on its pending list;
+# signoff_checks.sh does the same for the own checks with signoff/pending. Either failure
+# fails the target, after both have run.
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_balance=report-stage \
@@ -220,14 +207,11 @@ OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_b
 
 .PHONY: signoff own-checks
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
+signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory -j3 $(REBUILT_VIEWS)
-	$(MAKE) --no-print-directory -j3 $(ECO_VIEWS_ARGS) views-rebuilt
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF_ECO) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks:

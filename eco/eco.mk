@@ -118,9 +118,9 @@ eco-selftest: $(ECO_BUILD)/1_eco_plan.tcl
 # The views and own checks are the release's rules, run by make with the ECO's build
 # folder; the reports' self-tests and the reset self-test ran on the release already.
 
-SIGNOFF_ECO := signoff run signoff/rxf_unit_eco1.toml $(SIGNOFF_FLAGS)
+SIGNOFF_ECO := signoff run eco/rxf_unit_eco1.toml $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_OUT := build/signoff/rxf_unit_eco1
-ECO_VIEWS_ARGS := BUILD=$(ECO_BUILD) VIEWS_SIGNOFF=build/signoff/views_eco1 VIEWS_CONFIG=signoff/rxf_unit_eco1.toml \
+ECO_VIEWS_ARGS := BUILD=$(ECO_BUILD) VIEWS_SIGNOFF=build/signoff/views_eco1 VIEWS_CONFIG=eco/rxf_unit_eco1.toml \
   VIEWS_COMMITTED=views/eco1 SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 ECO_OWN_CHECKS := utilization=report-utilization insertion_skew=report-clock stage_balance=report-stage \
   macro_power=report-macro-power scan_shift_sim=scan-shift-sim reset_x_sim=reset-x-sim \

@@ -11,12 +11,13 @@ STEP_COUNT = 0x018
 LOG_COUNT = 0x01C
 SWAP_LOG = 0x020
 LABELS = 0x024
+LOG_PEEK = 0x028
 BETA_BASE = 0x030
 ENERGY_BASE = 0x040
 EXP_BASE = 0x100
 TABLE_BASE = 0x800
 
-ID_VALUE = 0x52584601
+ID_VALUE = 0x52584602
 SEED_DEFAULT = 0x9E3779B9
 LABELS_IDENTITY = 0xE4
 CONFIG_BITS = 0x7F1F
@@ -386,6 +387,8 @@ class RxfModel:
             return self.log.pop(0) if self.log else 0
         if address == LABELS:
             return labels_value(self.labels)
+        if address == LOG_PEEK:
+            return self.log[0] if self.log else 0
         if BETA_BASE <= address < BETA_BASE + 16:
             return self.beta[(address - BETA_BASE) // 4]
         if ENERGY_BASE <= address < ENERGY_BASE + 32:

@@ -3,6 +3,7 @@
 import copy
 import pathlib
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -130,12 +131,13 @@ class Unit(unittest.TestCase):
 
     def test_reset_values(self):
         model = self.model
-        self.assertEqual(model.read(rxf.ID), 0x52584601)
+        self.assertEqual(model.read(rxf.ID), 0x52584602)
         self.assertEqual(model.read(rxf.SEED), 0x9E3779B9)
         self.assertEqual(model.read(rxf.LABELS), 0xE4)
         self.assertEqual(model.read(rxf.LOG_COUNT), 0)
         self.assertEqual(model.read(rxf.SWAP_LOG), 0)
-        self.assertEqual(model.read(0x028), 0)
+        self.assertEqual(model.read(rxf.LOG_PEEK), 0)
+        self.assertEqual(model.read(0x02C), 0)
         self.assertEqual(model.read(rxf.table_lo_address(3)), 0)
 
     def test_register_fields(self):
@@ -148,7 +150,7 @@ class Unit(unittest.TestCase):
         self.assertEqual(model.read(rxf.SEED), 5)
         self.assertEqual(model.generator, 5)
         model.write(rxf.ID, 0)
-        self.assertEqual(model.read(rxf.ID), 0x52584601)
+        self.assertEqual(model.read(rxf.ID), 0x52584602)
 
     def test_single_pair_by_hand(self):
         model = self.model
@@ -260,6 +262,50 @@ class Unit(unittest.TestCase):
         self.assertEqual(entries[15] >> 16, 15)
         self.assertEqual(entries[16], 0)
 
+    def test_log_peek(self):
+        model = self.model
+        self.run_step([STEP_END])
+        self.run_step([STEP_END])
+        # every delta is 0: the even step accepts both pairs, the odd step its one pair
+        first, second = 0x0000B103, 0x00017205
+        self.assertEqual(model.read(rxf.LOG_PEEK), first)
+        self.assertEqual(model.read(rxf.LOG_PEEK), first)
+        self.assertEqual(model.read(rxf.LOG_COUNT), 2)
+        self.assertEqual(model.write(rxf.LOG_PEEK, 0xFFFFFFFF), rxf.RESP_OKAY)
+        self.assertEqual(model.read(rxf.LOG_COUNT), 2)
+        self.assertEqual(model.read(0x02C), 0)
+        # peek then pop, pop then peek
+        self.assertEqual(model.read(rxf.SWAP_LOG), first)
+        self.assertEqual(model.read(rxf.LOG_PEEK), second)
+        self.assertEqual(model.read(rxf.SWAP_LOG), second)
+        self.assertEqual(model.read(rxf.LOG_PEEK), 0)
+        self.assertEqual(model.read(rxf.LOG_COUNT), 0)
+
+    def test_log_peek_on_the_edge_of_a_push(self):
+        # The read sees the log as it stood before the push, so it comes first here
+        model = self.model
+        self.assertEqual(model.read(rxf.LOG_PEEK), 0)
+        self.run_step([STEP_END])
+        self.assertEqual(model.read(rxf.LOG_COUNT), 1)
+        for _ in range(15):
+            self.run_step([STEP_END])
+        oldest = model.read(rxf.LOG_PEEK)
+        self.assertEqual(oldest, 0x0000B103)
+        self.assertFalse(model.read(rxf.STATUS) & rxf.STATUS_LOG_OVERFLOW)
+        self.assertEqual(model.read(rxf.LOG_PEEK), oldest)
+        self.run_step([STEP_END])
+        self.assertEqual(model.read(rxf.LOG_COUNT), 16)
+        self.assertTrue(model.read(rxf.STATUS) & rxf.STATUS_LOG_OVERFLOW)
+        self.assertEqual(model.read(rxf.IRQ_STATUS), rxf.IRQ_STEP_DONE | rxf.IRQ_ERROR)
+        self.assertEqual(model.log[-1] >> 16, 15)
+        # a pop on the edge of a push keeps the new entry
+        model.write(rxf.STATUS, rxf.STATUS_LOG_OVERFLOW)
+        self.assertEqual(model.read(rxf.SWAP_LOG), oldest)
+        self.run_step([STEP_END])
+        self.assertEqual(model.read(rxf.LOG_COUNT), 16)
+        self.assertFalse(model.read(rxf.STATUS) & rxf.STATUS_LOG_OVERFLOW)
+        self.assertEqual(model.log[-1] >> 16, 17)
+
     def test_swap_by_table(self):
         model = self.model
         model.write(rxf.table_lo_address(0), 0)
@@ -299,6 +345,7 @@ def replay(path):
     armed = None
     fired = False
     stream = model
+    lines = [line.split() for line in path.read_text().splitlines()]
     for number, line in enumerate(path.read_text().splitlines(), 1):
         where = f"{path.name}:{number}"
         if not line or line.startswith("#"):
@@ -307,10 +354,16 @@ def replay(path):
         if op in "Ww":
             address, data, response = (int(a, 16) for a in args)
             assert model.write(address, data) == response, where
-        elif op == "R":
+        elif op in "RT":
             address, data, mask = (int(a, 16) for a in args)
             assert model.read(address) & mask == data, where
         elif op == "P":
+            # An S line reads on the edge of this step end's log push, so it sees the log first
+            following = next((words for words in lines[number:]
+                              if words and words[0] != "F" and not words[0].startswith("#")), [])
+            if following[:1] == ["S"]:
+                address, data, mask = (int(a, 16) for a in following[1:])
+                assert model.read(address) & mask == data, f"{where}, S line after it"
             produced += stream.position(int(args[0], 16))
         elif op == "F":
             expected.append(int(args[0], 16))
@@ -360,6 +413,30 @@ class CaseFiles(unittest.TestCase):
     def test_every_file_replays(self):
         for path in sorted(gen_cases.CASE_DIR.glob("*.txt")):
             replay(path)
+
+    def test_log_reads_on_the_edge_of_a_push(self):
+        lines = (gen_cases.CASE_DIR / "swap.txt").read_text().splitlines()
+        same_edge = [tuple(int(n, 16) for n in line.split()[1:3]) for line in lines
+                     if line.startswith("S ")]
+        self.assertEqual(len(same_edge), 3)
+        (empty_address, empty), (full_address, oldest), (pop_address, popped) = same_edge
+        self.assertEqual((empty_address, empty), (rxf.LOG_PEEK, 0))
+        self.assertEqual((full_address, pop_address), (rxf.LOG_PEEK, rxf.SWAP_LOG))
+        self.assertNotEqual(oldest, 0)
+        self.assertEqual(popped, oldest)
+        tight = [line.split()[1] for line in lines if line.startswith("T ")]
+        self.assertIn(["028", "020", "028"], [tight[i:i + 3] for i in range(len(tight) - 2)])
+        self.assertIn(["020", "028", "020"], [tight[i:i + 3] for i in range(len(tight) - 2)])
+
+    def test_s_line_needs_a_step_end(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = pathlib.Path(folder) / "case.txt"
+            path.write_text(f"{gen_cases.HEADER}\nR 000 0 0\nS 028 0 ffffffff\nE\n")
+            with self.assertRaises(ValueError):
+                gen_cases.check_case_file(path)
+            path.write_text(f"{gen_cases.HEADER}\nP 800000000000000000000000000\n"
+                            f"F 8000000000000000000000000000000\nS 028 0 ffffffff\nQ\nE\n")
+            gen_cases.check_case_file(path)
 
 
 if __name__ == "__main__":
