@@ -131,7 +131,7 @@ class Unit(unittest.TestCase):
 
     def test_reset_values(self):
         model = self.model
-        self.assertEqual(model.read(rxf.ID), 0x52584602)
+        self.assertEqual(model.read(rxf.ID), 0x52584603)
         self.assertEqual(model.read(rxf.SEED), 0x9E3779B9)
         self.assertEqual(model.read(rxf.LABELS), 0xE4)
         self.assertEqual(model.read(rxf.LOG_COUNT), 0)
@@ -150,7 +150,7 @@ class Unit(unittest.TestCase):
         self.assertEqual(model.read(rxf.SEED), 5)
         self.assertEqual(model.generator, 5)
         model.write(rxf.ID, 0)
-        self.assertEqual(model.read(rxf.ID), 0x52584602)
+        self.assertEqual(model.read(rxf.ID), 0x52584603)
 
     def test_single_pair_by_hand(self):
         model = self.model

@@ -55,7 +55,7 @@ module rxf_axi_regs (
   output logic [63:0]       table_word
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5258_4602;
+  localparam logic [31:0] BLOCK_ID = 32'h5258_4603;
   localparam logic [31:0] SEED_DEFAULT = 32'h9E37_79B9;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;

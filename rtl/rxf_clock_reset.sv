@@ -15,6 +15,7 @@ module rxf_clock_reset #(
   output logic                 phase,
 
   output logic                 core_reset,
+  output logic                 status_core_reset,
   output logic                 rst_pos_in,
   output logic                 rst_scheduler,
   output logic [PIPELINES-1:0] rst_pipe,
@@ -45,6 +46,14 @@ module rxf_clock_reset #(
   end
 
   assign core_reset = !rst_n_pin;
+
+  // STATUS.CORE_RESET: the pin register's state, loaded only on the clk edges between two ctl_clk
+  // edges, so the control domain reads the same value in a zero-delay simulation and in the layout.
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      status_core_reset <= !rst_n_pin;
+    end
+  end
 
   // core reset, one copy per unit
   always_ff @(posedge clk) begin
@@ -111,5 +120,17 @@ module rxf_clock_reset #(
       end
     end
   end
+
+  // CORE_RESET's copy does not change on an edge that ends a phase-high cycle (a ctl_clk edge).
+  logic phase_previous;
+  logic status_core_reset_previous;
+
+  always_ff @(posedge clk) begin
+    phase_previous <= phase;
+    status_core_reset_previous <= status_core_reset;
+  end
+
+  a_status_core_reset_phase: assert property (@(posedge clk) !phase_previous
+                                               || status_core_reset == status_core_reset_previous);
 
 endmodule

@@ -2,7 +2,8 @@
 // Every pipeline delivers its share of an i-force in the same cycle, and the shares are added per
 // axis with 40-bit saturation into a four-entry pool that keeps issue order. After the step's last
 // i-force the drain reads each held j-force word, replica by replica in slot order, through the
-// same pool. The step-end beat follows once the swap has published the step's results.
+// same pool. The step-end beat follows once the swap has published the step's results, and the
+// next step's drain waits until that beat has its pool entry.
 module rxf_frc_out #(
   parameter int PIPELINES = 2
 ) (
@@ -64,6 +65,7 @@ module rxf_frc_out #(
   logic [6:0]                  drain_slot;
   logic                        slot_live;
   logic                        drain_room;
+  logic                        drain_hold;
   logic                        drain_issue;
   logic [2:0]                  drain_inflight;
   logic                        end_pending;
@@ -112,9 +114,10 @@ module rxf_frc_out #(
   end
 
   // pool
-  // The drain reserves a pool entry for every read in flight, since a read also clears the word.
-  // Credits cover only i-forces, so the scheduler starts no sweep while the pool holds j-force or
-  // step-end entries (frc_clear low), and the pool never overflows.
+  // Every writer counts against the pool's room: i-forces through the scheduler's credits, drain
+  // reads by an entry reserved for every read in flight (a read also clears the word), and a
+  // step's step-end entry while it waits. Credits cover only i-forces, so the scheduler starts no
+  // sweep while the pool holds j-force or step-end entries (frc_clear low).
   assign pool_tail = pool_head + pool_count[1:0];
   assign pool_pop = pool_count != 3'd0 && (!frc_valid || frc_ready);
   assign pool_write = input_valid || drain_arrival || end_write;
@@ -176,10 +179,15 @@ module rxf_frc_out #(
   end
 
   // drain sequencer
+  // A step's step-end entry goes into the pool ahead of the next step's j-forces, so the drain
+  // holds (no read, no replica advance, no done) from the step's finish until that entry is
+  // written. The next step's swap waits for its drain to be done, so a step finishes only after
+  // the step before it has written its step-end entry, and each step keeps its own step-end beat.
+  assign drain_hold = end_pending || step_finish;
   assign slot_live = drain_slot < replica_count[drain_replica];
-  assign drain_room = {1'b0, pool_count} + {1'b0, drain_inflight} < {1'b0, DEPTH};
-  assign drain_issue = drain_active && !drain_reads_done && slot_live && drain_room;
-  assign end_write = end_pending && pool_count != DEPTH;
+  assign drain_room = {1'b0, pool_count} + {1'b0, drain_inflight} + {3'd0, end_pending} < {1'b0, DEPTH};
+  assign drain_issue = drain_active && !drain_hold && !drain_reads_done && slot_live && drain_room;
+  assign end_write = end_pending && {1'b0, pool_count} + {1'b0, drain_inflight} < {1'b0, DEPTH};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,12 +205,12 @@ module rxf_frc_out #(
         drain_reads_done <= 1'b0;
         drain_replica <= 2'd0;
         drain_slot <= 7'd0;
-      end else if (drain_active && drain_reads_done && drain_inflight == 3'd0) begin
+      end else if (drain_active && !drain_hold && drain_reads_done && drain_inflight == 3'd0) begin
         drain_active <= 1'b0;
         drain_done <= 1'b1;
       end else if (drain_issue) begin
         drain_slot <= drain_slot + 7'd1;
-      end else if (drain_active && !drain_reads_done && !slot_live) begin
+      end else if (drain_active && !drain_hold && !drain_reads_done && !slot_live) begin
         drain_slot <= 7'd0;
         drain_replica <= drain_replica + 2'd1;
         drain_reads_done <= drain_replica == 2'd3;
@@ -232,6 +240,8 @@ module rxf_frc_out #(
   a_share_replica: assert property (@(posedge clk) rst || !share_valid[0] || share_replica == {PIPELINES{share_replica[0]}});
   a_pool_room: assert property (@(posedge clk) rst || !pool_write || pool_count != DEPTH || pool_pop);
   a_one_source: assert property (@(posedge clk) rst || !(input_valid && (drain_arrival || end_write)));
+  a_end_alone: assert property (@(posedge clk) rst || !(drain_arrival && end_write));
+  a_end_once: assert property (@(posedge clk) rst || !(step_finish && end_pending && !end_write));
   a_share_clear: assert property (@(posedge clk) rst || !input_valid || other_count == 3'd0);
 
 endmodule

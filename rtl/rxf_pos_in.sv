@@ -24,6 +24,7 @@ module rxf_pos_in (
   output logic [103:0]    beat_atom,
 
   output logic            step_busy,
+  output logic            status_busy,
   output logic [4:0]      step_shift,
   output logic            seq_error
 );
@@ -47,6 +48,7 @@ module rxf_pos_in (
   logic         compute_phase;
   logic         error_pending;
   logic         seq_error_previous;
+  logic         status_busy_previous;
 
   // buffer
   assign accept = pos_valid && pos_ready;
@@ -114,6 +116,14 @@ module rxf_pos_in (
     end
   end
 
+  // STATUS.BUSY: a copy of step_busy that loads only on the clk edges between two ctl_clk edges,
+  // so the control domain reads the same value in a zero-delay simulation and in the layout.
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      status_busy <= step_busy;
+    end
+  end
+
   // sequence error event
   // The strobe changes only on the clk edge that starts a phase-high cycle and lasts one ctl_clk
   // period, so the control domain samples it exactly once. Two strobes are a period apart.
@@ -134,9 +144,11 @@ module rxf_pos_in (
 
   always_ff @(posedge clk) begin
     seq_error_previous <= seq_error;
+    status_busy_previous <= status_busy;
   end
 
   a_seq_error_phase: assert property (@(posedge clk) rst || phase || seq_error == seq_error_previous);
+  a_status_busy_phase: assert property (@(posedge clk) rst || phase || status_busy == status_busy_previous);
   a_seq_error_once: assert property (@(posedge clk) rst || !phase || !(seq_error && seq_error_previous));
 
 endmodule

@@ -22,6 +22,7 @@ module rxf_scheduler #(
   input  logic                        step_finish,
   output logic [3:0][6:0]             replica_count,
   output logic                        core_ready,
+  output logic                        status_ready,
 
   // pipelines
   input  logic [PIPELINES-1:0]        init_done,
@@ -131,6 +132,7 @@ module rxf_scheduler #(
   logic              seed_take;
   logic              seed_pending;
   logic              seed_done_previous;
+  logic              status_ready_previous;
   logic              table_seen;
   logic              table_take;
   logic              table_pending;
@@ -410,12 +412,22 @@ module rxf_scheduler #(
     seed_load_value <= seed_value;
   end
 
+  // STATUS.READY: a copy of core_ready that loads only on the clk edges between two ctl_clk edges,
+  // so the control domain reads the same value in a zero-delay simulation and in the layout.
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      status_ready <= core_ready;
+    end
+  end
+
   // event checks
   always_ff @(posedge clk) begin
     seed_done_previous <= seed_done;
     table_done_previous <= table_done;
+    status_ready_previous <= status_ready;
   end
 
+  a_status_ready_phase: assert property (@(posedge clk) rst || phase || status_ready == status_ready_previous);
   a_seed_take_phase: assert property (@(posedge clk) rst || !seed_take || (phase && seed_request && !ctl_rst));
   a_seed_done_phase: assert property (@(posedge clk) rst || phase || seed_done == seed_done_previous);
   a_seed_done_once: assert property (@(posedge clk) rst || !phase || !(seed_done && seed_done_previous));

@@ -70,6 +70,8 @@ module rxf_swap (
   logic        accept;
   logic        publish;
   logic        step_done_previous;
+  logic        phase_previous;
+  logic [231:0] results_previous;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] next;
@@ -215,7 +217,8 @@ module rxf_swap (
 
   // step results
   // They change on the clk edge that starts a phase-high cycle, together with the step-done
-  // strobe, which then lasts one ctl_clk period.
+  // strobe, which then lasts one ctl_clk period. The control domain reads them, so a core reset
+  // too clears them only on such an edge.
   always_ff @(posedge clk) begin
     if (!phase) begin
       step_done <= !rst && publish;
@@ -225,9 +228,11 @@ module rxf_swap (
     end
     if (rst) begin
       step_finish <= 1'b0;
-      labels <= LABELS_IDENTITY;
-      step_count <= 32'd0;
-      energy <= '0;
+      if (!phase) begin
+        labels <= LABELS_IDENTITY;
+        step_count <= 32'd0;
+        energy <= '0;
+      end
     end else begin
       step_finish <= publish;
       if (publish) begin
@@ -240,7 +245,13 @@ module rxf_swap (
 
   always_ff @(posedge clk) begin
     step_done_previous <= step_done;
+    phase_previous <= phase;
+    results_previous <= {labels, step_count, energy};
   end
+
+  // The published results do not change on an edge that ends a phase-high cycle (a ctl_clk edge).
+  a_results_phase: assert property (@(posedge clk) !phase_previous
+                                     || {labels, step_count, energy} == results_previous);
 
   a_step_done_phase: assert property (@(posedge clk) rst || phase || step_done == step_done_previous);
   a_step_done_once: assert property (@(posedge clk) rst || !phase || !(step_done && step_done_previous));

@@ -57,6 +57,7 @@ module rxf_unit #(
   logic                        ctl_clk;
   logic                        phase;
   logic                        core_reset;
+  logic                        status_core_reset;
   logic                        rst_pos_in;
   logic                        rst_scheduler;
   logic [PIPELINES-1:0]        rst_pipe;
@@ -100,12 +101,14 @@ module rxf_unit #(
   logic [1:0]                  beat_replica;
   logic [103:0]                beat_atom;
   logic                        step_busy;
+  logic                        status_busy;
   logic [4:0]                  step_shift;
   logic                        seq_error;
 
   // scheduler
   logic [3:0][6:0]             replica_count;
   logic                        core_ready;
+  logic                        status_ready;
   logic                        credit_return;
   logic                        frc_clear;
   logic                        drain_start;
@@ -176,6 +179,7 @@ module rxf_unit #(
     .ctl_clk        (ctl_clk),
     .phase          (phase),
     .core_reset     (core_reset),
+    .status_core_reset (status_core_reset),
     .rst_pos_in     (rst_pos_in),
     .rst_scheduler  (rst_scheduler),
     .rst_pipe       (rst_pipe),
@@ -208,9 +212,9 @@ module rxf_unit #(
     .rdata         (axi_rdata),
     .rresp         (axi_rresp),
     .irq           (axi_irq),
-    .core_busy     (step_busy),
-    .core_ready    (core_ready),
-    .core_reset    (core_reset),
+    .core_busy     (status_busy),
+    .core_ready    (status_ready),
+    .core_reset    (status_core_reset),
     .parity        (parity),
     .step_count    (step_count),
     .labels        (labels),
@@ -270,6 +274,7 @@ module rxf_unit #(
     .beat_replica  (beat_replica),
     .beat_atom     (beat_atom),
     .step_busy     (step_busy),
+    .status_busy   (status_busy),
     .step_shift    (step_shift),
     .seq_error     (seq_error)
   );
@@ -290,6 +295,7 @@ module rxf_unit #(
     .step_finish     (step_finish),
     .replica_count   (replica_count),
     .core_ready      (core_ready),
+    .status_ready    (status_ready),
     .init_done       (init_done),
     .pipe_busy       (pipe_busy),
     .load_valid      (load_valid),

@@ -16,7 +16,7 @@ module rxf_tb;
   localparam logic [11:0] ADDRESS_BETA = 12'h030;
   localparam logic [11:0] ADDRESS_TABLE_LO = 12'h800;
   localparam logic [11:0] ADDRESS_TABLE_HI = 12'h804;
-  localparam logic [31:0] ID_VALUE = 32'h5258_4602;
+  localparam logic [31:0] ID_VALUE = 32'h5258_4603;
 
   localparam logic [127:0] STEP_END_POSITION = 128'h2 << 106;
   localparam logic [127:0] STEP_END_FORCE = 128'h2 << 122;
