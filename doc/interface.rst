@@ -207,6 +207,10 @@ Force beats leave in three groups per step, always in this order.
    the step's swap is complete, so ``STEP_COUNT``, ``LABELS``, ``ENERGY``
    and the swap log already show the step when it arrives.
 
+Every step sends its own groups, also a step with no i-atom or with
+nothing but its step-end beat, and a step's beats all leave before any
+beat of the next step, however ``frc_ready`` is driven.
+
 Order of i-forces
 ~~~~~~~~~~~~~~~~~
 
@@ -260,7 +264,7 @@ writes to them are ignored, both with an OKAY response. A read answers one
    * - 0x000
      - ``ID``
      - RO
-     - 0x52584602
+     - 0x52584603
      - block identifier, by revision (see below)
    * - 0x004
      - ``CONFIG``
@@ -368,6 +372,46 @@ step's increment.
 * ``LOG_OVERFLOW`` is set when a swap log entry is dropped because the log
   holds 16 entries.
 * ``PARITY`` is the parity of the next step's swap (0 even, 1 odd).
+
+``BUSY``, ``READY`` and ``CORE_RESET`` reach the control domain through
+registers that load only on the ``clk`` edges between two ``ctl_clk``
+edges, and a core reset clears ``LABELS``, ``STEP_COUNT``, ``ENERGY`` and
+``PARITY`` only on such an edge. A change whose cause is on ``clk`` edge e
+is therefore returned by a read whose value is taken on a ``ctl_clk`` edge
+at e + 2 or later, and an earlier read returns the old value. This holds
+in a simulation of the RTL and of the netlist as in the layout. The table
+gives e for each change, counted in ``clk`` edges from port events. The
+edge c is the one at which the pin register captures a new level of
+``rst_n``, that is the first edge at which ``rst_n`` has that level at the
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - change
+     - cause on edge e
+     - first read with the new value
+   * - ``CORE_RESET`` to 1 or to 0
+     - c
+     - c + 2
+   * - ``BUSY`` to 1
+     - the edge that accepts the step's first beat
+     - e + 2
+   * - ``BUSY`` to 0 at the end of a step
+     - the edge at which ``pos_ready`` rises after the step's swap
+     - e + 2, the first read that returns ``IRQ_STATUS.STEP_DONE`` set
+   * - ``READY`` to 1
+     - one edge before ``pos_ready`` rises after the force banks are
+       cleared
+     - the first ``ctl_clk`` edge after ``pos_ready`` rises
+   * - ``BUSY`` and ``READY`` to 0 by a core reset
+     - c + 2
+     - c + 4
+   * - ``LABELS``, ``STEP_COUNT``, ``ENERGY`` and ``PARITY`` to their reset
+       values
+     - c + 1
+     - c + 3 or c + 4, whichever is a ``ctl_clk`` edge
 
 ``IRQ_STATUS.STEP_DONE`` is set when a step's swap completes, and
 ``IRQ_STATUS.ERROR`` whenever ``SEQ_ERROR`` or ``LOG_OVERFLOW`` is set.
@@ -481,6 +525,11 @@ Revisions
    * - 0x52584602
      - 1.5
      - ``LOG_PEEK`` at 0x028, made as an ECO on release 1.4's layout
+   * - 0x52584603
+     - 1.6
+     - a step after a drain held by ``frc_ready`` keeps every beat and its
+       own step-end beat (section "Force beats"); status bits follow their
+       cause on the edges given in section "Registers"
 
 Resets
 ------
