@@ -99,8 +99,8 @@ Resets
 ``clk`` cycles. At power-up both are held low together, and they may be
 released in either order. While both are low ``ctl_clk`` stops.
 
-The control port answers from the second rising edge of ``ctl_clk`` after
-``ctl_rst_n`` rises. After ``rst_n`` rises the block clears its force banks
+The control port accepts its first address at the edges given in the
+interface document, section "Resets". After ``rst_n`` rises the block clears its force banks
 in 128 cycles and holds ``pos_ready`` low until then. Either reset may
 later be asserted alone, and the control port keeps working through a core
 reset.

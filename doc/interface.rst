@@ -292,8 +292,9 @@ writes to them are ignored, both with an OKAY response. A read answers one
      - ``SEED``
      - RW, core
      - 0x9E3779B9
-     - the generator state last loaded by a write (a written 0 loads and
-       reads as 0x9E3779B9)
+     - the value last written since the last control reset (0x9E3779B9
+       after it, and a written 0 reads as 0x9E3779B9); not the generator's
+       current state
    * - 0x018
      - ``STEP_COUNT``
      - RO, core
@@ -350,7 +351,7 @@ writes to them are ignored, both with an OKAY response. A read answers one
    * - 0x804 + 8s
      - ``TABLE_HI[s]``
      - WO, core
-     - 0
+     - none
      - bits 63:32 of word s; the write stores them with the staging
        register as word s in the table of every pipeline
 
@@ -368,7 +369,10 @@ step's increment.
   cleared.
 * ``CORE_RESET`` is 1 while the core is in reset (``rst_n`` low, as seen
   through the unit's input register).
-* ``SEQ_ERROR`` is set by a discarded position beat.
+* ``SEQ_ERROR`` is set by a discarded position beat, when that beat
+  reaches the head of the input buffer. There it can wait behind sweeps,
+  and so behind back-pressure on the force port, but it is always set
+  before that step's ``STEP_DONE``.
 * ``LOG_OVERFLOW`` is set when a swap log entry is dropped because the log
   holds 16 entries.
 * ``PARITY`` is the parity of the next step's swap (0 even, 1 odd).
@@ -413,8 +417,9 @@ pin.
      - c + 1
      - c + 3 or c + 4, whichever is a ``ctl_clk`` edge
 
-``IRQ_STATUS.STEP_DONE`` is set when a step's swap completes, and
-``IRQ_STATUS.ERROR`` whenever ``SEQ_ERROR`` or ``LOG_OVERFLOW`` is set.
+``IRQ_STATUS.STEP_DONE`` is set when a step's swap completes.
+``IRQ_STATUS.ERROR`` is set by every event that sets ``SEQ_ERROR`` or
+``LOG_OVERFLOW``, also when that bit is already 1.
 ``ctl_irq`` is high when any bit of ``IRQ_STATUS`` is 1 together with its
 bit of ``IRQ_ENABLE``.
 
@@ -458,7 +463,9 @@ holds for that step. A write to it during a step applies to the next step.
 ``CONFIG.EXP_SHIFT``, ``BETA`` and ``EXP`` are read by the swap unit while
 it evaluates a step's pairs. Writes to them while ``BUSY`` is 1 give an
 undefined swap result for that step, so a host must write them between
-steps.
+steps. A control reset while ``BUSY`` is 1 has the same effect: that
+step's accept flags are undefined, while the generator still advances once
+for each pair and the labels follow the flags.
 
 A ``SEED`` write replaces the generator state. The core acts on it between
 swap evaluations: one that arrives while a swap is being evaluated is held,
@@ -559,6 +566,9 @@ with the other, at any time.
    * - both
      - all of the above; ``ctl_clk`` stops while both are low
      -
+   * - power-up
+     - nothing before the first reset
+     - the force tables hold undefined words until written
 
 During a core reset the control port keeps working. A ``SEED`` or
 ``TABLE_HI`` write that arrives during a core reset, or that is outstanding
@@ -567,13 +577,38 @@ reset and acted on it. ``STEP_COUNT``, ``LABELS`` and ``ENERGY`` read their
 reset values during a core reset. ``STEP_DONE`` of a step that a core reset
 interrupts is never raised.
 
-During a control reset, and until two rising edges of ``ctl_clk`` after
-``ctl_rst_n`` rises (and after ``ctl_clk`` restarts, when both resets were
-low), the AXI ready and valid outputs and ``ctl_irq`` are held low. A step
-that completes in that time is still completed by the core, but its log
-entry and ``STEP_DONE`` are lost. The core ignores every request from the
-control domain during that time, including one that was outstanding when
-the reset started.
+Each reset acts at the ports on the edges below, counted in ``clk`` edges
+from the edge c at which its pin register captures the new level, that is
+the first edge at which the pin has that level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - edge
+   * - ``rst_n`` low: ``pos_ready`` falls
+     - c + 1; a beat accepted on that edge is lost with the reset
+   * - ``ctl_rst_n`` low: the AXI ready and valid outputs and ``ctl_irq``
+       are low, and the control registers are cleared
+     - c + 3 or c + 4, whichever is a ``ctl_clk`` edge; a step whose first
+       beat is accepted up to that edge samples the old ``CONFIG.SHIFT``
+   * - ``ctl_rst_n`` high after a control reset alone: the first address
+       is accepted
+     - c + 8 or c + 9, whichever is a ``ctl_clk`` edge
+   * - ``ctl_rst_n`` high while ``rst_n`` is low or rises on the same edge:
+       the first address is accepted
+     - c + 8, because ``ctl_clk`` restarts in a known phase
+
+The AXI ready and valid outputs and ``ctl_irq`` stay low from the clearing
+edge until the ``ctl_clk`` edge before the one that can accept the first
+address, at which the ready outputs rise. A step that completes in that
+time is still completed by the core, but its log entry and ``STEP_DONE``
+are lost. The core ignores every request from the control domain during
+that time, including one that was outstanding when the reset started. A
+``SEED`` or ``TABLE_HI`` write whose response a control reset cuts off may
+or may not have taken effect, depending on the cycle, because the core may
+have acted on it before the reset started, so a host writes it again.
 
 Clocking for the integrator
 ---------------------------

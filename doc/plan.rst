@@ -66,8 +66,10 @@ j-atoms does 128 pairs in 64 cycles. The bench reports it as
 1,000 core cycles from the first pair issued to the last pair issued. The
 bench sees only the ports, so it takes that span as the time between the
 first and the last i-force beat of the step plus the length of the first
-sweep, which is exact when ``frc_ready`` stays high because every sweep's
-i-forces leave a fixed number of cycles after its last pair.
+sweep. Each i-force leaves a fixed number of cycles after its own atom's
+last pair when ``frc_ready`` stays high, and a paired sweep's A force
+leaves one cycle before B's (section "Pair pipeline"), so the span is
+exact to one cycle.
 
 Number formats
 --------------
@@ -259,11 +261,14 @@ assertion therefore judges only edges after both internal resets have been
 asserted and released. After a reset of both domains, the units' reset
 registers fall at the second ``clk`` edge after release (the first is the
 pin register's), and the control logic is out of reset at the third
-``ctl_clk`` edge after ``ctl_rst_n`` rises, which is the seventh ``clk``
-edge after release because the divider restarts from a known phase. A
-testbench keeps the assertions off from time 0 until the cycle before that
-third ``ctl_clk`` edge. Later resets, alone or together, leave them on,
-because the internal resets are known from then on.
+``ctl_clk`` edge after ``ctl_rst_n`` rises, which is ``clk`` edge c + 6
+counted from the edge c at which the pin register captures the release,
+because the divider restarts from a known phase. The first address that the
+control port accepts after each reset is given in the interface document,
+section "Resets". A testbench keeps the assertions off from time 0 until
+the cycle before that third ``ctl_clk`` edge. Later resets, alone or
+together, leave them on, because the internal resets are known from then
+on.
 
 Units
 -----
