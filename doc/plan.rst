@@ -213,7 +213,11 @@ zero-delay simulation, where the divided clock's registers update after the
 ``clk`` registers on the same edge, and by the layout, where hold timing
 makes them sample the old value. Changing only between ``ctl_clk`` edges
 gives the same result in both. The control reset, the output mask and the
-step results published with the step-done strobe follow the same rule.
+step results published with the step-done strobe follow the same rule, and
+so does every level that the control domain reads from the core: ``BUSY``,
+``READY`` and ``CORE_RESET`` pass a copy that loads only on the ``clk``
+edges between ``ctl_clk`` edges, and a core reset clears the step results
+only on such an edge.
 
 .. list-table::
    :header-rows: 1
@@ -799,19 +803,22 @@ Changes after the freeze:
   changed, and the coverage and mutants checks pass on it. Run 16 is its
   first flow run.
 
-Release 1.4 (run 16) is the last release built from the RTL. Later changes
-are ECOs on its routed database, so that the RTL, model, bench, constraints
-and flow scripts of release 1.4 stay as they are and ``make`` still
-rebuilds its database:
-
-- ECO 1, ``LOG_PEEK`` and ``ID`` revision 2 (interface document, sections
-  "Reading the log without removing an entry" and "Revisions"). Reason: a
-  ``SWAP_LOG`` read removes the entry that it returns, so a debugger could
-  not look at the log without draining it, and a host that retried a read
-  lost an entry. ``LOG_PEEK`` at 0x028 returns the oldest entry without a
-  pop, and ``ID`` reads 0x52584602. The RTL, model and bench changes are
-  patches in ``eco/``, applied by ``make`` to a copy in the ECO's build
-  folder. In the netlist the read mux sees word 8 (``SWAP_LOG``) where the
-  address is word 10 (``LOG_PEEK``), while the log's pop decode keeps the
-  real address; the record of run 17 gives the gates. Its sign-off
-  configuration is ``signoff/rxf_unit_eco1.toml``.
+- 65f5411 takes ECO 1 into the RTL, model and bench: ``LOG_PEEK`` at 0x028
+  returns the oldest log entry without a pop (interface document, section
+  "Reading the log without removing an entry"). Release 1.5 was that
+  change made as an ECO on release 1.4's routed database; its scripts,
+  patches and sign-off configuration are in ``eco/`` and run at commit
+  0c2f1e9.
+- 6388a3f, the force port's pool and the status levels. In
+  ``rxf_frc_out`` the drain holds from a step's finish until the step's
+  step-end entry is in the pool, the drain's room counts that entry, and
+  the entry's write counts the reads in flight, so every writer of the
+  pool counts against its room and each step keeps its own step-end beat.
+  ``BUSY``, ``READY`` and ``CORE_RESET`` pass a copy that loads only
+  between ``ctl_clk`` edges, and a core reset clears ``LABELS``,
+  ``STEP_COUNT`` and ``ENERGY`` only on such an edge (section "Events
+  between the domains"). ``ID`` reads 0x52584603. Reason: a step with no
+  i-atom after a drain held by ``frc_ready`` replaced a j-force with zeros
+  or lost its step-end beat, and the status bits read differently in a
+  zero-delay simulation and in the layout when their cause fell on a
+  ``ctl_clk`` edge. Run 18 is its first flow run.
