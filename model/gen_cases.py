@@ -220,6 +220,27 @@ class Case:
         self.lines.append(f"I {level}")
         self.cycles += 4
 
+    def hold_ready(self, beats):
+        """frc_ready stays high until this many more force beats are taken, then low until G."""
+        self.lines.append(f"H {beats}")
+
+    def pulse_ready(self):
+        """frc_ready high for one cycle and low for 4 to 40, until every expected beat is taken."""
+        self.lines.append("G")
+        self.cycles += 22 * self.expected_open
+
+    def quiet_after_steps(self):
+        """Q where the last expected beat is a step-end beat.
+
+        That beat leaves only after its step's swap is complete, so the step's
+        results are in place for the reads that follow, even where ctl_irq
+        was already high at the step end.
+        """
+        last = next(line for line in reversed(self.lines) if line.startswith("F "))
+        assert last == f"F {rxf.force_beat(rxf.FRC_STEP_END, 0, (0, 0, 0)):032x}"
+        self.quiet()
+        self.swap_open = False
+
     def wait(self, cycles):
         if cycles:
             self.lines.append(f"N {cycles}")
@@ -1032,6 +1053,41 @@ def backpressure():
     case.note("mixed sizes with lone atoms")
     case.step(cluster_step(rng, centre, shift, [20, 33, 5, 64], [7, 4, 9, 6]), source,
               energies=True)
+
+    # A step's drain held by frc_ready with the next step behind it
+    # With left = 5 the output register holds one of A's j-forces, the pool holds the next four
+    # and A's step-end entry waits for room while B's drain starts. More than 5 keeps A's drain
+    # open until the pulses begin, fewer lets A's step-end entry in before B arrives.
+    shift = 6
+    case.write(rxf.CONFIG, shift)
+    followers = [("5 j-atoms per replica", [5] * 4, [0] * 4),
+                 ("the step end alone", [0] * 4, [0] * 4),
+                 ("2 j-atoms and 2 i-atoms in replicas 1 and 3", [0, 2, 0, 2], [0, 2, 0, 2])]
+    for left in (5, 4, 6, 3, 7, 9):
+        for name, j_counts, i_counts in followers:
+            if i_counts != [0] * 4 and left not in (4, 5, 6):
+                continue
+            first = cluster_step(rng, centre, shift, [20] * 4, [1] * 4)
+            second = cluster_step(rng, centre, shift, j_counts, i_counts)
+            case.ensure_table(first + second, source)
+            case.note(f"frc_ready low with {left} of A's j-forces not taken, then B: {name}")
+            before = case.force_beats
+            case.beats(first)
+            case.hold_ready(case.force_beats - before - 1 - left)
+            case.beats(second)
+            if left <= 5 and not any(i_counts):
+                case.accept()
+            case.wait(300)
+            case.pulse_ready()
+            case.quiet_after_steps()
+            case.wait_irq(1)
+            case.read(rxf.LOG_COUNT)
+            case.read(rxf.SWAP_LOG)
+            case.read(rxf.SWAP_LOG)
+            case.read(rxf.STEP_COUNT)
+            case.read(rxf.STATUS)
+            case.write(rxf.IRQ_STATUS, rxf.IRQ_STEP_DONE)
+            case.wait_irq(0)
     case.end()
     return case
 
@@ -1628,7 +1684,7 @@ def generate():
 HEX = re.compile(r"[0-9a-f]+")
 DECIMAL = re.compile(r"[0-9]+")
 ARGUMENTS = {"W": 3, "w": 3, "R": 3, "T": 3, "S": 3, "P": 1, "F": 1, "A": 0, "Q": 0, "I": 1,
-             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0}
+             "N": 1, "M": 2, "H": 1, "G": 0, "X": 4, "Z": 0, "E": 0}
 
 
 def check_case_file(path):
@@ -1638,6 +1694,7 @@ def check_case_file(path):
         raise ValueError(f"{path}: first line must be '{HEADER}'")
     counts = {op: 0 for op in ARGUMENTS}
     armed = False
+    held = False
     ended = False
     step_end_last = False
     for number, line in enumerate(lines, 1):
@@ -1671,7 +1728,7 @@ def check_case_file(path):
         elif op in "PF":
             if int(args[0], 16) >> 128:
                 raise ValueError(f"{where}: beat wider than 128 bits")
-        elif op in "INM":
+        elif op in "INMH":
             if not all(DECIMAL.fullmatch(n) for n in args):
                 raise ValueError(f"{where}: numbers must be decimal")
             if op == "I" and args[0] not in ("0", "1"):
@@ -1690,8 +1747,14 @@ def check_case_file(path):
             armed = False
         elif op == "E":
             ended = True
-    if not ended or armed:
-        raise ValueError(f"{path}: missing E or Z")
+        if op == "H":
+            held = True
+        elif op == "G":
+            if not held:
+                raise ValueError(f"{where}: G without H")
+            held = False
+    if not ended or armed or held:
+        raise ValueError(f"{path}: missing E, Z or G")
     return counts
 
 

@@ -33,6 +33,13 @@ module rxf_tb;
   localparam int STREAM_FORCE = 1;
   localparam int STREAM_CONTROL = 2;
 
+  localparam int READY_OWN = 0;
+  localparam int READY_HOLD = 1;
+  localparam int READY_PULSE = 2;
+  localparam int PULSE_LOW_MIN = 4;
+  localparam int PULSE_LOW_MAX = 40;
+  localparam int PULSE_MISS_LIMIT = 32;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -157,6 +164,13 @@ module rxf_tb;
   bit           force_last_ready = 1'b0;
   logic [127:0] force_last_data = '0;
   int           force_step = 0;
+
+  // Scripted frc_ready
+  int           ready_mode = READY_OWN;
+  longint       hold_target = 0;
+  int           pulse_low = 0;
+  int           pulse_misses = 0;
+  int           ready_line = 0;
 
   // Throughput, by step index
   longint      first_iforce [int];
@@ -498,7 +512,19 @@ module rxf_tb;
     end
 
     // Back-pressure
-    if (steady) begin
+    if (ready_mode == READY_PULSE && force_expected.size() == 0)
+      ready_mode = READY_OWN;
+    if (ready_mode == READY_HOLD) begin
+      take = forces_received < hold_target && force_expected.size() > 0;
+    end else if (ready_mode == READY_PULSE) begin
+      if (pulse_low > 0) begin
+        pulse_low--;
+        take = 1'b0;
+      end else begin
+        pulse_low = PULSE_LOW_MIN + int'(draw(STREAM_FORCE, PULSE_LOW_MAX - PULSE_LOW_MIN + 1));
+        take = 1'b1;
+      end
+    end else if (steady) begin
       take = 1'b1;
     end else begin
       if (force_stall > 0) begin
@@ -519,6 +545,18 @@ module rxf_tb;
 
     if (frc_valid && take)
       receive_force(frc_data);
+
+    // A beat that the unit owes must leave within a bounded number of offers
+    if (ready_mode == READY_PULSE && take) begin
+      if (frc_valid) begin
+        pulse_misses = 0;
+      end else begin
+        pulse_misses++;
+        if (pulse_misses >= PULSE_MISS_LIMIT)
+          fatal($sformatf("line %0d: force beat %0d (line %0d) not sent, frc_valid low in %0d offers of frc_ready in a row",
+                          ready_line, forces_received + 1, force_expected_line[0], PULSE_MISS_LIMIT));
+      end
+    end
 
     force_last_valid = frc_valid;
     force_last_ready = take;
@@ -1152,6 +1190,26 @@ module rxf_tb;
           end
           if (ok)
             bind_measure(pairs, cycles);
+        end
+        "H": begin
+          longint count;
+          ok = fields == 1;
+          if (ok)
+            count = parse_decimal(words[1], ok);
+          if (ok) begin
+            ready_mode = READY_HOLD;
+            hold_target = forces_received + count;
+            ready_line = line;
+          end
+        end
+        "G": begin
+          ok = fields == 0 && ready_mode == READY_HOLD;
+          if (ok) begin
+            ready_mode = READY_PULSE;
+            pulse_low = 0;
+            pulse_misses = 0;
+            ready_line = line;
+          end
         end
         "X": begin
           int domain;
