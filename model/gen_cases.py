@@ -241,6 +241,71 @@ class Case:
         self.quiet()
         self.swap_open = False
 
+    # Reads on exact ctl_clk edges around a status change
+
+    def timed_reset(self, cycles, aligned, reads):
+        """A core reset of `cycles` with reads (anchor, offset, address) around it.
+
+        The pin register captures rst_n low on edge c, a ctl_clk edge when
+        `aligned`, and high again on c + cycles. Offsets count clk edges from
+        c (fall) or c + cycles (rise), and ctl_clk edges for the ready anchor,
+        0 being the first ctl_clk edge from the edge after pos_ready rises.
+        """
+        model = self.model
+        assert self.in_reset is None and not self.swap_open and self.expected_open == 0
+        assert self.pending_beats == 0 and model.ready_known
+        before = copy.deepcopy(model)
+        model.assert_reset("core")
+        after = copy.deepcopy(model)
+        self.lines.append(f"U {cycles} {int(aligned)}")
+        for anchor, offset, address in reads:
+            if anchor == "ready":
+                value = timed_value(after, address, busy=False, ready=offset >= 0, core_reset=False)
+            else:
+                edge = offset + (cycles if anchor == "rise" else 0)
+                assert anchor in ("fall", "rise") and edge % 2 == int(not aligned) and edge < cycles + 100
+                value = timed_value(before if edge < 3 else after, address,
+                                    busy=before.busy and edge < 4, ready=edge < 4,
+                                    core_reset=2 <= edge < cycles + 2)
+            self.lines.append(f"Y {anchor} {offset} {address:03x} {value:x} ffffffff")
+        self.lines.append("Z")
+        model.release_reset("core")
+        self._after_core_reset()
+        model.ready_known = any(anchor == "ready" and offset >= 0 for anchor, offset, _ in reads)
+        self.cycles += cycles + 180 + 12 * len(reads)
+
+    def timed_step(self, aligned, beats, reads):
+        """A step whose beats stream back to back, with reads (anchor, offset, address) around it.
+
+        The first beat is accepted on a ctl_clk edge when `aligned`. Offsets
+        count clk edges from that edge (first), and ctl_clk edges for the done
+        anchor, 0 being the first ctl_clk edge from two edges after pos_ready
+        rises at the end of the step.
+        """
+        assert self.synced() and self.in_reset is None and not self.step_open
+        assert not any(rxf.decode_position(beat)[0] == rxf.POS_I for beat in beats)
+        before = copy.deepcopy(self.model)
+        self.lines.append(f"V {int(aligned)}")
+        self.beats(beats)
+        after = self.model
+        for anchor, offset, address in reads:
+            mask = 0xFFFFFFFF
+            if anchor == "first":
+                # pos_ready rises after the step end, which comes len(beats) - 1 edges after the first
+                assert offset % 2 == int(not aligned) and offset < len(beats)
+                value = timed_value(before, address, busy=offset >= 2, ready=True, core_reset=False)
+            else:
+                assert anchor == "done" and offset >= -4 and len(beats) >= 12
+                # The step's results are published with the step-done strobe, one ctl_clk edge
+                # before STEP_DONE can be read, and the interface times them only from STEP_DONE
+                assert offset != -1 or address in (rxf.STATUS, rxf.IRQ_STATUS)
+                if offset == -1 and address == rxf.STATUS:
+                    mask &= ~rxf.STATUS_PARITY
+                value = timed_value(after if offset >= 0 else before, address, busy=offset < 0,
+                                    ready=True, core_reset=False) & mask
+            self.lines.append(f"Y {anchor} {offset} {address:03x} {value:x} {mask:x}")
+        self.cycles += 12 * len(reads)
+
     def wait(self, cycles):
         if cycles:
             self.lines.append(f"N {cycles}")
@@ -381,6 +446,17 @@ class Case:
                 self.write(rxf.exp_address(rxf.swap_index(delta, self.model.exp_shift())), threshold)
                 return True
         return False
+
+
+def timed_value(model, address, busy, ready, core_reset):
+    """A register as the model holds it, with STATUS levels given."""
+    assert address in (rxf.STATUS, rxf.IRQ_STATUS, rxf.STEP_COUNT, rxf.LABELS) or is_energy(address)
+    if address != rxf.STATUS:
+        return model.read(address)
+    levels = rxf.STATUS_BUSY | rxf.STATUS_READY | rxf.STATUS_CORE_RESET
+    value = model.status() & ~levels
+    return (value | busy * rxf.STATUS_BUSY | ready * rxf.STATUS_READY
+            | core_reset * rxf.STATUS_CORE_RESET)
 
 
 def local_slots(count):
@@ -1189,8 +1265,100 @@ def reset_core():
     case.release()
     case.quiet()
     check(beats)
+
+    status_edges(case, rng, source, centre, shift)
     case.end()
     return case
+
+
+def status_edges(case, rng, source, centre, shift):
+    """Reads on every ctl_clk edge around each status change that the interface times.
+
+    Each chain of reads is three ctl_clk cycles apart, the closest that the
+    port allows, and three chains shifted by one ctl_clk cycle cover every
+    edge of a window. Every anchor is taken with the cause on a ctl_clk edge
+    and between two.
+    """
+    # Equal BETA accept every swap, so each step moves LABELS
+    for k in range(4):
+        case.write(rxf.beta_address(k), 0)
+
+    def prepared():
+        """A step whose energies have non-zero low and high words in some replica."""
+        while True:
+            beats = cluster_step(rng, centre, shift, [4] * 4, [2] * 4)
+            case.ensure_table(beats, source)
+            energy = case.step_energies(beats)
+            low = [r for r in range(4) if energy[r] & 0xFFFFFFFF]
+            high = [r for r in range(4) if (energy[r] >> 32) & 0xFFFFFFFF]
+            if low and high:
+                return beats, low[0], high[0]
+
+    def chain(start, step, count=3):
+        return [start + step * index for index in range(count)]
+
+    # Core reset: CORE_RESET, BUSY and READY, and the results that it clears
+    case.note("core reset with reads on the ctl_clk edges around its fall, its release and READY")
+    ready_phases = set()
+    block = 0
+    for aligned in (True, False):
+        registers = [("STATUS, step open", rxf.STATUS), ("STATUS", rxf.STATUS),
+                     ("LABELS", rxf.LABELS), ("STEP_COUNT", rxf.STEP_COUNT),
+                     ("ENERGY_LO", None), ("ENERGY_HI", None)]
+        for name, address in registers:
+            for start in range(3):
+                beats, low, high = prepared()
+                case.beats(beats)
+                case.finish_step(energies=True)
+                if name == "ENERGY_LO":
+                    address = rxf.energy_lo_address(low)
+                elif name == "ENERGY_HI":
+                    address = rxf.energy_hi_address(high)
+                if name.endswith("step open"):
+                    case.beats([j_beat(block % 4, cluster_atom(rng, centre, shift))])
+                    case.accept()
+
+                cycles = 24 + block % 2
+                first = (-6 if aligned else -5) + 2 * start
+                rise_aligned = aligned != bool(cycles % 2)
+                rise = (-6 if rise_aligned else -5) + 2 * ((start + block) % 3)
+                reads = [("fall", offset, address) for offset in chain(first, 6)]
+                reads += [("rise", offset, rxf.STATUS) for offset in chain(rise, 6)]
+                if rise_aligned in ready_phases:
+                    reads += [("ready", offset, rxf.STATUS) for offset in chain(-4 + block % 3, 3)]
+                ready_phases.add(rise_aligned)
+                case.note(f"{name} at c {'on' if aligned else 'between'} ctl_clk edges, "
+                          f"{cycles}-cycle reset, chains from {first} and {rise}")
+                case.timed_reset(cycles, aligned, reads)
+                block += 1
+
+    # Steps: BUSY from the first beat to pos_ready after the swap, STEP_DONE and the results
+    case.note("steps with reads on the ctl_clk edges around their first beat and their end")
+    loads = [[cluster_atom(rng, centre, shift) for _ in range(5)] for _ in range(4)]
+    beats = round_robin(loads, j_beat) + [STEP_END]
+    timed = set()
+    for aligned in (True, False):
+        for name, address in (("STATUS", rxf.STATUS), ("IRQ_STATUS", rxf.IRQ_STATUS),
+                              ("STEP_COUNT", rxf.STEP_COUNT), ("LABELS", rxf.LABELS)):
+            for start in range(3):
+                # An even swap evaluates two pairs and an odd one a single pair, so the bench
+                # times the step end from an earlier step of the same phase and parity. The step
+                # end follows the first beat by 20 edges, so it has the first beat's phase.
+                while (aligned, case.model.step_count & 1) not in timed:
+                    timed.add((aligned, case.model.step_count & 1))
+                    case.note(f"first beat {'on' if aligned else 'between'} ctl_clk edges, "
+                              f"timing the step end of parity {case.model.step_count & 1}")
+                    case.timed_step(aligned, beats, [("first", offset, rxf.STATUS)
+                                                     for offset in chain(-6 if aligned else -5, 6)])
+                    case.finish_step(energies=True)
+                first = (-6 if aligned else -5) + 2 * ((start + 1) % 3)
+                reads = [("first", offset, rxf.STATUS) for offset in chain(first, 6)]
+                reads += [("done", offset, address) for offset in chain(-4 + start, 3)
+                          if offset != -1 or address in (rxf.STATUS, rxf.IRQ_STATUS)]
+                case.note(f"first beat {'on' if aligned else 'between'} ctl_clk edges, "
+                          f"{name} around the step end from {-4 + start}")
+                case.timed_step(aligned, beats, reads)
+                case.finish_step(energies=True)
 
 
 def reset_ctl():
@@ -1684,7 +1852,9 @@ def generate():
 HEX = re.compile(r"[0-9a-f]+")
 DECIMAL = re.compile(r"[0-9]+")
 ARGUMENTS = {"W": 3, "w": 3, "R": 3, "T": 3, "S": 3, "P": 1, "F": 1, "A": 0, "Q": 0, "I": 1,
-             "N": 1, "M": 2, "H": 1, "G": 0, "X": 4, "Z": 0, "E": 0}
+             "N": 1, "M": 2, "H": 1, "G": 0, "X": 4, "U": 2, "V": 1, "Y": 5, "Z": 0, "E": 0}
+ANCHORS = {"fall", "rise", "ready", "first", "done"}
+SIGNED = re.compile(r"-?[0-9]+")
 
 
 def check_case_file(path):
@@ -1728,11 +1898,27 @@ def check_case_file(path):
         elif op in "PF":
             if int(args[0], 16) >> 128:
                 raise ValueError(f"{where}: beat wider than 128 bits")
-        elif op in "INMH":
+        elif op in "INMHUV":
             if not all(DECIMAL.fullmatch(n) for n in args):
                 raise ValueError(f"{where}: numbers must be decimal")
             if op == "I" and args[0] not in ("0", "1"):
                 raise ValueError(f"{where}: level must be 0 or 1")
+            if op in "UV" and args[-1] not in ("0", "1"):
+                raise ValueError(f"{where}: alignment must be 0 or 1")
+            if op == "U":
+                if armed:
+                    raise ValueError(f"{where}: U before the previous reset's Z")
+                if int(args[0]) < 4:
+                    raise ValueError(f"{where}: reset shorter than 4 cycles")
+                armed = True
+        elif op == "Y":
+            if args[0] not in ANCHORS or not SIGNED.fullmatch(args[1]):
+                raise ValueError(f"{where}: bad anchor or offset")
+            if not all(HEX.fullmatch(n) for n in args[2:]):
+                raise ValueError(f"{where}: numbers must be hex")
+            address, data, mask = (int(n, 16) for n in args[2:])
+            if address > 0xFFF or address & 3 or mask >> 32 or data & ~mask:
+                raise ValueError(f"{where}: bad address, data or mask")
         elif op == "X":
             if armed:
                 raise ValueError(f"{where}: X before the previous reset's Z")

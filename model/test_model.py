@@ -371,6 +371,10 @@ def replay(path):
             assert produced == expected, where
         elif op == "I":
             assert model.irq() == int(args[0]), where
+        elif op == "U":
+            # Its Y reads are timed against the reset, which acts here at Z
+            armed = "core"
+            fired = False
         elif op == "X":
             domain, trigger = args[0], args[2]
             armed = domain
@@ -427,6 +431,35 @@ class CaseFiles(unittest.TestCase):
         tight = [line.split()[1] for line in lines if line.startswith("T ")]
         self.assertIn(["028", "020", "028"], [tight[i:i + 3] for i in range(len(tight) - 2)])
         self.assertIn(["020", "028", "020"], [tight[i:i + 3] for i in range(len(tight) - 2)])
+
+    def test_timed_reads_follow_the_status_table(self):
+        busy, ready, core, parity = (rxf.STATUS_BUSY, rxf.STATUS_READY, rxf.STATUS_CORE_RESET,
+                                     rxf.STATUS_PARITY)
+        case = gen_cases.Case("timed reads")
+        case.setup()
+        case.beats([gen_cases.STEP_END])
+        case.finish_step()
+        case.beats([gen_cases.j_beat(0, gen_cases.atom_at(1, 2, 3))])
+        case.accept()
+
+        # Core reset of 8 cycles with c on a ctl_clk edge
+        reads = [("fall", d, rxf.STATUS) for d in (0, 2, 4)]
+        reads += [("fall", d, rxf.STEP_COUNT) for d in (2, 4)]
+        reads += [("rise", d, rxf.STATUS) for d in (0, 2)]
+        reads += [("ready", k, rxf.STATUS) for k in (-1, 0)]
+        case.timed_reset(8, True, reads)
+        values = [int(line.split()[4], 16) for line in case.lines if line.startswith("Y ")]
+        self.assertEqual(values, [busy | ready | parity, busy | ready | parity | core, core,
+                                  1, 0, core, 0, 0, ready])
+
+        # Step with its first beat between ctl_clk edges
+        beats = [gen_cases.j_beat(1, gen_cases.atom_at(4, 5, 6))] * 12 + [gen_cases.STEP_END]
+        reads = [("first", 1, rxf.STATUS), ("first", 3, rxf.STATUS), ("done", -1, rxf.STATUS),
+                 ("done", 0, rxf.STATUS), ("done", 0, rxf.IRQ_STATUS)]
+        case.timed_step(False, beats, reads)
+        timed = [line.split()[4:] for line in case.lines if line.startswith("Y ")][-5:]
+        self.assertEqual(timed, [["2", "ffffffff"], ["3", "ffffffff"], ["3", "ffffffdf"],
+                                 ["22", "ffffffff"], ["1", "ffffffff"]])
 
     def test_s_line_needs_a_step_end(self):
         with tempfile.TemporaryDirectory() as folder:

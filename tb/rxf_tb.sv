@@ -28,6 +28,7 @@ module rxf_tb;
   localparam int TRIGGER_NOW = 0;
   localparam int TRIGGER_POSITION = 1;
   localparam int TRIGGER_FORCE = 2;
+  localparam int TRIGGER_CYCLE = 3;
 
   localparam int STREAM_POSITION = 0;
   localparam int STREAM_FORCE = 1;
@@ -39,6 +40,9 @@ module rxf_tb;
   localparam int PULSE_LOW_MIN = 4;
   localparam int PULSE_LOW_MAX = 40;
   localparam int PULSE_MISS_LIMIT = 32;
+
+  // A timed reset or step starts this many cycles after its line, so reads can be placed before it
+  localparam longint TIMED_LEAD = 24;
 
   // Ports
   logic         clk = 1'b0;
@@ -171,6 +175,25 @@ module rxf_tb;
   int           pulse_low = 0;
   int           pulse_misses = 0;
   int           ready_line = 0;
+
+  // Timed resets, steps and reads
+  longint       timed_fall = -1;
+  longint       timed_rise = -1;
+  bit           rise_phase = 1'b0;
+  longint       timed_first = -1;
+  bit           timed_step = 1'b0;
+  longint       position_hold_until = 0;
+  longint       step_end_taken = -1;
+  int           step_end_taken_key = 0;
+  bit           ready_watch = 1'b0;
+  bit           done_watch = 1'b0;
+  bit           done_seen_low = 1'b0;
+  longint       ready_planned = -1;
+  longint       done_planned = -1;
+  bit           ready_known [4] = '{4{1'b0}};
+  longint       ready_latency [4] = '{4{0}};
+  bit           done_known [4] = '{4{1'b0}};
+  longint       done_latency [4] = '{4{0}};
 
   // Throughput, by step index
   longint      first_iforce [int];
@@ -414,6 +437,8 @@ module rxf_tb;
         fire_reset();
       else if (reset_trigger == TRIGGER_FORCE && forces_received >= reset_count)
         fire_reset();
+      else if (reset_trigger == TRIGGER_CYCLE && cycle >= reset_count)
+        fire_reset();
     end
   endtask
 
@@ -431,13 +456,13 @@ module rxf_tb;
       pos_valid = 1'b0;
       position_taken = 1'b0;
       position_gap = 0;
-      if (!steady && chance(STREAM_POSITION, 25))
+      if (!steady && !timed_step && chance(STREAM_POSITION, 25))
         position_gap = 1 + draw(STREAM_POSITION, 6);
     end
 
     // Hold beats while rst_n is low, because the unit can still take one in the cycles before the
     // reset reaches its pins and then lose it in the reset
-    if (!pos_valid && position_queue.size() > 0 && !core_low) begin
+    if (!pos_valid && position_queue.size() > 0 && !core_low && cycle >= position_hold_until) begin
       if (position_gap > 0) begin
         position_gap--;
       end else if (step_end_allowed(position_queue[0])) begin
@@ -450,6 +475,10 @@ module rxf_tb;
       position_taken = 1'b1;
       void'(position_queue.pop_front());
       positions_accepted++;
+      if (pos_data[107:106] == 2'd2 && timed_step && step_end_taken < 0) begin
+        step_end_taken = cycle;
+        step_end_taken_key = 2 * int'(step_end_count % 2) + int'(ctl_phase);
+      end
       if (pos_data[107:106] == 2'd2) begin
         step_ends_by_phase[ctl_phase]++;
         step_end_on_edge = !step_end_on_edge;
@@ -458,6 +487,13 @@ module rxf_tb;
         beats_in_step++;
       end
     end
+  endtask
+
+  // First beat of a timed step
+  task automatic timed_first_check();
+    if (timed_step && cycle == timed_first && !(pos_valid && pos_ready))
+      error($sformatf("timed step: first beat not accepted on the edge after cycle %0d (pos_valid %b pos_ready %b)",
+                      cycle, pos_valid, pos_ready));
   endtask
 
   // The push of a step's log entry raises ctl_irq when it was low at the step end
@@ -524,7 +560,7 @@ module rxf_tb;
         pulse_low = PULSE_LOW_MIN + int'(draw(STREAM_FORCE, PULSE_LOW_MAX - PULSE_LOW_MIN + 1));
         take = 1'b1;
       end
-    end else if (steady) begin
+    end else if (steady || timed_step) begin
       take = 1'b1;
     end else begin
       if (force_stall > 0) begin
@@ -736,6 +772,39 @@ module rxf_tb;
     end
   endtask
 
+  // Timed anchors
+  // pos_ready seen high at this negedge rose on the edge before it. A latency is kept for each
+  // phase of the edge it is counted from, and for a step also for each parity, because an even
+  // swap evaluates two pairs and an odd one a single pair. Every later latency must match.
+  task automatic note_anchor(string name, longint observed, longint base, int key, ref bit known [4],
+                             ref longint latency [4], ref longint planned);
+    if (planned >= 0 && observed != planned)
+      error($sformatf("%s: pos_ready rose on the edge after cycle %0d, reads were planned for cycle %0d",
+                      name, observed, planned));
+    if (known[key] && latency[key] != observed - base)
+      error($sformatf("%s: pos_ready rose %0d cycles after its cause, %0d before", name, observed - base,
+                      latency[key]));
+    known[key] = 1'b1;
+    latency[key] = observed - base;
+    planned = -1;
+  endtask
+
+  task automatic anchor_tick();
+    if (ready_watch && cycle > timed_rise && pos_ready) begin
+      ready_watch = 1'b0;
+      note_anchor("timed reset", cycle - 1, timed_rise, int'(rise_phase), ready_known, ready_latency, ready_planned);
+    end
+    if (done_watch && step_end_taken >= 0 && cycle > step_end_taken) begin
+      if (!pos_ready) begin
+        done_seen_low = 1'b1;
+      end else if (done_seen_low) begin
+        done_watch = 1'b0;
+        note_anchor("timed step", cycle - 1, step_end_taken, step_end_taken_key, done_known, done_latency,
+                    done_planned);
+      end
+    end
+  endtask
+
   // Port rules
   task automatic check_tick();
     // The control logic is still in reset at the first two ctl_clk edges after the edge that
@@ -787,6 +856,8 @@ module rxf_tb;
     if (running) begin
       reset_tick();
       position_tick();
+      timed_first_check();
+      anchor_tick();
       force_tick();
       control_tick();
       check_tick();
@@ -943,6 +1014,122 @@ module rxf_tb;
                       line, read_address_cycle + 2, push_cycle));
   endtask
 
+  // Between ticks, ctl_phase holds its value from the negedge of cycle - 1
+  function automatic bit phase_of(longint at);
+    return ctl_phase ^ bit'((at - cycle + 1) & 1);
+  endfunction
+
+  function automatic longint timed_start(bit aligned);
+    longint start;
+    start = cycle + TIMED_LEAD;
+    if (phase_of(start) != aligned)
+      start++;
+    return start;
+  endfunction
+
+  task automatic timed_reset(longint cycles, bit aligned, int line);
+    wait_reset(line);
+    wait_control(line);
+    timed_fall = timed_start(aligned);
+    timed_rise = timed_fall + cycles;
+    rise_phase = phase_of(timed_rise);
+    ready_watch = 1'b1;
+    ready_planned = -1;
+    reset_domain = DOMAIN_CORE;
+    reset_cycles = cycles;
+    reset_trigger = TRIGGER_CYCLE;
+    reset_count = timed_fall;
+    reset_armed = 1'b1;
+  endtask
+
+  task automatic timed_step_start(bit aligned, int line);
+    wait_positions(line);
+    wait_control(line);
+    timed_first = timed_start(aligned);
+    position_hold_until = timed_first;
+    position_gap = 0;
+    timed_step = 1'b1;
+    step_end_taken = -1;
+    done_watch = 1'b1;
+    done_seen_low = 1'b0;
+    done_planned = -1;
+  endtask
+
+  // The first ctl_clk edge at or after a cause's edge plus two
+  function automatic longint first_edge_after(longint cause);
+    return phase_of(cause + 2) ? cause + 2 : cause + 3;
+  endfunction
+
+  // A read with no delay on any channel whose value is taken on the edge after cycle target,
+  // for anchors fall, rise and first counted in clk edges, for ready and done in ctl_clk edges
+  task automatic timed_read(string anchor, longint offset, logic [11:0] address, logic [31:0] data,
+                            logic [31:0] mask, int line);
+    longint start = cycle;
+    longint target;
+    longint launch;
+    case (anchor)
+      "fall", "rise": begin
+        if (timed_fall < 0) begin
+          fatal($sformatf("line %0d: no timed reset for a %s read", line, anchor));
+          return;
+        end
+        target = (anchor == "fall" ? timed_fall : timed_rise) + offset;
+      end
+      "first": begin
+        if (!timed_step) begin
+          fatal($sformatf("line %0d: no timed step for a first read", line));
+          return;
+        end
+        target = timed_first + offset;
+      end
+      "ready": begin
+        if (timed_fall < 0 || !ready_known[rise_phase]) begin
+          fatal($sformatf("line %0d: no earlier timed reset of this phase has timed pos_ready", line));
+          return;
+        end
+        if (ready_watch)
+          ready_planned = timed_rise + ready_latency[rise_phase];
+        target = first_edge_after(timed_rise + ready_latency[rise_phase] - 1) + 2 * offset;
+      end
+      "done": begin
+        while (timed_step && step_end_taken < 0) begin
+          tick();
+          watch(start, line, "the timed step's step end");
+        end
+        if (!timed_step || !done_known[step_end_taken_key]) begin
+          fatal($sformatf("line %0d: no earlier timed step of this phase and parity has timed pos_ready", line));
+          return;
+        end
+        if (done_watch)
+          done_planned = step_end_taken + done_latency[step_end_taken_key];
+        target = first_edge_after(step_end_taken + done_latency[step_end_taken_key]) + 2 * offset;
+      end
+      default: begin
+        fatal($sformatf("line %0d: unknown anchor %s", line, anchor));
+        return;
+      end
+    endcase
+
+    // The address goes out at the negedge of target - 3 and is accepted at target - 2
+    launch = target - 3;
+    wait_control(line);
+    if (!phase_of(target)) begin
+      fatal($sformatf("line %0d: the edge after cycle %0d is not a ctl_clk edge", line, target));
+      return;
+    end
+    if (launch < cycle) begin
+      fatal($sformatf("line %0d: read for the edge after cycle %0d must start at cycle %0d, now %0d",
+                      line, target, launch, cycle));
+      return;
+    end
+    while (cycle < launch)
+      tick();
+    control_request(1'b0, address, data & mask, mask, 2'd0, line, 1'b0, 1'b0, 1'b1);
+    wait_control(line);
+    if (read_address_cycle != launch + 1)
+      error($sformatf("line %0d: read address taken at cycle %0d, planned %0d", line, read_address_cycle, launch + 1));
+  endtask
+
   task automatic arm_reset(int domain, longint cycles, int trigger, longint count, int line);
     wait_reset(line);
     reset_domain = domain;
@@ -970,6 +1157,12 @@ module rxf_tb;
       value = {value[123:0], digit};
     end
     return value;
+  endfunction
+
+  function automatic longint parse_signed(string text, output bit ok);
+    if (text.len() > 1 && text.getc(0) == "-")
+      return -parse_decimal(text.substr(1, text.len() - 1), ok);
+    return parse_decimal(text, ok);
   endfunction
 
   function automatic longint parse_decimal(string text, output bit ok);
@@ -1150,8 +1343,52 @@ module rxf_tb;
         end
         "Q": begin
           ok = fields == 0;
-          if (ok)
+          if (ok) begin
             wait_quiet(line);
+            timed_step = 1'b0;
+          end
+        end
+        "U": begin
+          longint cycles;
+          longint aligned;
+          ok = fields == 2;
+          if (ok) begin
+            cycles = parse_decimal(words[1], ok_field);
+            ok &= ok_field && cycles >= RESET_ACTS;
+            aligned = parse_decimal(words[2], ok_field);
+            ok &= ok_field && aligned <= 1;
+          end
+          if (ok)
+            timed_reset(cycles, aligned[0], line);
+        end
+        "V": begin
+          longint aligned;
+          ok = fields == 1 && !timed_step;
+          if (ok)
+            aligned = parse_decimal(words[1], ok);
+          if (ok && aligned > 1)
+            ok = 1'b0;
+          if (ok)
+            timed_step_start(aligned[0], line);
+        end
+        "Y": begin
+          longint offset;
+          logic [11:0] address;
+          logic [31:0] data;
+          logic [31:0] mask;
+          ok = fields == 5;
+          if (ok) begin
+            offset = parse_signed(words[2], ok_field);
+            ok &= ok_field;
+            address = 12'(parse_hex(words[3], ok_field));
+            ok &= ok_field;
+            data = 32'(parse_hex(words[4], ok_field));
+            ok &= ok_field;
+            mask = 32'(parse_hex(words[5], ok_field));
+            ok &= ok_field;
+          end
+          if (ok)
+            timed_read(words[1], offset, address, data, mask, line);
         end
         "I": begin
           longint start = cycle;
