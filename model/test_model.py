@@ -461,6 +461,22 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(timed, [["2", "ffffffff"], ["3", "ffffffff"], ["3", "ffffffdf"],
                                  ["22", "ffffffff"], ["1", "ffffffff"]])
 
+    def test_timed_and_held_lines_are_checked(self):
+        bad = ["G", "H 5", "U 3 1\nZ", "U 24 2\nZ", "U 24 1\nY edge 0 008 0 ffffffff\nZ",
+               "U 24 1\nY fall +2 008 0 ffffffff\nZ", "U 24 1\nY fall 2 008 4 3\nZ",
+               "V 1\nY first 2 8"]
+        good = ["H 5\nG", "U 24 1\nY fall -6 008 3 ffffffff\nY ready 0 008 2 ffffffff\nZ",
+                "V 0\nY first 1 008 2 ffffffff\nY done -1 008 3 ffffffdf\nQ"]
+        with tempfile.TemporaryDirectory() as folder:
+            path = pathlib.Path(folder) / "case.txt"
+            for body in bad:
+                path.write_text(f"{gen_cases.HEADER}\n{body}\nE\n")
+                with self.assertRaises(ValueError, msg=body):
+                    gen_cases.check_case_file(path)
+            for body in good:
+                path.write_text(f"{gen_cases.HEADER}\n{body}\nE\n")
+                gen_cases.check_case_file(path)
+
     def test_s_line_needs_a_step_end(self):
         with tempfile.TemporaryDirectory() as folder:
             path = pathlib.Path(folder) / "case.txt"
