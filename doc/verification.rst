@@ -51,6 +51,36 @@ in the chip.
      - measures throughput over the step whose beats follow: ``pairs``
        pair interactions, ``cycles`` the length of the step's first sweep
        (both decimal); it stands before the step's first ``P`` line
+   * - ``H beats``
+     - ``frc_ready`` is high whenever a beat is expected until ``beats``
+       more force beats have been taken (decimal), and then low until ``G``
+   * - ``G``
+     - ``frc_ready`` is high for one cycle and low for 4 to 40 cycles, drawn
+       from the run's generator, until every expected beat has been taken.
+       The run fails when ``frc_valid`` is low at 32 offers in a row while
+       a beat is expected
+   * - ``U cycles aligned``
+     - a core reset of ``cycles`` core cycles (decimal) that the bench fires
+       about 24 cycles later, so that the pin register captures ``rst_n``
+       low on a ``ctl_clk`` edge (``aligned`` 1) or between two (0). ``Y``
+       lines and a ``Z`` follow
+   * - ``V aligned``
+     - a timed step: the beats of the ``P`` lines that follow are held and
+       then sent without gaps, the first accepted about 24 cycles later on a
+       ``ctl_clk`` edge (1) or between two (0), and every force beat is
+       taken at once until the next ``Q``. The run fails when the first beat
+       is not accepted on that edge
+   * - ``Y anchor offset addr data mask``
+     - a read with no delay on any channel whose value is taken on the edge
+       ``offset`` (signed decimal) after the anchor, checked as ``R``. The
+       anchors are ``fall`` and ``rise``, the edges on which the pin
+       register captures the last ``U`` reset and its release, ``first``,
+       the edge that accepts the timed step's first beat, ``ready``, the
+       edge before ``pos_ready`` rises after the reset, and ``done``, the
+       edge on which ``pos_ready`` rises after the timed step's swap. For
+       the first three the offset counts ``clk`` edges. For ``ready`` and
+       ``done`` it counts ``ctl_clk`` edges, 0 being the first ``ctl_clk``
+       edge at or after the anchor plus two
    * - ``X domain cycles trigger count``
      - arms a reset of ``domain`` (``core``, ``ctl`` or ``both``), held low
        for ``cycles`` core cycles; it fires ``now``, after ``count`` more
@@ -61,6 +91,13 @@ in the chip.
      - waits until the armed reset has fired and been released
    * - ``E``
      - end of the case
+
+The bench places a ``ready`` or ``done`` read from the latency that an
+earlier timed reset or step of the same phase (and for a step, the same
+parity, because an even swap evaluates two pairs and an odd one a single
+pair) has shown. It fails when ``pos_ready`` then rises on another edge,
+when the read's address is not accepted on the planned edge, and when no
+such latency is known.
 
 Numbers on ``X`` lines are decimal. When a core reset (``core`` or
 ``both``) fires, queued position beats are dropped, the force beats
@@ -120,12 +157,15 @@ The bench has at most twelve runs, which together take under 40 seconds.
        ends placed on both phases, every log entry and interrupt checked
    * - ``+test=backpressure``
      - long and random stalls of ``frc_ready`` while sweeps are in flight
-       and during the drain
+       and during the drain, and steps whose drain ``frc_ready`` holds while
+       the next step is accepted behind them (section "Held drains")
    * - ``+test=reset_core``
      - core reset alone in mid-load, mid-compute and mid-drain at the
        minimum length, position beat offered in the first cycle after
        release, ``SEED`` and ``TABLE_HI`` writes during and just before the
-       reset, a full step checked after each
+       reset, a full step checked after each, and status reads on every
+       ``ctl_clk`` edge around each timed change (section "Reads on
+       ctl_clk edges")
    * - ``+test=reset_ctl``
      - control reset alone in mid-transfer on each AXI channel, an AXI
        access in the first cycle after release, position traffic running
@@ -146,6 +186,101 @@ The bench has at most twelve runs, which together take under 40 seconds.
        sweeps with every pair in range, drains in which every word is
        non-zero, and a core reset in each cycle from a sweep's issue to its
        last bank write, each followed by a full step
+
+Held drains
+~~~~~~~~~~~
+
+``+test=backpressure`` ends with 15 pairs of steps at ``SHIFT`` 6. Step A
+has 20 j-atoms and one i-atom per replica, and ``H`` takes ``frc_ready``
+low when 3, 4, 5, 6, 7 or 9 of A's j-forces have not been taken. Step B
+is queued behind it with 5 j-atoms per replica, or its step end alone, or
+(for 4, 5 and 6) 2 j-atoms and 2 i-atoms in replicas 1 and 3. With 5 left,
+the output register holds one of A's j-forces, the pool holds the next four
+and A's step-end entry waits for room while B is accepted and B's drain
+starts. With more left, A's drain is still open when the pulses start, and
+with fewer, A's step-end entry is in the pool before B arrives. After 300
+cycles ``G`` pulses ``frc_ready``. Every beat of both steps is checked
+against the model in order, so a changed or lost j-force fails as a force
+mismatch, and a missing step-end beat fails within 32 offers of
+``frc_ready``.
+
+Reads on ctl_clk edges
+~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=reset_core`` ends with 470 ``Y`` reads that check the status table
+of the interface document (section "Registers") edge by edge. Reads
+follow each other three ``ctl_clk`` cycles apart, the closest that the port
+allows, so three chains of reads, shifted by one ``ctl_clk`` cycle, cover
+every edge of a window. Every value is exact (all 32 bits). Windows count
+``clk`` edges from c, from r (the edge on which the pin register captures
+the release) or from e (the edge that accepts the first beat), and
+``ctl_clk`` edges from the first read that the table gives for ``READY``
+to 1 and ``BUSY`` to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - changes
+     - anchor, cause
+     - window
+     - registers
+   * - ``CORE_RESET`` to 1, ``BUSY`` and ``READY`` to 0, results to their
+       reset values
+     - ``fall``, on and between ``ctl_clk`` edges
+     - c - 6 to c + 11
+     - ``STATUS`` with and without a step open, ``LABELS``,
+       ``STEP_COUNT``, ``ENERGY_LO``, ``ENERGY_HI``
+   * - ``CORE_RESET`` to 0
+     - ``rise``, both, from resets of 24 and 25 cycles
+     - r - 6 to r + 11
+     - ``STATUS``
+   * - ``READY`` to 1
+     - ``ready``, both
+     - -4 to 4
+     - ``STATUS``
+   * - ``BUSY`` to 1
+     - ``first``, both
+     - e - 6 to e + 11
+     - ``STATUS``
+   * - ``BUSY`` to 0, ``STEP_DONE``
+     - ``done``, on a ``ctl_clk`` edge
+     - -4 to 4
+     - ``STATUS``, ``IRQ_STATUS``, ``STEP_COUNT``, ``LABELS``
+
+Before every timed reset, a step with all ``BETA`` equal (every swap
+accepted) moves ``LABELS``, ``STEP_COUNT``, ``PARITY`` and the energies
+away from their reset values. A timed step holds 20 j-atoms and its step
+end, so ``BUSY`` stays 1 through the window of its first beat. After a
+step's swap, ``pos_ready`` rises on a ``ctl_clk`` edge whatever the phase
+of the step end, so ``BUSY`` to 0 is checked in that alignment alone. The
+interface times ``STEP_COUNT``, ``LABELS`` and ``PARITY`` at a step end
+only from the first read that returns ``STEP_DONE``. The read on the
+``ctl_clk`` edge before it already returns them changed, and it is not
+checked for them.
+
+Both sections were run on bad inputs, each in a copy of the RTL under
+``build/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - first failure
+   * - RTL of 65f5411 with ``ID`` 0x52584603, assertions on
+     - ``+test=backpressure``: assertion ``a_pool_room`` of ``rxf_frc_out``
+   * - the same, assertions off
+     - ``+test=backpressure``: force mismatch at the j-force of replica 3,
+       slot 17 of A (a zero j-force of replica 0 came), and with B as its
+       step end alone, B's step-end beat not sent in 32 offers
+   * - the same
+     - ``+test=reset_core``: 49 of the 470 reads, first the ``STATUS``
+       read on c with c on a ``ctl_clk`` edge (0x7 for 0x3). Each row of
+       the table above fails in some read
+   * - ``arready`` raised one ``ctl_clk`` cycle late after a read
+     - ``+test=reset_core``: read address accepted 2 cycles after the
+       planned edge
 
 Random start states
 -------------------
