@@ -387,7 +387,11 @@ in a simulation of the RTL and of the netlist as in the layout. The table
 gives e for each change, counted in ``clk`` edges from port events. The
 edge c is the one at which the pin register captures a new level of
 ``rst_n``, that is the first edge at which ``rst_n`` has that level at the
-pin.
+pin. A step publishes ``LABELS``, ``STEP_COUNT``, ``ENERGY`` and
+``PARITY`` by loading them directly on an edge between two ``ctl_clk``
+edges, so they are returned from the next ``ctl_clk`` edge, one control
+cycle before ``BUSY`` falls and ``IRQ_STATUS.STEP_DONE`` is set (last row
+of the table).
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +420,10 @@ pin.
        values
      - c + 1
      - c + 3 or c + 4, whichever is a ``ctl_clk`` edge
+   * - ``LABELS``, ``STEP_COUNT``, ``ENERGY`` and ``PARITY`` at the end of a
+       step
+     - one edge before ``pos_ready`` rises after the step's swap
+     - e + 1, the edge at which ``pos_ready`` rises
 
 ``IRQ_STATUS.STEP_DONE`` is set when a step's swap completes.
 ``IRQ_STATUS.ERROR`` is set by every event that sets ``SEQ_ERROR`` or
