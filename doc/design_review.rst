@@ -8,8 +8,9 @@ the test or run that covers it. Bench runs are named by their plusargs
 (verification plan, section "Runs"). A second review of the plan added
 the cases R12 to R14, the review of the implementation runs added R15
 to R20, the review of the registered force-bank read added R21 to
-R25, the review of run 15 added R26 and R27, and the change request after
-release 1.4 added R28.
+R25, the review of run 15 added R26 and R27, the change request after
+release 1.4 added R28, and the defects found in release 1.5 and its
+regression added R29 to R31.
 
 .. list-table::
    :header-rows: 1
@@ -349,13 +350,54 @@ release 1.4 added R28.
        cannot look at the log without draining it, and a host that retries
        a read loses an entry (release 1.4).
      - moderate
-     - ``LOG_PEEK`` at 0x028 returns the oldest entry without a pop, and
-       ``ID`` reads 0x52584602 (interface document, sections "Reading the
-       log without removing an entry" and "Revisions"), made as ECO 1 on
-       release 1.4's routed database (specification, section "RTL
-       freeze").
-     - Run 17: the patched bench's ``+test=swap`` with every same-edge
-       and back-to-back case, the hand mutants of the changed logic
-       (verification plan, section "ECO 1 bench"), and ``signoff`` on
-       ``signoff/rxf_unit_eco1.toml`` with ``equiv`` against the
-       resynthesised patched RTL (run 17's record)
+     - ``LOG_PEEK`` at 0x028 returns the oldest entry without a pop
+       (interface document, sections "Reading the log without removing an
+       entry" and "Revisions"). Release 1.5 made it as ECO 1 on release
+       1.4's routed database, and the RTL holds it from release 1.6 on
+       (specification, section "RTL freeze").
+     - ``+test=swap`` with every same-edge and back-to-back case
+       (verification plan, section "Reading the log on exact edges"); run
+       17 signed off the ECO, and run 18 the RTL that holds it
+   * - R29
+     - After a drain that ``frc_ready`` holds, a next step with no i-atom
+       starts its drain while the held step's step-end entry waits for
+       room. A read and that entry take the last free pool entry in one
+       cycle, so a j-force leaves as zeros, and with a step of its step end
+       alone two step-end beats merge and the host waits forever (release
+       1.5).
+     - serious
+     - The drain holds from a step's finish until the step-end entry is in
+       the pool, the drain's room counts the waiting entry, and the
+       entry's write counts the reads in flight (specification, section
+       "RTL freeze"; interface document, section "Force beats").
+     - ``+test=backpressure``, the held-drain steps (verification plan,
+       section "Held drains"), which fail on the RTL before the change;
+       assertions ``a_end_once`` and ``a_end_alone``; run 18
+   * - R30
+     - ``BUSY``, ``READY`` and ``CORE_RESET`` reach the control registers
+       straight from ``clk`` registers, and a core reset clears
+       ``LABELS``, ``STEP_COUNT`` and ``ENERGY`` on any edge, so a read on
+       the ``ctl_clk`` edge of a change returns the new value in a
+       zero-delay simulation and the old one in the layout (release 1.5).
+     - moderate
+     - Each status bit passes a copy that loads only between ``ctl_clk``
+       edges, the reset clears the results only on such an edge, and the
+       interface gives the edge from which each change is read
+       (specification, section "Events between the domains"; interface
+       document, section "Registers").
+     - ``+test=reset_core``, the reads on every ``ctl_clk`` edge around
+       each change (verification plan, section "Reads on ctl_clk edges"),
+       which fail on the RTL before the change; the phase assertions of
+       each copy; run 18
+   * - R31
+     - The regression placed a reset in each cycle only of the ``SEED``
+       and ``TABLE_HI`` transfers, and a core reset alone, while the
+       requirements ask for the resets alone and together in each cycle of
+       every transfer between the clocks.
+     - moderate
+     - The reset runs sweep a core, a control and a combined reset of 4
+       cycles over every cycle of each transfer and accept exactly the
+       outcomes that the interface leaves open (verification plan, section
+       "Resets in each cycle of a transfer").
+     - ``+test=reset_core``, ``+test=reset_ctl`` and ``+test=reset_both``
+       with their sweep cases; run 18
