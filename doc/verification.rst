@@ -418,17 +418,8 @@ Limits
   netlists from random starts, with the bench's default initial reset of
   9 edges.
 
-ECO 1 bench
------------
-
-ECO 1 (``LOG_PEEK`` and ``ID`` revision 2) changes the model, the case
-generator and the bench by patches in ``eco/``, which ``make eco-sources``
-applies to a copy in ``build/rxf_unit_eco1/src`` before it writes that
-copy's case files. Every run reads ``ID`` as 0x52584602. The patched bench
-reads its case files from that copy, and its sign-off configuration
-(``signoff/rxf_unit_eco1.toml``) names the patched RTL and bench. The
-bench still has twelve runs, so the new cases extend ``+test=swap``. Of
-the twelve case files only ``swap.txt`` changes beyond the ``ID`` value.
+Reading the log on exact edges
+------------------------------
 
 Two case lines place a read on an exact ``ctl_clk`` edge:
 
@@ -466,15 +457,9 @@ one entry held (OKAY, nothing changes) and a read of 0x02C (0).
 ``+test=conflicts`` already read 0x028 and 0x02C and wrote 0x028 on an
 empty log, with unchanged values.
 
-On the patched RTL, ``signoff run signoff/rxf_unit_eco1.toml --only
-lock,design,bench,coverage,mutants`` passes with 99.9% of lines and 97.2%
-of branches covered, and catches 28 of the 30 mutants over all modules and
-19 of the 20 in control logic, with the release's three survivors (1, 30
-and 100, section "Mutants"). The bench's twelve runs take 0.6 s. The
-mutant draw took no mutant from the changed lines, nor did the draws of
-seeds 2 and 3. Each change below was
-therefore made by hand in a copy of the patched ``rxf_axi_regs`` and the
-patched bench run on it (all twelve runs):
+Each change below was made by hand in a copy of ``rxf_axi_regs`` and the
+bench run on it (all twelve runs), on the RTL of ECO 1 (release 1.5), which
+has the same log logic:
 
 .. list-table::
    :header-rows: 1
@@ -502,9 +487,8 @@ patched bench run on it (all twelve runs):
    * - ``BLOCK_ID`` bit 0 inverted
      - every run, at the ``ID`` read
 
-The release RTL fails the patched bench at the ``ID`` read, and the
-release bench still passes on the release RTL. A pop and a push on one
-edge with a log that is not full is still not placed by any case.
+A pop and a push on one edge with a log that is not full is not placed by
+any case.
 
 What the bench cannot reach
 ---------------------------
@@ -521,7 +505,7 @@ file cannot pin down.
 * A table write taken in the same cycle as a step's first beat.
 * A ``SEED`` write held while a swap is evaluated.
 * A log push in the same control cycle as a pop, except with a full log
-  (the patched bench of ECO 1 places that one).
+  (``+test=swap`` places that one).
 * A change of ``BETA`` or ``EXP`` while a swap is evaluated, which the
   interface leaves undefined. One mutant of the swap unit's state decode
   (it repeats the accept step during the multiply) would show only there.
