@@ -1603,6 +1603,309 @@ def forwarding():
     return case
 
 
+# Reset sweeps
+
+def model_state(model):
+    """What a model can still show at the ports, for telling two outcomes apart."""
+    def plain(value):
+        if isinstance(value, rxf.Atom):
+            return value.position, value.type
+        if isinstance(value, (list, tuple)):
+            return tuple(plain(item) for item in value)
+        return value
+    return {name: plain(value) for name, value in vars(model).items()
+            if name not in ("pairs_evaluated", "pairs_in_range")}
+
+
+class SweepCase(Case):
+    """A case that starts resets in given cycles of single transfers.
+
+    Where the interface allows two outcomes of such a cycle, the case follows
+    both: self.model has the transfer acting before the reset and self.other
+    the reset acting first. A read on which they differ becomes a K line,
+    every other line must agree in both, and the case goes back to one model
+    once the two are equal again.
+    """
+
+    def __init__(self, title):
+        super().__init__(title)
+        self.other = None
+        self.told = False
+
+    def _join(self):
+        if self.other is not None and model_state(self.model) == model_state(self.other):
+            assert self.told, "the two outcomes met again before a read told them apart"
+            self.other = None
+
+    def read(self, address, mask=0xFFFFFFFF, tight=False):
+        if self.other is None:
+            return super().read(address, mask, tight)
+        assert self.synced() and not tight
+        mask &= self.model.known_bits(address) & self.other.known_bits(address)
+        first = self.model.read(address) & mask
+        second = self.other.read(address) & mask
+        if first == second:
+            self.lines.append(f"R {address:03x} {first:x} {mask:x}")
+        else:
+            self.lines.append(f"K {address:03x} {first:x} {second:x} {mask:x}")
+            self.told = True
+        self.cycles += 6
+        self._join()
+        return first
+
+    def write(self, address, data, posted=False):
+        if self.other is None:
+            return super().write(address, data, posted)
+        assert not posted
+        response = self.other.write(address, data)
+        assert super().write(address, data) == response
+        self._join()
+        return response
+
+    def beats(self, beats):
+        if self.other is None:
+            return super().beats(beats)
+        start = len(self.lines)
+        super().beats(beats)
+        released = [int(line[2:], 16) for line in self.lines[start:] if line.startswith("F ")]
+        assert [out for beat in beats for out in self.other.position(beat)] == released
+        self._join()
+
+    def wait_irq(self, level):
+        assert self.other is None or self.other.irq() == level
+        super().wait_irq(level)
+
+    def reset_now(self, domain, cycles=4):
+        super().reset_now(domain, cycles)
+        if self.other is not None:
+            self.other.assert_reset(domain)
+
+    def release(self):
+        domain = self.in_reset
+        super().release()
+        if self.other is not None:
+            self.other.release_reset(domain)
+            self._join()
+
+    def end(self):
+        assert self.other is None
+        super().end()
+
+    def settled(self):
+        """Q after a step end: its step-end force beat leaves after the swap, so the step shows."""
+        self.quiet()
+        self.swap_open = False
+
+    def sweep(self, domain, anchor, offset, operation, mode=None, group=None):
+        """A reset of the domain, started offset cycles from the anchor, against one operation.
+
+        The operation is a position beat (an int) or a write (address, data).
+        In the first outcome it acts before the reset. In the second the reset
+        acts first, and a core reset then drops the beat or a control reset the
+        write. mode is the bench's rule for picking one of the two, or None
+        where only the first can happen.
+        """
+        assert self.other is None and self.in_reset is None
+        assert self.synced() and self.expected_open == 0
+        second = copy.deepcopy(self.model)
+        self.lines.append(f"Y {domain} 4 {anchor} {offset}")
+        self.cycles += offset + 4 + (128 if domain != "ctl" else 8)
+        if isinstance(operation, int):
+            start = len(self.lines)
+            self.beats([operation])
+            released = [int(line[2:], 16) for line in self.lines[start:] if line.startswith("F ")]
+            dropped = domain != "ctl"
+        else:
+            address, data = operation
+            response = self.model.write(address, data)
+            self.lines.append(f"V {address:03x} {data & 0xFFFFFFFF:x} {response:x}")
+            self.cycles += 12
+            dropped = domain != "core"
+        for model in (self.model, second):
+            model.assert_reset(domain)
+        if not dropped and isinstance(operation, int):
+            assert second.position(operation) == released
+        elif not dropped:
+            assert second.write(address, data) == response
+        self.lines.append("Z")
+        for model in (self.model, second):
+            model.release_reset(domain)
+        if domain != "ctl":
+            self._after_core_reset()
+        if mode is not None and model_state(self.model) != model_state(second):
+            self.other = second
+            self.told = False
+            self.lines.append(f"C {mode} {group}")
+
+
+# Offsets in clk cycles: from the anchor to the first cycle in which the reset is low at its pin,
+# less one. The ranges run from before each transfer is passed between the clocks to past its end.
+SEED_OFFSETS = range(16)
+TABLE_OFFSETS = range(18)
+STEP_OFFSETS = range(96)
+ERROR_OFFSETS = range(12)
+ERROR_HOLDS = range(16, 0, -1)
+
+
+def sweeps(domain):
+    name = {"core": "core reset", "ctl": "control reset", "both": "both resets"}[domain]
+    case = SweepCase(f"sweep_{domain}: the {name} started in every cycle of each transfer "
+                     "between the clocks")
+    rng = random.Random({"core": 121, "ctl": 122, "both": 123}[domain])
+    source = random_source(rng)
+    shift = 11
+    centre = atom_at(0x2B000000, 0x71000000, 0x0C000000)
+    write_mode = "late" if domain == "core" else "cut"
+
+    # The run's own case leaves the unit in some state, so the sweeps begin with both resets
+    case.reset_now("both")
+    case.release()
+    case.setup()
+    case.write(rxf.CONFIG, shift)
+
+    def restore(config=shift):
+        if domain != "core":
+            case.write(rxf.IRQ_ENABLE, rxf.IRQ_STEP_DONE)
+            case.write(rxf.CONFIG, config)
+
+    def small_step(j_counts, i_counts):
+        beats = cluster_step(rng, centre, shift, j_counts, i_counts)
+        case.ensure_table(beats, source)
+        return beats
+
+    def step_results():
+        case.read(rxf.STATUS)
+        case.read(rxf.IRQ_STATUS)
+        case.read(rxf.LOG_COUNT)
+        case.read(rxf.SWAP_LOG)
+        case.read(rxf.STEP_COUNT)
+        case.read(rxf.LABELS)
+        for replica in range(rxf.REPLICAS):
+            case.read(rxf.energy_lo_address(replica))
+            case.read(rxf.energy_hi_address(replica))
+
+    # SEED
+    # The probe step's swap is decided by an EXP entry between the generator states of the two
+    # outcomes (or, where one is certain, between it and the state a wrong load would give).
+    case.note("SEED write, reset from its launch to past its response, then a swap that the seed decides")
+    for offset in SEED_OFFSETS:
+        seed = rng.getrandbits(32) | 1
+        case.sweep(domain, "axi", offset, (rxf.SEED, seed), write_mode, "seed")
+        case.quiet()
+        case.read(rxf.SEED)
+        case.read(rxf.STATUS)
+        case.read(rxf.IRQ_STATUS)
+        restore()
+        for k, beta in enumerate(BETA_LADDER):
+            case.write(rxf.beta_address(k), beta)
+        first = case.model.generator
+        if case.other is not None:
+            second = case.other.generator
+        else:
+            second = seed if first != seed else rxf.SEED_DEFAULT
+        beats = small_step([3, 3, 3, 3], [2, 2, 2, 2])
+        while not case.deciding_threshold(beats, first, second):
+            beats = small_step([3, 3, 3, 3], [2, 2, 2, 2])
+        case.beats(beats)
+        case.settled()
+        step_results()
+        case.write(rxf.IRQ_STATUS, rxf.IRQ_STEP_DONE)
+        case.reset_now("core")
+        case.release()
+        case.quiet()
+        assert case.other is None
+
+    # TABLE_HI
+    # Both words share their low half, which holds the force coefficients, so the forces are the
+    # same in both outcomes and only the energy of the probe pair tells them apart.
+    case.note("TABLE_HI write, reset from its launch to past its response, then a pair on the word")
+    restore()
+    j_atom = centre
+    i_atom = moved(centre, 0x1234567, -0x0FEDCBA, 0x0456789, atom_type=1)
+    probe = step_beats([[], [j_atom], [], []], [[], [i_atom], [], []])
+    (segment,) = case.segments_read(probe)
+    for offset in TABLE_OFFSETS:
+        low = rng.getrandbits(32)
+        case.table_word(segment, rng.getrandbits(32) << 32 | low)
+        case.write(rxf.table_lo_address(segment), low)
+        case.sweep(domain, "axi", offset, (rxf.table_hi_address(segment), rng.getrandbits(32)),
+                   write_mode, "table")
+        case.quiet()
+        case.read(rxf.STATUS)
+        case.read(rxf.IRQ_STATUS)
+        restore()
+        case.beats(probe)
+        case.settled()
+        step_results()
+        case.write(rxf.IRQ_STATUS, rxf.IRQ_STEP_DONE)
+        case.table_word(segment, case.model.table[segment])
+        case.beats([STEP_END])
+        case.finish_step()
+        assert case.other is None
+
+    # Step end to STEP_DONE
+    # BETA and EXP keep the values that a control reset gives them, so a reset during the swap
+    # cannot change its result.
+    case.note("step end, reset from its acceptance to past STEP_DONE, even and odd swaps")
+    for k in range(4):
+        case.write(rxf.beta_address(k), 0)
+    for parity in (0, 1):
+        for offset in STEP_OFFSETS:
+            while case.model.step_count % 2 != parity:
+                case.beats([STEP_END])
+                case.finish_step()
+            beats = small_step([2, 1, 0, 1], [1, 0, 0, 0])
+            case.beats(beats[:-1])
+            case.accept()
+            case.sweep(domain, "pos", offset, STEP_END, "free", "step")
+            case.settled()
+            step_results()
+            case.write(rxf.IRQ_STATUS, rxf.IRQ_STEP_DONE)
+            assert case.other is None
+            restore()
+            case.step(small_step([1, 2, 0, 0], [1, 2, 0, 0]), source, energies=True)
+
+    # SEQ_ERROR
+    # A j-atom opens the step, so the step's SHIFT is sampled before the reset. A control reset
+    # can also start before the reserved beat, which is then held back in the bench.
+    case.note("reserved beat, reset from before its acceptance to past SEQ_ERROR")
+    restore(0)
+    anchors = [("pos", offset) for offset in ERROR_OFFSETS]
+    if domain == "ctl":
+        anchors = [("hold", hold) for hold in ERROR_HOLDS] + anchors
+    reserved = rxf.position_beat(rxf.POS_RESERVED, 2, 5, 0x100, 0x200, 0x300)
+    for anchor, offset in anchors:
+        opening = j_beat(3, cluster_atom(rng, centre, 0))
+        tail = [i_beat(3, cluster_atom(rng, centre, 0)), STEP_END]
+        case.ensure_table([opening] + tail, source)
+        case.beats([opening])
+        case.accept()
+        case.sweep(domain, anchor, offset, reserved, "free" if domain == "ctl" else None, "error")
+        case.quiet()
+        case.read(rxf.STATUS)
+        case.read(rxf.IRQ_STATUS)
+        case.write(rxf.STATUS, rxf.STATUS_SEQ_ERROR)
+        case.write(rxf.IRQ_STATUS, rxf.IRQ_ERROR)
+        assert case.other is None
+        restore(0)
+        case.beats(tail)
+        case.finish_step(energies=True)
+    case.end()
+    return case
+
+
+def sweep_core():
+    return sweeps("core")
+
+
+def sweep_ctl():
+    return sweeps("ctl")
+
+
+def sweep_both():
+    return sweeps("both")
+
+
 BUILDERS = {
     "workload": workload,
     "short": short,
@@ -1618,6 +1921,15 @@ BUILDERS = {
     "forwarding": forwarding,
 }
 
+# Reset sweeps, played by the reset run of their domain
+SWEEPS = {
+    "sweep_core": sweep_core,
+    "sweep_ctl": sweep_ctl,
+    "sweep_both": sweep_both,
+}
+RUNS += list(SWEEPS)
+BUILDERS.update(SWEEPS)
+
 
 def generate():
     return {name: BUILDERS[name]() for name in RUNS}
@@ -1628,7 +1940,32 @@ def generate():
 HEX = re.compile(r"[0-9a-f]+")
 DECIMAL = re.compile(r"[0-9]+")
 ARGUMENTS = {"W": 3, "w": 3, "R": 3, "T": 3, "S": 3, "P": 1, "F": 1, "A": 0, "Q": 0, "I": 1,
-             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0}
+             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0, "Y": 4, "V": 3, "K": 4, "C": 2}
+
+
+def check_sweep_line(where, op, args):
+    """Checks a line of the reset sweeps: Y, V, K or C."""
+    if op == "Y":
+        domain, cycles, anchor, offset = args
+        if domain not in ("core", "ctl", "both") or anchor not in ("pos", "hold", "axi"):
+            raise ValueError(f"{where}: bad sweep reset")
+        if not (DECIMAL.fullmatch(cycles) and DECIMAL.fullmatch(offset)) or int(cycles) < 4:
+            raise ValueError(f"{where}: sweep numbers must be decimal, the reset at least 4 cycles")
+        if anchor == "hold" and domain != "ctl":
+            raise ValueError(f"{where}: only a control reset can hold a beat back")
+    elif op == "C":
+        if args[0] not in ("free", "cut", "late"):
+            raise ValueError(f"{where}: bad outcome rule")
+    else:
+        if not all(HEX.fullmatch(n) for n in args):
+            raise ValueError(f"{where}: numbers must be hex")
+        address, *data = (int(n, 16) for n in args)
+        if address > 0xFFF or address & 3 or any(d >> 32 for d in data):
+            raise ValueError(f"{where}: bad address or data")
+        if op == "V" and data[1] not in (0, 2):
+            raise ValueError(f"{where}: response must be 0 or 2")
+        if op == "K" and (data[0] & ~data[2] or data[1] & ~data[2] or data[0] == data[1]):
+            raise ValueError(f"{where}: outcomes outside their mask or equal")
 
 
 def check_case_file(path):
@@ -1656,6 +1993,12 @@ def check_case_file(path):
             step_end_last = bool(HEX.fullmatch(args[0])) and (int(args[0], 16) >> 106) & 3 == rxf.POS_STEP_END
         elif op != "F":
             step_end_last = False
+        if op in "YVKC":
+            check_sweep_line(where, op, args)
+            if op == "Y" and armed:
+                raise ValueError(f"{where}: Y before the previous reset's Z")
+            armed = armed or op == "Y"
+            continue
         if op in "WwRTSPFX":
             numbers = [args[1], args[3]] if op == "X" else args
             if not all(HEX.fullmatch(n) for n in numbers):

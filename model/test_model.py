@@ -395,6 +395,99 @@ def replay(path):
     raise AssertionError(f"{path.name}: no E line")
 
 
+def replay_sweep(path):
+    """Plays a sweep file against the model, following both outcomes where a C line allows two.
+
+    The operation between Y and Z acts before the reset in the first outcome.
+    In the second the reset acts first, and a core reset then drops the beat
+    or a control reset the write.
+    """
+    models = [rxf.RxfModel()]
+    models[0].release_reset("both")
+    produced, expected = [], []
+    armed = None
+    swept = None
+    second = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path.name}:{number}"
+        if not line or line.startswith("#"):
+            continue
+        op, *args = line.split()
+        if op in "WwV":
+            address, data, response = (int(a, 16) for a in args)
+            if swept is not None:
+                assert op == "V" and swept[2] is None, where
+                swept[2] = (address, data, response)
+                assert models[0].write(address, data) == response, where
+            else:
+                assert all(model.write(address, data) == response for model in models), where
+        elif op == "R":
+            address, data, mask = (int(a, 16) for a in args)
+            assert all(model.read(address) & mask == data for model in models), where
+        elif op == "K":
+            address, first, other, mask = (int(a, 16) for a in args)
+            assert len(models) == 2, where
+            assert models[0].read(address) & mask == first, where
+            assert models[1].read(address) & mask == other, where
+        elif op == "P":
+            beat = int(args[0], 16)
+            if swept is not None:
+                assert swept[2] is None, where
+                swept[2] = beat
+                swept[3] = models[0].position(beat)
+                produced += swept[3]
+            else:
+                released = [model.position(beat) for model in models]
+                assert all(out == released[0] for out in released), where
+                produced += released[0]
+        elif op == "F":
+            expected.append(int(args[0], 16))
+        elif op == "Q":
+            assert produced == expected, where
+        elif op == "I":
+            assert all(model.irq() == int(args[0]) for model in models), where
+        elif op == "X":
+            assert args[2] == "now" and armed is None, where
+            armed = args[0]
+            for model in models:
+                model.assert_reset(armed)
+        elif op == "Y":
+            assert armed is None, where
+            assert all(gen_cases.model_state(model) == gen_cases.model_state(models[0])
+                       for model in models), f"{where}: outcomes of the last sweep still differ"
+            models = models[:1]
+            armed = args[0]
+            swept = [armed, copy.deepcopy(models[0]), None, []]
+        elif op == "Z":
+            assert armed is not None, where
+            for model in models:
+                model.assert_reset(armed)
+            second = None
+            if swept is not None:
+                _, second, operation, released = swept
+                assert operation is not None, where
+                second.assert_reset(armed)
+                if isinstance(operation, int) and armed == "ctl":
+                    assert second.position(operation) == released, where
+                elif not isinstance(operation, int) and armed == "core":
+                    address, data, response = operation
+                    assert second.write(address, data) == response, where
+            if armed != "ctl":
+                assert produced == expected[:len(produced)], where
+                produced, expected = [], []
+            for model in models + ([second] if second is not None else []):
+                model.release_reset(armed)
+            armed = None
+            swept = None
+        elif op == "C":
+            assert second is not None, where
+            models = [models[0], second]
+        elif op == "E":
+            assert produced == expected, where
+            return len(expected)
+    raise AssertionError(f"{path.name}: no E line")
+
+
 class CaseFiles(unittest.TestCase):
 
     def test_generated_files_are_current(self):
@@ -412,7 +505,7 @@ class CaseFiles(unittest.TestCase):
 
     def test_every_file_replays(self):
         for path in sorted(gen_cases.CASE_DIR.glob("*.txt")):
-            replay(path)
+            (replay_sweep if path.stem in gen_cases.SWEEPS else replay)(path)
 
     def test_log_reads_on_the_edge_of_a_push(self):
         lines = (gen_cases.CASE_DIR / "swap.txt").read_text().splitlines()

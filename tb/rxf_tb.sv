@@ -748,6 +748,7 @@ module rxf_tb;
   always @(negedge clk) begin
     if (running) begin
       reset_tick();
+      sweep_tick();
       position_tick();
       force_tick();
       control_tick();
@@ -1184,7 +1185,7 @@ module rxf_tb;
             ended = 1'b1;
           end
         end
-        default: ok = 1'b0;
+        default: sweep_line(op, words, line, ok);
       endcase
 
       if (!ok) begin
@@ -1309,6 +1310,279 @@ module rxf_tb;
     end
   endtask
 
+  // Reset sweeps
+  // A Y line places one reset against the next position beat or AXI transfer, exactly to the
+  // cycle, so a sweep file can start the reset in every cycle of a transfer between the clocks.
+  // The sweep files run with the steady timing, so no gap, stall or channel delay moves a transfer.
+  localparam int TRIGGER_SWEEP = 3;
+  localparam int ANCHOR_POSITION = 0;
+  localparam int ANCHOR_HOLD = 1;
+  localparam int ANCHOR_CONTROL = 2;
+  localparam int GROUPS = 8;
+
+  bit           sweep_armed = 1'b0;
+  int           sweep_anchor = 0;
+  longint       sweep_offset = 0;
+  longint       sweep_positions = 0;
+  longint       sweep_launches = 0;
+  longint       sweep_fire_cycle = -1;
+  longint       sweep_offer_cycle = -1;
+  longint       sweep_offered = -1;
+  logic [127:0] sweep_held [$];
+  bit           sweep_cut = 1'b0;
+  bit           sweep_watch = 1'b0;
+  longint       sweep_response_cycle = -1;
+
+  // Outcome of the last sweep, where the interface allows two
+  int           choice = -1;
+  bit           choice_open = 1'b0;
+  bit           choice_read = 1'b0;
+  int           choice_line = 0;
+  int           choice_group = -1;
+  string        group_names [GROUPS];
+  int           group_count = 0;
+  int           group_outcomes [GROUPS][2];
+
+  function automatic string outcome_name(int outcome);
+    return outcome == 0 ? "transfer before the reset" : "reset before the transfer";
+  endfunction
+
+  task automatic sweep_arm(int domain, longint cycles, int anchor, longint offset, int line);
+    wait_reset(line);
+    reset_domain = domain;
+    reset_cycles = cycles;
+    reset_trigger = TRIGGER_SWEEP;
+    reset_armed = 1'b1;
+    sweep_armed = 1'b1;
+    sweep_anchor = anchor;
+    sweep_offset = offset;
+    sweep_positions = positions_accepted;
+    sweep_launches = launches_by_phase[0] + launches_by_phase[1];
+    sweep_fire_cycle = -1;
+    sweep_watch = 1'b0;
+    sweep_response_cycle = -1;
+  endtask
+
+  // Runs after reset_tick, so a reset fired here acts in the same cycle as one fired there
+  task automatic sweep_tick();
+    if (sweep_watch && s_axi_bvalid && sweep_response_cycle < 0)
+      sweep_response_cycle = cycle;
+
+    // The held beat must be taken in the cycle in which it is offered
+    if (sweep_offered >= 0 && cycle == sweep_offered + 1) begin
+      if (positions_accepted == sweep_positions)
+        error($sformatf("line %0d: held position beat not accepted in cycle %0d", choice_line, sweep_offered));
+      sweep_offered = -1;
+    end
+
+    if (sweep_armed && !reset_active) begin
+      case (sweep_anchor)
+        ANCHOR_POSITION: begin
+          if (sweep_fire_cycle < 0 && positions_accepted > sweep_positions)
+            sweep_fire_cycle = cycle + sweep_offset;
+        end
+        ANCHOR_CONTROL: begin
+          if (sweep_fire_cycle < 0 && launches_by_phase[0] + launches_by_phase[1] > sweep_launches) begin
+            sweep_fire_cycle = cycle + sweep_offset;
+            sweep_watch = 1'b1;
+          end
+        end
+        default: begin
+          // The beat is taken out of the stream in the cycle in which position_tick would offer it.
+          // After a taken beat only the steady timing draws no gap.
+          if (sweep_fire_cycle < 0 && position_queue.size() > 0
+              && (position_taken ? steady : !pos_valid && position_gap == 0)) begin
+            while (position_queue.size() > 0)
+              sweep_held.push_back(position_queue.pop_front());
+            sweep_fire_cycle = cycle;
+            sweep_offer_cycle = cycle + sweep_offset;
+            sweep_positions = positions_accepted;
+          end
+        end
+      endcase
+      if (sweep_fire_cycle >= 0 && cycle == sweep_fire_cycle) begin
+        sweep_armed = 1'b0;
+        sweep_cut = transfer_busy || request_valid;
+        fire_reset();
+
+        // A and Q do not see the held beat, so Z waits for it as for an armed reset
+        reset_armed = sweep_held.size() > 0;
+      end
+    end
+
+    if (sweep_held.size() > 0 && cycle == sweep_offer_cycle) begin
+      while (sweep_held.size() > 0)
+        position_queue.push_front(sweep_held.pop_back());
+      sweep_offered = cycle;
+      reset_armed = 1'b0;
+    end
+  endtask
+
+  task automatic choice_close();
+    if (choice_open && !choice_read)
+      error($sformatf("line %0d: no read decided the outcome of the sweep", choice_line));
+    choice_open = 1'b0;
+  endtask
+
+  function automatic int group_index(string name);
+    for (int g = 0; g < group_count; g++)
+      if (group_names[g] == name)
+        return g;
+    if (group_count == GROUPS)
+      return -1;
+    group_names[group_count] = name;
+    group_outcomes[group_count] = '{0, 0};
+    group_count++;
+    return group_count - 1;
+  endfunction
+
+  task automatic choice_decide(int outcome);
+    choice = outcome;
+    if (choice_group >= 0)
+      group_outcomes[choice_group][outcome]++;
+    $display("cycle %0d: line %0d: %s", cycle, choice_line, outcome_name(outcome));
+  endtask
+
+  task automatic choice_start(string mode, string group, int line, output bit ok);
+    choice_close();
+    choice_open = 1'b1;
+    choice_read = 1'b0;
+    choice_line = line;
+    choice_group = group_index(group);
+    choice = -1;
+    ok = choice_group >= 0;
+    // A write that a core reset holds is answered only after release, so an earlier answer means
+    // that the core took the write before the reset and the reset then cleared its effect
+    if (mode == "late") begin
+      if (sweep_response_cycle < 0)
+        error($sformatf("line %0d: the swept write was never answered", line));
+      else
+        choice_decide(sweep_response_cycle > core_rise ? 1 : 0);
+    end else if (mode == "cut") begin
+      if (!sweep_cut)
+        choice_decide(0);
+    end else if (mode != "free") begin
+      ok = 1'b0;
+    end
+  endtask
+
+  task automatic choice_check(logic [11:0] address, logic [31:0] first, logic [31:0] second,
+                              logic [31:0] mask, int line);
+    logic [31:0] value;
+    bit          is_first;
+    bit          is_second;
+    control_request(1'b0, address, 32'h0, 32'h0, 2'd0, line, 1'b0, 1'b0);
+    wait_control(line);
+    value = read_last_beat[31:0] & mask;
+    is_first = value == (first & mask);
+    is_second = value == (second & mask);
+    if (!choice_open) begin
+      error($sformatf("line %0d: K read outside a sweep with two outcomes", line));
+    end else if (!is_first && !is_second) begin
+      error($sformatf("line %0d: read of %h: expected %h or %h under mask %h, got %h",
+                      line, address, first & mask, second & mask, mask, read_last_beat[31:0]));
+    end else if (choice < 0) begin
+      if (is_first != is_second)
+        choice_decide(is_second ? 1 : 0);
+    end else if (choice == 0 ? !is_first : !is_second) begin
+      error($sformatf("line %0d: read of %h: got %h, which belongs to the other outcome (%s expected)",
+                      line, address, read_last_beat[31:0], outcome_name(choice)));
+    end
+    choice_read = 1'b1;
+  endtask
+
+  // Lines of the sweep files
+  task automatic sweep_line(string op, string words [$], int line, output bit ok);
+    bit ok_field;
+    int fields;
+    fields = words.size() - 1;
+    ok = 1'b0;
+    case (op)
+      "Y": begin
+        int domain;
+        int anchor;
+        longint cycles;
+        longint offset;
+        if (fields != 4)
+          return;
+        domain = domain_code(words[1]);
+        cycles = parse_decimal(words[2], ok_field);
+        anchor = words[3] == "pos" ? ANCHOR_POSITION : words[3] == "hold" ? ANCHOR_HOLD
+               : words[3] == "axi" ? ANCHOR_CONTROL : -1;
+        offset = parse_decimal(words[4], ok);
+        ok &= ok_field && domain != 0 && cycles >= RESET_ACTS && anchor >= 0;
+        // A core reset drops queued beats, so only a control reset can hold one back
+        ok &= anchor != ANCHOR_HOLD || domain == DOMAIN_CONTROL;
+        if (ok) begin
+          choice_line = line;
+          sweep_arm(domain, cycles, anchor, offset, line);
+        end
+      end
+      "V": begin
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [1:0] response;
+        if (fields != 3)
+          return;
+        address = 12'(parse_hex(words[1], ok));
+        data = 32'(parse_hex(words[2], ok_field));
+        ok &= ok_field;
+        response = 2'(parse_hex(words[3], ok_field));
+        ok &= ok_field;
+        if (ok) begin
+          control_request(1'b1, address, data, '0, response, line, 1'b0, 1'b0, 1'b1);
+          wait_control(line);
+        end
+      end
+      "K": begin
+        logic [11:0] address;
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [31:0] mask;
+        if (fields != 4)
+          return;
+        address = 12'(parse_hex(words[1], ok));
+        first = 32'(parse_hex(words[2], ok_field));
+        ok &= ok_field;
+        second = 32'(parse_hex(words[3], ok_field));
+        ok &= ok_field;
+        mask = 32'(parse_hex(words[4], ok_field));
+        ok &= ok_field;
+        if (ok)
+          choice_check(address, first, second, mask, line);
+      end
+      "C": begin
+        if (fields == 2)
+          choice_start(words[1], words[2], line, ok);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Each reset run also plays the sweeps of its own domain
+  task automatic play_sweeps();
+    string domain;
+    case (test_name)
+      "reset_core": domain = "core";
+      "reset_ctl": domain = "ctl";
+      "reset_both": domain = "both";
+      default: return;
+    endcase
+    steady = 1'b1;
+    context_name = {"sweeps of the ", domain, " reset"};
+    group_count = 0;
+    play_case({"tests/cases/sweep_", domain, ".txt"});
+    choice_close();
+
+    // A sweep that reaches across its transfer sees both outcomes
+    for (int g = 0; g < group_count; g++) begin
+      $display("sweep %s: %0d times %s, %0d times %s", group_names[g],
+               group_outcomes[g][0], outcome_name(0), group_outcomes[g][1], outcome_name(1));
+      if (group_outcomes[g][0] == 0 || group_outcomes[g][1] == 0)
+        error($sformatf("sweep %s of the %s reset saw only one outcome", group_names[g], domain));
+    end
+  endtask
+
   // Run
   initial begin
     string case_name;
@@ -1377,6 +1651,8 @@ module rxf_tb;
       end
       default: ;
     endcase
+    wait_for_strays();
+    play_sweeps();
     wait_for_strays();
 
     $display("step ends taken on a ctl_clk edge %0d, between %0d; AXI launches after a ctl_clk edge %0d, one cycle later %0d",
