@@ -1332,6 +1332,7 @@ module rxf_tb;
   bit           sweep_cut = 1'b0;
   bit           sweep_watch = 1'b0;
   longint       sweep_response_cycle = -1;
+  int           sweep_line_number = 0;
 
   // Outcome of the last sweep, where the interface allows two
   int           choice = -1;
@@ -1371,7 +1372,7 @@ module rxf_tb;
     // The held beat must be taken in the cycle in which it is offered
     if (sweep_offered >= 0 && cycle == sweep_offered + 1) begin
       if (positions_accepted == sweep_positions)
-        error($sformatf("line %0d: held position beat not accepted in cycle %0d", choice_line, sweep_offered));
+        error($sformatf("line %0d: held position beat not accepted in cycle %0d", sweep_line_number, sweep_offered));
       sweep_offered = -1;
     end
 
@@ -1514,7 +1515,7 @@ module rxf_tb;
         // A core reset drops queued beats, so only a control reset can hold one back
         ok &= anchor != ANCHOR_HOLD || domain == DOMAIN_CONTROL;
         if (ok) begin
-          choice_line = line;
+          sweep_line_number = line;
           sweep_arm(domain, cycles, anchor, offset, line);
         end
       end
