@@ -1710,6 +1710,7 @@ class SweepCase(Case):
         second = copy.deepcopy(self.model)
         self.lines.append(f"Y {domain} 4 {anchor} {offset}")
         self.cycles += offset + 4 + (128 if domain != "ctl" else 8)
+        codes = []
         if isinstance(operation, int):
             start = len(self.lines)
             self.beats([operation])
@@ -1717,8 +1718,7 @@ class SweepCase(Case):
             dropped = domain != "ctl"
         else:
             address, data = operation
-            response = self.model.write(address, data)
-            self.lines.append(f"V {address:03x} {data & 0xFFFFFFFF:x} {response:x}")
+            codes.append(self.model.write(address, data))
             self.cycles += 12
             dropped = domain != "core"
         for model in (self.model, second):
@@ -1726,7 +1726,15 @@ class SweepCase(Case):
         if not dropped and isinstance(operation, int):
             assert second.position(operation) == released
         elif not dropped:
-            assert second.write(address, data) == response
+            other = second.write(address, data)
+            if other != codes[0]:
+                codes.append(other)
+
+        # A U write gets the response of either outcome, which then tells them apart
+        if codes:
+            responses = " ".join(f"{code:x}" for code in codes)
+            self.lines.append(f"{'U' if len(codes) > 1 else 'V'} {address:03x} "
+                              f"{data & 0xFFFFFFFF:x} {responses}")
         self.lines.append("Z")
         for model in (self.model, second):
             model.release_reset(domain)
@@ -1734,8 +1742,9 @@ class SweepCase(Case):
             self._after_core_reset()
         if mode is not None and model_state(self.model) != model_state(second):
             self.other = second
-            self.told = False
+            self.told = len(codes) > 1
             self.lines.append(f"C {mode} {group}")
+        assert len(codes) < 2 or self.other is not None
 
 
 # Offsets in clk cycles: from the anchor to the first cycle in which the reset is low at its pin,
@@ -1830,6 +1839,36 @@ def sweeps(domain):
         case.write(rxf.table_lo_address(segment), low)
         case.sweep(domain, "axi", offset, (rxf.table_hi_address(segment), rng.getrandbits(32)),
                    write_mode, "table")
+        case.quiet()
+        case.read(rxf.STATUS)
+        case.read(rxf.IRQ_STATUS)
+        restore()
+        case.beats(probe)
+        case.settled()
+        step_results()
+        case.write(rxf.IRQ_STATUS, rxf.IRQ_STEP_DONE)
+        case.table_word(segment, case.model.table[segment])
+        case.beats([STEP_END])
+        case.finish_step()
+        assert case.other is None
+
+    # TABLE_HI refused during a step
+    # The write meets a step that has loaded its j-atoms. A core reset that ends the step before
+    # the core takes the write lets it store the word with OKAY afterwards.
+    case.note("TABLE_HI write during a step, reset from its launch to past its SLVERR")
+    for offset in TABLE_OFFSETS:
+        low = rng.getrandbits(32)
+        case.table_word(segment, rng.getrandbits(32) << 32 | low)
+        beats = small_step([4, 3, 0, 2], [2, 1, 0, 3])
+        case.beats(beats[:9])
+        case.accept()
+        case.write(rxf.table_lo_address(segment), low)
+        case.sweep(domain, "axi", offset, (rxf.table_hi_address(segment), rng.getrandbits(32)),
+                   write_mode, "refused")
+        if domain == "ctl":
+            restore()
+            case.beats(beats[9:])
+            case.finish_step(energies=True)
         case.quiet()
         case.read(rxf.STATUS)
         case.read(rxf.IRQ_STATUS)
@@ -1940,11 +1979,11 @@ def generate():
 HEX = re.compile(r"[0-9a-f]+")
 DECIMAL = re.compile(r"[0-9]+")
 ARGUMENTS = {"W": 3, "w": 3, "R": 3, "T": 3, "S": 3, "P": 1, "F": 1, "A": 0, "Q": 0, "I": 1,
-             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0, "Y": 4, "V": 3, "K": 4, "C": 2}
+             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0, "Y": 4, "V": 3, "U": 4, "K": 4, "C": 2}
 
 
 def check_sweep_line(where, op, args):
-    """Checks a line of the reset sweeps: Y, V, K or C."""
+    """Checks a line of the reset sweeps: Y, V, U, K or C."""
     if op == "Y":
         domain, cycles, anchor, offset = args
         if domain not in ("core", "ctl", "both") or anchor not in ("pos", "hold", "axi"):
@@ -1962,7 +2001,7 @@ def check_sweep_line(where, op, args):
         address, *data = (int(n, 16) for n in args)
         if address > 0xFFF or address & 3 or any(d >> 32 for d in data):
             raise ValueError(f"{where}: bad address or data")
-        if op == "V" and data[1] not in (0, 2):
+        if op in "VU" and not all(code in (0, 2) for code in data[1:]):
             raise ValueError(f"{where}: response must be 0 or 2")
         if op == "K" and (data[0] & ~data[2] or data[1] & ~data[2] or data[0] == data[1]):
             raise ValueError(f"{where}: outcomes outside their mask or equal")
@@ -1993,7 +2032,7 @@ def check_case_file(path):
             step_end_last = bool(HEX.fullmatch(args[0])) and (int(args[0], 16) >> 106) & 3 == rxf.POS_STEP_END
         elif op != "F":
             step_end_last = False
-        if op in "YVKC":
+        if op in "YVUKC":
             check_sweep_line(where, op, args)
             if op == "Y" and armed:
                 raise ValueError(f"{where}: Y before the previous reset's Z")

@@ -413,14 +413,15 @@ def replay_sweep(path):
         if not line or line.startswith("#"):
             continue
         op, *args = line.split()
-        if op in "WwV":
-            address, data, response = (int(a, 16) for a in args)
+        if op in "WwVU":
+            address, data, *responses = (int(a, 16) for a in args)
             if swept is not None:
-                assert op == "V" and swept[2] is None, where
-                swept[2] = (address, data, response)
-                assert models[0].write(address, data) == response, where
+                assert op in "VU" and swept[2] is None, where
+                swept[2] = (address, data, responses[-1])
+                assert models[0].write(address, data) == responses[0], where
             else:
-                assert all(model.write(address, data) == response for model in models), where
+                assert op != "U", where
+                assert all(model.write(address, data) == responses[0] for model in models), where
         elif op == "R":
             address, data, mask = (int(a, 16) for a in args)
             assert all(model.read(address) & mask == data for model in models), where

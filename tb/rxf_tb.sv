@@ -1333,6 +1333,9 @@ module rxf_tb;
   bit           sweep_watch = 1'b0;
   longint       sweep_response_cycle = -1;
   int           sweep_line_number = 0;
+  bit           sweep_either = 1'b0;
+  logic [1:0]   sweep_codes [2];
+  int           sweep_code = -1;
 
   // Outcome of the last sweep, where the interface allows two
   int           choice = -1;
@@ -1362,12 +1365,21 @@ module rxf_tb;
     sweep_fire_cycle = -1;
     sweep_watch = 1'b0;
     sweep_response_cycle = -1;
+    sweep_either = 1'b0;
+    sweep_code = -1;
   endtask
 
   // Runs after reset_tick, so a reset fired here acts in the same cycle as one fired there
   task automatic sweep_tick();
     if (sweep_watch && s_axi_bvalid && sweep_response_cycle < 0)
       sweep_response_cycle = cycle;
+
+    // A U write may get either response, so the bench takes the code from the port here, before
+    // control_sample compares it, and judges it with the outcome
+    if (sweep_either && s_axi_bvalid && transfer_busy && transfer_write && sweep_code < 0) begin
+      sweep_code = int'(s_axi_bresp);
+      transfer_response = s_axi_bresp;
+    end
 
     // The held beat must be taken in the cycle in which it is offered
     if (sweep_offered >= 0 && cycle == sweep_offered + 1) begin
@@ -1442,6 +1454,9 @@ module rxf_tb;
     if (choice_group >= 0)
       group_outcomes[choice_group][outcome]++;
     $display("cycle %0d: line %0d: %s", cycle, choice_line, outcome_name(outcome));
+    if (sweep_either && sweep_code >= 0 && sweep_code != int'(sweep_codes[outcome]))
+      error($sformatf("line %0d: the swept write got bresp %0d, which belongs to the other outcome",
+                      choice_line, sweep_code));
   endtask
 
   task automatic choice_start(string mode, string group, int line, output bit ok);
@@ -1519,18 +1534,23 @@ module rxf_tb;
           sweep_arm(domain, cycles, anchor, offset, line);
         end
       end
-      "V": begin
+      "V", "U": begin
         logic [11:0] address;
         logic [31:0] data;
         logic [1:0] response;
-        if (fields != 3)
+        logic [1:0] other;
+        if (fields != (op == "U" ? 4 : 3))
           return;
         address = 12'(parse_hex(words[1], ok));
         data = 32'(parse_hex(words[2], ok_field));
         ok &= ok_field;
         response = 2'(parse_hex(words[3], ok_field));
         ok &= ok_field;
+        other = op == "U" ? 2'(parse_hex(words[4], ok_field)) : response;
+        ok &= ok_field;
         if (ok) begin
+          sweep_either = op == "U";
+          sweep_codes = '{response, other};
           control_request(1'b1, address, data, '0, response, line, 1'b0, 1'b0, 1'b1);
           wait_control(line);
         end
