@@ -70,7 +70,8 @@ the core keeps running through it. A control reset (alone or with the core)
 abandons an outstanding AXI transaction without checking it. Cases place ``W``, ``R`` and ``P`` lines
 only where their outcome does not depend on timing, using ``A``, ``Q`` and
 ``Z``. For example, a table write that must meet a busy core follows the
-first position beats of a step and an ``A``.
+first position beats of a step and an ``A``. The sweep files use five more
+lines, which section "Reset sweeps" describes.
 
 At ``E`` the bench prints ``FIGURE pairs_per_kcycle N`` if the case had
 ``M`` lines: N is 1000 times the pairs of all measured steps over their
@@ -125,15 +126,15 @@ The bench has at most twelve runs, which together take under 40 seconds.
      - core reset alone in mid-load, mid-compute and mid-drain at the
        minimum length, position beat offered in the first cycle after
        release, ``SEED`` and ``TABLE_HI`` writes during and just before the
-       reset, a full step checked after each
+       reset, a full step checked after each, then the core reset's sweeps
    * - ``+test=reset_ctl``
      - control reset alone in mid-transfer on each AXI channel, an AXI
        access in the first cycle after release, position traffic running
-       throughout
+       throughout, then the control reset's sweeps
    * - ``+test=reset_both``
      - both resets together at the minimum length from a state left by
-       random traffic, and a core reset starting in each cycle of a
-       control-to-core transfer
+       random traffic, a core reset starting in each cycle of a
+       control-to-core transfer, then the sweeps of both resets together
    * - ``+test=conflicts``
      - table write during compute (SLVERR), table write between steps,
        sequence errors (65th j-atom, j-atom after an i-atom, reserved
@@ -146,6 +147,231 @@ The bench has at most twelve runs, which together take under 40 seconds.
        sweeps with every pair in range, drains in which every word is
        non-zero, and a core reset in each cycle from a sweep's issue to its
        last bank write, each followed by a full step
+
+Reset sweeps
+------------
+
+Each reset run also plays the sweep file of its own domain after its case
+and directed checks: ``+test=reset_core`` plays ``sweep_core.txt``,
+``+test=reset_ctl`` plays ``sweep_ctl.txt`` and ``+test=reset_both`` plays
+``sweep_both.txt``. Sign-off allows the bench twelve runs, so the sweeps
+have none of their own. A sweep file begins with both resets, because the
+case before it leaves the unit in some state. It then starts its reset,
+held low for the minimum of 4 ``clk`` cycles, in every cycle of each
+transfer between the clocks and checks the outcome. The bench plays the
+sweep files with the steady timing of ``+test=workload`` (no gaps on
+``pos_valid``, ``frc_ready`` always high, no AXI channel delays), so each
+offset places the reset in one known cycle of its transfer, and
+consecutive offsets start it on both phases of ``ctl_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - line
+     - meaning
+   * - ``Y domain cycles anchor offset``
+     - arms a reset like ``X``, timed from the next transfer. With ``pos``
+       the reset is first sampled low ``offset`` + 1 ``clk`` edges after
+       the edge that accepts the next position beat. With ``axi`` it is
+       first sampled low ``offset`` edges after the ``ctl_clk`` edge at
+       which the next AXI transfer first meets the port. With ``hold``
+       (control reset only) it fires when the next position beat would be
+       offered, and the bench holds the beat back until it is accepted
+       ``offset`` edges after the reset's first low edge. Numbers are
+       decimal
+   * - ``V addr data resp``
+     - the ``W`` write with no delay on any channel, launched right after a
+       ``ctl_clk`` edge
+   * - ``U addr data first second``
+     - the ``V`` write whose response depends on the outcome: ``first``
+       when the write acted before the reset, ``second`` when the reset
+       acted first
+   * - ``C rule group``
+     - the operation between the last ``Y`` and its ``Z`` may have acted
+       before the reset or after it, and the lines up to the next ``Y``
+       check both outcomes. ``rule`` tells the bench how to pick one, and
+       ``group`` names the sweep for the tally at the end of the file
+   * - ``K addr first second mask``
+     - a read that returns ``first`` under ``mask`` when the operation
+       acted before the reset and ``second`` when the reset acted first.
+       The ``K`` reads of one ``C`` block must all belong to one outcome,
+       and each block has at least one
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - rule
+     - outcome
+   * - ``free``
+     - the first ``K`` read that tells the outcomes apart decides
+   * - ``cut``
+     - a write whose response was taken before the reset fired has acted;
+       otherwise as ``free``
+   * - ``late``
+     - a write answered after the core reset's release acted after the
+       reset, and one answered before release acted before it, because the
+       interface withholds the response of a write that a core reset holds
+       until the core has left reset and acted on it
+
+In the first outcome the operation acts before the reset. In the second
+the reset acts first. A core reset then drops a position beat and holds a
+write, and a control reset drops a write and lets a beat through. The
+generator follows both outcomes in two copies of the model. It writes a
+``K`` line for each read on which they differ and an ``R`` line for the
+rest, and every other line must agree in both. It goes back to one model
+once the two are equal again, which each sweep brings about with writes, a
+log read or one more step. Where the interface leaves only one outcome, the
+sweep has no ``C`` line and every read is exact. The model's test replays
+each sweep file in both outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - transfer, anchor and offsets
+     - checked after the reset
+     - core reset
+     - control reset
+     - both resets
+   * - ``SEED`` write between steps, ``axi`` 0 to 15
+     - ``SEED``, ``STATUS``, ``IRQ_STATUS``, then a step whose swap an
+       ``EXP`` entry decides between the two generator states
+     - ``late``: the seed, or the reset value
+     - ``cut``: the seed, or the state before the write
+     - exact: the reset value
+   * - ``TABLE_HI`` write between steps, ``axi`` 0 to 17
+     - ``STATUS``, ``IRQ_STATUS``, then one pair on the word. The old and
+       new words share their low half, which holds the force
+       coefficients, so only ``ENERGY`` tells them apart
+     - exact: the new word, OKAY
+     - ``cut``: the new or the old word
+     - ``cut``: the new or the old word
+   * - ``TABLE_HI`` write during a step, ``axi`` 0 to 17
+     - as above
+     - ``late``: SLVERR and the old word, or OKAY and the new word after
+       release
+     - exact: SLVERR or cut off, the old word
+     - exact: the old word
+   * - step end to ``STEP_DONE``, even and odd swaps, ``pos`` 0 to 95
+     - ``STATUS``, ``IRQ_STATUS``, ``LOG_COUNT``, ``SWAP_LOG``,
+       ``STEP_COUNT``, ``LABELS`` and ``ENERGY``, then a full step
+     - ``free``: ``STEP_DONE`` with its log entry, or neither
+     - ``free``: ``STEP_DONE`` with its log entry, or both lost
+     - exact: neither
+   * - reserved beat to ``SEQ_ERROR``, ``pos`` 0 to 11, and ``hold`` 16 to
+       1 for the control reset
+     - ``STATUS``, ``IRQ_STATUS``, then the rest of the step
+     - exact: ``SEQ_ERROR`` and ``IRQ_STATUS.ERROR`` set
+     - ``free``: both set, or both clear
+     - exact: both clear
+
+A core reset, alone or with the control reset, starts at the earliest one
+edge after the swept beat is accepted, because the bench offers no beat
+while ``rst_n`` is low. The swept step holds four j-atoms and one i-atom,
+which runs as a single sweep after the step end, so the offsets cover that
+sweep, the drain, the swap and ``STEP_DONE``. ``BETA`` and ``EXP`` stay at their reset values
+during the step sweeps, so a control reset in the middle of a swap cannot
+change its result. A j-atom opens the step of the ``SEQ_ERROR`` sweep, so
+that the step's ``SHIFT`` is sampled before the reset. The write channels
+are checked through the writes after each sweep, under the bench's rules
+for responses, and the next step's force beats are checked exactly.
+
+On the present RTL the reset acted first at these offsets, and the
+transfer acted first at every later one. The bench prints the tally of each
+sweep and fails a sweep that sees only one outcome, which it would if its
+offsets stopped reaching across the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sweep
+     - core reset
+     - control reset
+     - both resets
+   * - ``SEED``
+     - 0 to 3
+     - 0 and 1
+     - exact
+   * - ``TABLE_HI`` between steps
+     - exact
+     - 0 and 1
+     - 0 to 2
+   * - ``TABLE_HI`` during a step
+     - 0 to 3
+     - exact
+     - exact
+   * - step end, even swap
+     - 0 to 75
+     - 0 to 68
+     - exact
+   * - step end, odd swap
+     - 0 to 53
+     - 0 to 46
+     - exact
+   * - ``SEQ_ERROR``
+     - exact
+     - ``hold`` 16 to 8
+     - exact
+
+Each reset run takes about 0.6 s with its sweeps. No sweep found a fault in
+the RTL of commit 6388a3f. With the sweeps, sign-off's coverage check gives
+99.9% of lines and 97.3% of branches. The sweeps reach no line or branch
+that the other cases miss, and what they add is the cycles in which the
+resets meet the transfers.
+
+Each change below was made by hand in a copy of the RTL, and the bench's
+twelve runs were played on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - first failure
+   * - ``swap_state`` left out of the core reset in ``rxf_swap``
+     - ``+test=reset_core`` and ``+test=reset_both``, step sweep of an even
+       swap at offset 32, the first inside the swap: the swap finishes after
+       release and sends a step-end force beat that no step owns, and the
+       next step's ``SWAP_LOG``, ``STEP_COUNT`` and ``LABELS`` are wrong.
+       The other ten runs pass
+   * - ``seed_seen`` left out of the core reset in ``rxf_scheduler``
+     - ``+test=reset_core``, ``SEED`` sweep at offset 3: the write is never
+       answered (watchdog). ``+test=reset_both`` fails in its own ``SEED``
+       transfers
+   * - ``seed_seen`` and ``seed_pending`` left out of the core reset in
+       ``rxf_scheduler``
+     - ``+test=reset_core`` only, ``SEED`` sweep at offset 3: the write is
+       answered after release, so it must have acted after the reset, but
+       the probe step's ``SWAP_LOG`` and ``LABELS`` come from the
+       generator's reset value
+   * - a log push during the control reset kept in ``rxf_axi_regs``
+     - ``+test=reset_ctl`` only, step sweep of an even swap at offset 69:
+       ``IRQ_STATUS`` shows ``STEP_DONE`` lost, while ``LOG_COUNT`` and
+       ``SWAP_LOG`` show its entry kept
+
+The bench's own sweep checks fail on these bad sweep files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input
+     - result
+   * - a ``K`` line whose two values are both wrong
+     - fails at that read
+   * - the ``K`` lines of one ``C`` block removed
+     - fails: no read decided the outcome
+   * - the first three offsets of the ``TABLE_HI`` sweep of both resets
+       moved past the transfer
+     - fails: the sweep saw only one outcome
+   * - a step end queued ahead of a held beat, so that ``pos_ready`` is
+       low when the beat is offered
+     - fails: the held beat was not accepted in its cycle
+   * - the two responses of every ``U`` line swapped
+     - fails: the response belongs to the other outcome
 
 Random start states
 -------------------
@@ -167,8 +393,8 @@ A run counts as passed when its last bench line is ``BENCH PASS``, it
 printed no error, its initial reset had the planned length and it switched
 the assertions on. The target fails on every other run, on a missing
 simulator, bench or case file, on a log without a result, and on fewer
-than 8 seeds per test or fewer runs than planned. A run takes under 0.1 s
-and the build about 30 s.
+than 8 seeds per test or fewer runs than planned. A run takes under 0.1 s,
+a reset run with its sweeps about 0.6 s, and the build about 30 s.
 
 The RTL instantiates three kit cells: the clock gate, and the inverter and
 AO22 of the control clock mux. The kit's Verilog models exist only for RVT
@@ -190,8 +416,8 @@ and carry timing checks that Verilator does not take, so
      - 176
      - 176
 
-These runs are on the RTL of commit cea9699, where the force-bank read word
-is registered. No run failed.
+These runs are on the RTL of commit 6388a3f, and the three reset runs
+include their sweeps. No run failed.
 
 Force-bank forwarding
 ~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +608,9 @@ file cannot pin down.
 * 48-bit energy saturation needs about 2\ :sup:`23` pairs of the largest
   energy, some four million cycles. The model's test covers the rule, and
   the RTL's saturating adders are not exercised at that limit.
-* A log entry lost because its step ends during the control reset's hold.
 * A table write taken in the same cycle as a step's first beat.
-* A ``SEED`` write held while a swap is evaluated.
+* A ``SEED`` write held while a swap is evaluated, so no sweep starts a
+  reset against one. The ``SEED`` sweeps write between steps.
 * A log push in the same control cycle as a pop, except with a full log
   (the patched bench of ECO 1 places that one).
 * A change of ``BETA`` or ``EXP`` while a swap is evaluated, which the
