@@ -1747,8 +1747,8 @@ class SweepCase(Case):
         assert len(codes) < 2 or self.other is not None
 
 
-# Offsets in clk cycles: from the anchor to the first cycle in which the reset is low at its pin,
-# less one. The ranges run from before each transfer is passed between the clocks to past its end.
+# Offsets in clk cycles, as a Y line counts them (verification plan, section "Reset sweeps"). Each
+# range runs from before its transfer is passed between the clocks to past its end.
 SEED_OFFSETS = range(16)
 TABLE_OFFSETS = range(18)
 STEP_OFFSETS = range(96)
