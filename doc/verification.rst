@@ -170,7 +170,7 @@ consecutive offsets start it on both phases of ``ctl_clk``.
 
    * - line
      - meaning
-   * - ``Y domain cycles anchor offset``
+   * - ``J domain cycles anchor offset``
      - arms a reset like ``X``, timed from the next transfer. With ``pos``
        the reset is first sampled low ``offset`` + 1 ``clk`` edges after
        the edge that accepts the next position beat. With ``axi`` it is
@@ -180,16 +180,16 @@ consecutive offsets start it on both phases of ``ctl_clk``.
        offered, and the bench holds the beat back until it is accepted
        ``offset`` edges after the reset's first low edge. Numbers are
        decimal
-   * - ``V addr data resp``
+   * - ``L addr data resp``
      - the ``W`` write with no delay on any channel, launched right after a
        ``ctl_clk`` edge
-   * - ``U addr data first second``
-     - the ``V`` write whose response depends on the outcome: ``first``
+   * - ``D addr data first second``
+     - the ``L`` write whose response depends on the outcome: ``first``
        when the write acted before the reset, ``second`` when the reset
        acted first
    * - ``C rule group``
-     - the operation between the last ``Y`` and its ``Z`` may have acted
-       before the reset or after it, and the lines up to the next ``Y``
+     - the operation between the last ``J`` and its ``Z`` may have acted
+       before the reset or after it, and the lines up to the next ``J``
        check both outcomes. ``rule`` tells the bench how to pick one, and
        ``group`` names the sweep for the tally at the end of the file
    * - ``K addr first second mask``
@@ -370,7 +370,7 @@ The bench's own sweep checks fail on these bad sweep files:
    * - a step end queued ahead of a held beat, so that ``pos_ready`` is
        low when the beat is offered
      - fails: the held beat was not accepted in its cycle
-   * - the two responses of every ``U`` line swapped
+   * - the two responses of every ``D`` line swapped
      - fails: the response belongs to the other outcome
 
 Random start states

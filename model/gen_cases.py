@@ -1708,7 +1708,7 @@ class SweepCase(Case):
         assert self.other is None and self.in_reset is None
         assert self.synced() and self.expected_open == 0
         second = copy.deepcopy(self.model)
-        self.lines.append(f"Y {domain} 4 {anchor} {offset}")
+        self.lines.append(f"J {domain} 4 {anchor} {offset}")
         self.cycles += offset + 4 + (128 if domain != "ctl" else 8)
         codes = []
         if isinstance(operation, int):
@@ -1730,10 +1730,10 @@ class SweepCase(Case):
             if other != codes[0]:
                 codes.append(other)
 
-        # A U write gets the response of either outcome, which then tells them apart
+        # A D write gets the response of either outcome, which then tells them apart
         if codes:
             responses = " ".join(f"{code:x}" for code in codes)
-            self.lines.append(f"{'U' if len(codes) > 1 else 'V'} {address:03x} "
+            self.lines.append(f"{'D' if len(codes) > 1 else 'L'} {address:03x} "
                               f"{data & 0xFFFFFFFF:x} {responses}")
         self.lines.append("Z")
         for model in (self.model, second):
@@ -1747,7 +1747,7 @@ class SweepCase(Case):
         assert len(codes) < 2 or self.other is not None
 
 
-# Offsets in clk cycles, as a Y line counts them (verification plan, section "Reset sweeps"). Each
+# Offsets in clk cycles, as a J line counts them (verification plan, section "Reset sweeps"). Each
 # range runs from before its transfer is passed between the clocks to past its end.
 SEED_OFFSETS = range(16)
 TABLE_OFFSETS = range(18)
@@ -1979,12 +1979,12 @@ def generate():
 HEX = re.compile(r"[0-9a-f]+")
 DECIMAL = re.compile(r"[0-9]+")
 ARGUMENTS = {"W": 3, "w": 3, "R": 3, "T": 3, "S": 3, "P": 1, "F": 1, "A": 0, "Q": 0, "I": 1,
-             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0, "Y": 4, "V": 3, "U": 4, "K": 4, "C": 2}
+             "N": 1, "M": 2, "X": 4, "Z": 0, "E": 0, "J": 4, "L": 3, "D": 4, "K": 4, "C": 2}
 
 
 def check_sweep_line(where, op, args):
-    """Checks a line of the reset sweeps: Y, V, U, K or C."""
-    if op == "Y":
+    """Checks a line of the reset sweeps: J, L, D, K or C."""
+    if op == "J":
         domain, cycles, anchor, offset = args
         if domain not in ("core", "ctl", "both") or anchor not in ("pos", "hold", "axi"):
             raise ValueError(f"{where}: bad sweep reset")
@@ -2001,7 +2001,7 @@ def check_sweep_line(where, op, args):
         address, *data = (int(n, 16) for n in args)
         if address > 0xFFF or address & 3 or any(d >> 32 for d in data):
             raise ValueError(f"{where}: bad address or data")
-        if op in "VU" and not all(code in (0, 2) for code in data[1:]):
+        if op in "LD" and not all(code in (0, 2) for code in data[1:]):
             raise ValueError(f"{where}: response must be 0 or 2")
         if op == "K" and (data[0] & ~data[2] or data[1] & ~data[2] or data[0] == data[1]):
             raise ValueError(f"{where}: outcomes outside their mask or equal")
@@ -2032,11 +2032,11 @@ def check_case_file(path):
             step_end_last = bool(HEX.fullmatch(args[0])) and (int(args[0], 16) >> 106) & 3 == rxf.POS_STEP_END
         elif op != "F":
             step_end_last = False
-        if op in "YVUKC":
+        if op in "JLDKC":
             check_sweep_line(where, op, args)
-            if op == "Y" and armed:
-                raise ValueError(f"{where}: Y before the previous reset's Z")
-            armed = armed or op == "Y"
+            if op == "J" and armed:
+                raise ValueError(f"{where}: J before the previous reset's Z")
+            armed = armed or op == "J"
             continue
         if op in "WwRTSPFX":
             numbers = [args[1], args[3]] if op == "X" else args

@@ -398,7 +398,7 @@ def replay(path):
 def replay_sweep(path):
     """Plays a sweep file against the model, following both outcomes where a C line allows two.
 
-    The operation between Y and Z acts before the reset in the first outcome.
+    The operation between J and Z acts before the reset in the first outcome.
     In the second the reset acts first, and a core reset then drops the beat
     or a control reset the write.
     """
@@ -413,14 +413,14 @@ def replay_sweep(path):
         if not line or line.startswith("#"):
             continue
         op, *args = line.split()
-        if op in "WwVU":
+        if op in "WwLD":
             address, data, *responses = (int(a, 16) for a in args)
             if swept is not None:
-                assert op in "VU" and swept[2] is None, where
+                assert op in "LD" and swept[2] is None, where
                 swept[2] = (address, data, responses[-1])
                 assert models[0].write(address, data) == responses[0], where
             else:
-                assert op != "U", where
+                assert op != "D", where
                 assert all(model.write(address, data) == responses[0] for model in models), where
         elif op == "R":
             address, data, mask = (int(a, 16) for a in args)
@@ -452,7 +452,7 @@ def replay_sweep(path):
             armed = args[0]
             for model in models:
                 model.assert_reset(armed)
-        elif op == "Y":
+        elif op == "J":
             assert armed is None, where
             assert all(gen_cases.model_state(model) == gen_cases.model_state(models[0])
                        for model in models), f"{where}: outcomes of the last sweep still differ"

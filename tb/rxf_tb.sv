@@ -1311,7 +1311,7 @@ module rxf_tb;
   endtask
 
   // Reset sweeps
-  // A Y line places one reset against the next position beat or AXI transfer, exactly to the
+  // A J line places one reset against the next position beat or AXI transfer, exactly to the
   // cycle, so a sweep file can start the reset in every cycle of a transfer between the clocks.
   // The sweep files run with the steady timing, so no gap, stall or channel delay moves a transfer.
   localparam int TRIGGER_SWEEP = 3;
@@ -1514,7 +1514,7 @@ module rxf_tb;
     fields = words.size() - 1;
     ok = 1'b0;
     case (op)
-      "Y": begin
+      "J": begin
         int domain;
         int anchor;
         longint cycles;
@@ -1534,22 +1534,22 @@ module rxf_tb;
           sweep_arm(domain, cycles, anchor, offset, line);
         end
       end
-      "V", "U": begin
+      "L", "D": begin
         logic [11:0] address;
         logic [31:0] data;
         logic [1:0] response;
         logic [1:0] other;
-        if (fields != (op == "U" ? 4 : 3))
+        if (fields != (op == "D" ? 4 : 3))
           return;
         address = 12'(parse_hex(words[1], ok));
         data = 32'(parse_hex(words[2], ok_field));
         ok &= ok_field;
         response = 2'(parse_hex(words[3], ok_field));
         ok &= ok_field;
-        other = op == "U" ? 2'(parse_hex(words[4], ok_field)) : response;
+        other = op == "D" ? 2'(parse_hex(words[4], ok_field)) : response;
         ok &= ok_field;
         if (ok) begin
-          sweep_either = op == "U";
+          sweep_either = op == "D";
           sweep_codes = '{response, other};
           control_request(1'b1, address, data, '0, response, line, 1'b0, 1'b0, 1'b1);
           wait_control(line);
