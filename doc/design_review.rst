@@ -397,7 +397,6 @@ regression added R29 to R31.
      - moderate
      - The reset runs sweep a core, a control and a combined reset of 4
        cycles over every cycle of each transfer and accept exactly the
-       outcomes that the interface leaves open (verification plan, section
-       "Resets in each cycle of a transfer").
+       outcomes that the interface leaves open (verification plan, section "Reset sweeps").
      - ``+test=reset_core``, ``+test=reset_ctl`` and ``+test=reset_both``
        with their sweep cases; run 18
