@@ -296,13 +296,16 @@ class Case:
                 value = timed_value(before, address, busy=offset >= 2, ready=True, core_reset=False)
             else:
                 assert anchor == "done" and offset >= -4 and len(beats) >= 12
-                # The step's results are published with the step-done strobe, one ctl_clk edge
-                # before STEP_DONE can be read, and the interface times them only from STEP_DONE
-                assert offset != -1 or address in (rxf.STATUS, rxf.IRQ_STATUS)
-                if offset == -1 and address == rxf.STATUS:
-                    mask &= ~rxf.STATUS_PARITY
+                # Offset 0 is the first ctl_clk edge two clk edges after pos_ready rises, so the
+                # results published on the edge before that rise are returned from offset -1 on,
+                # one read ahead of BUSY and STEP_DONE.
+                results = after if offset >= -1 else before
                 value = timed_value(after if offset >= 0 else before, address, busy=offset < 0,
-                                    ready=True, core_reset=False) & mask
+                                    ready=True, core_reset=False)
+                if address == rxf.STATUS:
+                    value = value & ~rxf.STATUS_PARITY | results.status() & rxf.STATUS_PARITY
+                elif address != rxf.IRQ_STATUS:
+                    value = results.read(address)
             self.lines.append(f"Y {anchor} {offset} {address:03x} {value:x} {mask:x}")
         self.cycles += 12 * len(reads)
 
@@ -1338,23 +1341,44 @@ def status_edges(case, rng, source, centre, shift):
     beats = round_robin(loads, j_beat) + [STEP_END]
     timed = set()
     for aligned in (True, False):
+        # One energy word for every chain of the alignment, the low word on ctl_clk edges and the
+        # high word between them
+        energy_word = rxf.energy_lo_address if aligned else rxf.energy_hi_address
+        energy_replica = None
         for name, address in (("STATUS", rxf.STATUS), ("IRQ_STATUS", rxf.IRQ_STATUS),
-                              ("STEP_COUNT", rxf.STEP_COUNT), ("LABELS", rxf.LABELS)):
+                              ("STEP_COUNT", rxf.STEP_COUNT), ("LABELS", rxf.LABELS),
+                              ("ENERGY", None)):
             for start in range(3):
                 # An even swap evaluates two pairs and an odd one a single pair, so the bench
                 # times the step end from an earlier step of the same phase and parity. The step
                 # end follows the first beat by 20 edges, so it has the first beat's phase.
-                while (aligned, case.model.step_count & 1) not in timed:
+                while not {(aligned, 0), (aligned, 1)} <= timed:
                     timed.add((aligned, case.model.step_count & 1))
                     case.note(f"first beat {'on' if aligned else 'between'} ctl_clk edges, "
                               f"timing the step end of parity {case.model.step_count & 1}")
                     case.timed_step(aligned, beats, [("first", offset, rxf.STATUS)
                                                      for offset in chain(-6 if aligned else -5, 6)])
                     case.finish_step(energies=True)
+
+                # A timed step has no i-atoms and leaves every energy at 0, so a step with
+                # i-atoms goes first and leaves the checked word non-zero.
+                if name == "ENERGY":
+                    while True:
+                        energy_beats, low, high = prepared()
+                        if energy_replica is None:
+                            energy_replica = low if aligned else high
+                        address = energy_word(energy_replica)
+                        shadow = copy.deepcopy(case.model)
+                        for beat in energy_beats:
+                            shadow.position(beat)
+                        if shadow.read(address):
+                            break
+                    case.beats(energy_beats)
+                    case.finish_step(energies=True)
+
                 first = (-6 if aligned else -5) + 2 * ((start + 1) % 3)
                 reads = [("first", offset, rxf.STATUS) for offset in chain(first, 6)]
-                reads += [("done", offset, address) for offset in chain(-4 + start, 3)
-                          if offset != -1 or address in (rxf.STATUS, rxf.IRQ_STATUS)]
+                reads += [("done", offset, address) for offset in chain(-4 + start, 3)]
                 case.note(f"first beat {'on' if aligned else 'between'} ctl_clk edges, "
                           f"{name} around the step end from {-4 + start}")
                 case.timed_step(aligned, beats, reads)

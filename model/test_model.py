@@ -454,19 +454,23 @@ class CaseFiles(unittest.TestCase):
 
         # Step with its first beat between ctl_clk edges
         beats = [gen_cases.j_beat(1, gen_cases.atom_at(4, 5, 6))] * 12 + [gen_cases.STEP_END]
-        reads = [("first", 1, rxf.STATUS), ("first", 3, rxf.STATUS), ("done", -1, rxf.STATUS),
-                 ("done", 0, rxf.STATUS), ("done", 0, rxf.IRQ_STATUS)]
+        reads = [("first", 1, rxf.STATUS), ("first", 3, rxf.STATUS)]
+        reads += [("done", k, address) for address in (rxf.STATUS, rxf.STEP_COUNT, rxf.LABELS)
+                  for k in (-2, -1, 0)]
+        reads += [("done", k, rxf.IRQ_STATUS) for k in (-1, 0)]
         case.timed_step(False, beats, reads)
-        timed = [line.split()[4:] for line in case.lines if line.startswith("Y ")][-5:]
-        self.assertEqual(timed, [["2", "ffffffff"], ["3", "ffffffff"], ["3", "ffffffdf"],
-                                 ["22", "ffffffff"], ["1", "ffffffff"]])
+        timed = [line.split()[4:] for line in case.lines if line.startswith("Y ")][-13:]
+        self.assertTrue(all(mask == "ffffffff" for _, mask in timed))
+        self.assertEqual([int(value, 16) for value, _ in timed],
+                         [ready, busy | ready, busy | ready, busy | ready | parity, ready | parity,
+                          0, 1, 1, 0xE4, 0xB1, 0xB1, 0, rxf.IRQ_STEP_DONE])
 
     def test_timed_and_held_lines_are_checked(self):
         bad = ["G", "H 5", "U 3 1\nZ", "U 24 2\nZ", "U 24 1\nY edge 0 008 0 ffffffff\nZ",
                "U 24 1\nY fall +2 008 0 ffffffff\nZ", "U 24 1\nY fall 2 008 4 3\nZ",
                "V 1\nY first 2 8"]
         good = ["H 5\nG", "U 24 1\nY fall -6 008 3 ffffffff\nY ready 0 008 2 ffffffff\nZ",
-                "V 0\nY first 1 008 2 ffffffff\nY done -1 008 3 ffffffdf\nQ"]
+                "V 0\nY first 1 008 2 ffffffff\nY done -1 008 23 ffffffff\nQ"]
         with tempfile.TemporaryDirectory() as folder:
             path = pathlib.Path(folder) / "case.txt"
             for body in bad:
