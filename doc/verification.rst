@@ -207,7 +207,7 @@ mismatch, and a missing step-end beat fails within 32 offers of
 Reads on ctl_clk edges
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``+test=reset_core`` ends with 470 ``Y`` reads that check the status table
+``+test=reset_core`` ends with 510 ``Y`` reads that check the status table
 of the interface document (section "Registers") edge by edge. Reads
 follow each other three ``ctl_clk`` cycles apart, the closest that the port
 allows, so three chains of reads, shifted by one ``ctl_clk`` cycle, cover
@@ -243,21 +243,30 @@ to 1 and ``BUSY`` to 0.
      - ``first``, both
      - e - 6 to e + 11
      - ``STATUS``
-   * - ``BUSY`` to 0, ``STEP_DONE``
+   * - ``BUSY`` to 0, ``STEP_DONE``, the step's results
      - ``done``, on a ``ctl_clk`` edge
      - -4 to 4
-     - ``STATUS``, ``IRQ_STATUS``, ``STEP_COUNT``, ``LABELS``
+     - ``STATUS``, ``IRQ_STATUS``, ``STEP_COUNT``, ``LABELS``,
+       ``ENERGY_LO`` or ``ENERGY_HI``
 
 Before every timed reset, a step with all ``BETA`` equal (every swap
 accepted) moves ``LABELS``, ``STEP_COUNT``, ``PARITY`` and the energies
 away from their reset values. A timed step holds 20 j-atoms and its step
 end, so ``BUSY`` stays 1 through the window of its first beat. After a
 step's swap, ``pos_ready`` rises on a ``ctl_clk`` edge whatever the phase
-of the step end, so ``BUSY`` to 0 is checked in that alignment alone. The
-interface times ``STEP_COUNT``, ``LABELS`` and ``PARITY`` at a step end
-only from the first read that returns ``STEP_DONE``. The read on the
-``ctl_clk`` edge before it already returns them changed, and it is not
-checked for them.
+of the step end, so ``BUSY`` to 0 is checked in that alignment alone.
+
+A step publishes ``LABELS``, ``STEP_COUNT``, ``ENERGY`` and ``PARITY`` on
+the ``clk`` edge before ``pos_ready`` rises, and they are returned from the
+``ctl_clk`` edge at which it rises. That edge is offset -1 of the ``done``
+anchor, because offset 0 is the first ``ctl_clk`` edge two ``clk`` edges
+after it. Every read of the window checks them, with the old values up to
+offset -2 and the new ones from offset -1, one read before ``BUSY`` falls
+and ``STEP_DONE`` is set. A timed step has no i-atoms and leaves every
+energy at 0, so a step with i-atoms runs before each ``ENERGY`` chain and
+leaves the checked word non-zero. The word is ``ENERGY_LO[0]`` for first
+beats on ``ctl_clk`` edges and ``ENERGY_HI[1]`` for first beats between
+them.
 
 Both sections were run on bad inputs, each in a copy of the RTL under
 ``build/``:
@@ -275,12 +284,25 @@ Both sections were run on bad inputs, each in a copy of the RTL under
        slot 17 of A (a zero j-force of replica 0 came), and with B as its
        step end alone, B's step-end beat not sent in 32 offers
    * - the same
-     - ``+test=reset_core``: 49 of the 470 reads, first the ``STATUS``
-       read on c with c on a ``ctl_clk`` edge (0x7 for 0x3). Each row of
-       the table above fails in some read
+     - ``+test=reset_core``: 51 of the 510 reads (counted with the bench's
+       limit of 10 errors raised), first the ``STATUS`` read on c with c on
+       a ``ctl_clk`` edge (0x7 for 0x3). Each row of the table above fails
+       in some read
    * - ``arready`` raised one ``ctl_clk`` cycle late after a read
      - ``+test=reset_core``: read address accepted 2 cycles after the
        planned edge
+   * - ``rxf_swap`` publishing the results from a staging register one
+       ``ctl_clk`` cycle late, assertions off
+     - ``+test=reset_core``: the 8 reads at ``done`` offset -1 of
+       ``STATUS``, ``STEP_COUNT``, ``LABELS`` and the energy word, first
+       ``STATUS`` (0x3 for 0x23). The case file without these checks
+       passes on it
+   * - ``rxf_swap`` publishing the results one ``clk`` edge late, on the
+       ``ctl_clk`` edge
+     - assertion ``a_results_phase`` of ``rxf_swap``. With the assertions
+       off the bench passes, because in a zero-delay simulation the
+       control domain samples a register that loads on its own edge after
+       the load
 
 Random start states
 -------------------
