@@ -304,6 +304,41 @@ Both sections were run on bad inputs, each in a copy of the RTL under
        control domain samples a register that loads on its own edge after
        the load
 
+The registers that carry ``BUSY``, ``READY`` and ``CORE_RESET`` to the
+control domain, and the reset clear of the results in ``rxf_swap``, load
+only when the internal phase is low. Each of these conditions was forced
+true in a copy of the RTL, and the bench was built with the assertions off,
+as sign-off builds it for its mutants. ``+test=reset_core`` fails on all
+four. A register that loads on every edge returns a change one read early
+only when its cause falls between two ``ctl_clk`` edges, because the next
+edge is then a ``ctl_clk`` edge and a zero-delay simulation samples the
+register after it loads. With the cause on a ``ctl_clk`` edge the next
+edge lies between two, where the correct register loads as well. A step
+end always has its cause on a ``ctl_clk`` edge, so the ``done`` windows
+never see these changes, and the ``fall``, ``rise``, ``ready`` and
+``first`` windows catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - register loading on every ``clk`` edge
+     - first failure in ``+test=reset_core``
+   * - ``status_busy`` of ``rxf_pos_in``
+     - ``fall`` offset 3 with c between ``ctl_clk`` edges, ``BUSY`` 0
+       one read early (0x6 for 0x7), then 7 ``first`` reads at offset 1
+   * - ``status_ready`` of ``rxf_scheduler``
+     - ``ready`` offset -1 after a release between ``ctl_clk`` edges
+       (0x2 for 0x0)
+   * - ``status_core_reset`` of ``rxf_clock_reset``
+     - ``rise`` offset 1 with the release between ``ctl_clk`` edges
+       (0x0 for 0x4)
+   * - ``labels``, ``step_count`` and ``energy`` of ``rxf_swap`` at a core
+       reset
+     - ``fall`` offset 2 with c on a ``ctl_clk`` edge, so that the cause
+       c + 1 lies between two, ``PARITY`` cleared one read early (0x7 for
+       0x27)
+
 Random start states
 -------------------
 
