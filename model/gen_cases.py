@@ -1351,7 +1351,8 @@ def status_edges(case, rng, source, centre, shift):
             for start in range(3):
                 # An even swap evaluates two pairs and an odd one a single pair, so the bench
                 # times the step end from an earlier step of the same phase and parity. The step
-                # end follows the first beat by 20 edges, so it has the first beat's phase.
+                # end follows the first beat by 20 edges, so it has the first beat's phase. Both
+                # parities are timed first, because the step ahead of an ENERGY chain flips it.
                 while not {(aligned, 0), (aligned, 1)} <= timed:
                     timed.add((aligned, case.model.step_count & 1))
                     case.note(f"first beat {'on' if aligned else 'between'} ctl_clk edges, "
