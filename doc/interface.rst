@@ -479,9 +479,10 @@ A ``SEED`` write replaces the generator state. The core acts on it between
 swap evaluations: one that arrives while a swap is being evaluated is held,
 with its response, until that evaluation ends.
 
-``ENERGY``, ``LABELS`` and ``STEP_COUNT`` change in one cycle, the cycle in
-which ``STEP_DONE`` is raised, so reads after the interrupt and before the
-next step's end see one consistent step.
+``ENERGY``, ``LABELS`` and ``STEP_COUNT`` change on one ``clk`` edge, one
+control cycle before ``IRQ_STATUS.STEP_DONE`` is set (section
+"Registers"), so reads after the interrupt and before the next step's end
+see one consistent step.
 
 A ``SWAP_LOG`` read on an empty log returns 0 and changes nothing. An entry
 pushed in the same control cycle as a pop is kept.
