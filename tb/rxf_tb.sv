@@ -29,6 +29,7 @@ module rxf_tb;
   localparam int TRIGGER_POSITION = 1;
   localparam int TRIGGER_FORCE = 2;
   localparam int TRIGGER_CYCLE = 3;
+  localparam int TRIGGER_SWEEP = 4;
 
   localparam int STREAM_POSITION = 0;
   localparam int STREAM_FORCE = 1;
@@ -1609,7 +1610,6 @@ module rxf_tb;
   // A J line places one reset against the next position beat or AXI transfer, exactly to the
   // cycle, so a sweep file can start the reset in every cycle of a transfer between the clocks.
   // The sweep files run with the steady timing, so no gap, stall or channel delay moves a transfer.
-  localparam int TRIGGER_SWEEP = 3;
   localparam int ANCHOR_POSITION = 0;
   localparam int ANCHOR_HOLD = 1;
   localparam int ANCHOR_CONTROL = 2;
