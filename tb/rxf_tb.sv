@@ -1683,6 +1683,10 @@ module rxf_tb;
       sweep_offered = -1;
     end
 
+    // A sweep's reset is fired only here, so a reset that another trigger fires would move the sweep
+    if (sweep_armed && reset_active)
+      fatal($sformatf("line %0d: a reset fired while the sweep was armed", sweep_line_number));
+
     if (sweep_armed && !reset_active) begin
       case (sweep_anchor)
         ANCHOR_POSITION: begin
