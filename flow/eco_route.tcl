@@ -91,5 +91,99 @@ foreach port [all_inputs -no_clocks] {
 
 utl::info FLW 68 "$resized clock drivers resized, $buffered hold buffers put in"
 
+# 3. Reset pin registers beside a leaf clock buffer
+# The tree hung the gate of the two reset pin registers on a level-3 net through 66 um
+# of wire, so they were clocked 82 ps before the mean register clock at SS and 18 ps
+# after it at FF (run 18), and ctl_rst_n's port path paid at SS for the hold cells
+# that FF needed. Beside the nearest leaf buffer, on a gate of their own, they are
+# clocked like the other registers, and the wire from the pins is on the data path,
+# where it counts alike at every corner.
+proc pin_register {port} {
+  set net [[$::block findBTerm $port] getNet]
+  for {set hop 0} {$hop < 8} {incr hop} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 124 "$port: net [$net getName] has [llength $loads] loads, not one"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      utl::error FLW 125 "$port reaches [$inst getName] ($master) before a register"
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  utl::error FLW 126 "$port: no register within 8 buffers"
+}
+
+set pin_registers [lmap port $pin_register_ports {pin_register $port}]
+set old_clock [[[lindex $pin_registers 0] findITerm CLK] getNet]
+set old_gate ""
+foreach iterm [$old_clock getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set old_gate [$iterm getInst]
+  }
+}
+if {$old_gate eq "" || ![string match ICG* [[$old_gate getMaster] getName]]} {
+  utl::error FLW 127 "the pin registers' clock [$old_clock getName] has no gate driver"
+}
+set sum_x 0
+set sum_y 0
+foreach register $pin_registers {
+  lassign [$register getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set x [expr {$sum_x / [llength $pin_registers]}]
+set y [expr {$sum_y / [llength $pin_registers]}]
+set leaf ""
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lassign [$inst getLocation] leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  if {$leaf eq "" || $distance < $leaf_distance} {
+    set leaf $inst
+    set leaf_distance $distance
+  }
+}
+if {$leaf eq ""} {
+  utl::error FLW 128 "no leaf clock buffer"
+}
+set leaf_net [[$leaf findITerm Y] getNet]
+lassign [$leaf getLocation] leaf_x leaf_y
+
+set pin_gate [odb::dbInst_create $block [$old_gate getMaster] clock_pin_register_gate]
+foreach pin {ENA SE} {
+  [$pin_gate findITerm $pin] connect [[$old_gate findITerm $pin] getNet]
+}
+[$pin_gate findITerm CLK] connect $leaf_net
+set pin_clock [odb::dbNet_create $block clock_pin_register_gate_gclk]
+$pin_clock setSigType CLOCK
+[$pin_gate findITerm GCLK] connect $pin_clock
+foreach register $pin_registers {
+  set iterm [$register findITerm CLK]
+  $iterm disconnect
+  $iterm connect $pin_clock
+}
+foreach inst [concat [list $pin_gate] $pin_registers] {
+  $inst setLocation $leaf_x $leaf_y
+  $inst setPlacementStatus PLACED
+  lappend moved $inst
+}
+foreach net [list $old_clock $leaf_net $pin_clock [[$old_gate findITerm ENA] getNet]] {
+  touch $net
+}
+global_connect
+utl::info FLW 129 [format "%s: gate %s on %s, %.1f um from the registers" \
+  [join [lmap register $pin_registers {$register getName}] ", "] [$pin_gate getName] [$leaf_net getName] \
+  [expr {$leaf_distance / 1000.0}]]
+
 # Legalise the new and resized cells and route the touched nets
 eco_place_and_route 9_eco_route
