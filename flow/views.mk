@@ -99,6 +99,36 @@ integration-figures: views
 
 VIEWS_RUN_NAME ?= run 7
 
+# The release before, for the integration notes: its LEF pins against this release's,
+# and its Liberty figures beside these. Each script must fail on a bad input.
+PREVIOUS_VIEWS ?= views/eco1
+PREVIOUS_NAME ?= release 1.5 (run 17)
+RELEASE_NAME ?= release 1.6 ($(VIEWS_RUN_NAME))
+COMPARE_SELFTEST := $(VIEWS)/compare_selftest
+
+.PHONY: views-compare views-lef-pins
+
+views-lef-pins:
+	python3 scripts/lef_pins.py $(PREVIOUS_VIEWS)/$(DESIGN).lef views/$(DESIGN).lef
+
+views-compare:
+	python3 scripts/views_compare.py --before $(PREVIOUS_VIEWS) --after views --before-name "$(PREVIOUS_NAME)" \
+	  --after-name "$(RELEASE_NAME)" --rst doc/integration_release_figures.rst
+	@mkdir -p $(COMPARE_SELFTEST)/cut
+	@cp views/$(DESIGN)_SS.lib views/$(DESIGN)_TT.lib $(COMPARE_SELFTEST)/cut/
+	@head -n -40 views/$(DESIGN)_FF.lib > $(COMPARE_SELFTEST)/cut/$(DESIGN)_FF.lib
+	@if python3 scripts/views_compare.py --before $(PREVIOUS_VIEWS) --after $(COMPARE_SELFTEST)/cut --before-name a \
+	    --after-name b > $(COMPARE_SELFTEST)/views_compare.log 2>&1; then \
+	  echo "FAIL: views_compare.py passed a Liberty file cut short"; exit 1; fi
+	@grep -q '^views_compare: FAIL: .*$(DESIGN)_FF.lib' $(COMPARE_SELFTEST)/views_compare.log || \
+	  { echo "FAIL: views_compare.py did not name the cut file"; exit 1; }
+	@sed '0,/^\( *RECT *\)\([0-9.]*\) /s//\1999 /' views/$(DESIGN).lef > $(COMPARE_SELFTEST)/moved_pin.lef
+	@if python3 scripts/lef_pins.py views/$(DESIGN).lef $(COMPARE_SELFTEST)/moved_pin.lef \
+	    > $(COMPARE_SELFTEST)/lef_pins.log 2>&1; then \
+	  echo "FAIL: lef_pins.py passed a moved pin"; exit 1; fi
+	@grep -q '^lef_pins: FAIL' $(COMPARE_SELFTEST)/lef_pins.log || { echo "FAIL: lef_pins.py gave no verdict"; exit 1; }
+	@echo "views-compare selftest: PASS"
+
 # What the views give
 views-report:
 	python3 scripts/views_report.py --lef $(VIEWS)/$(DESIGN).lef --views $(VIEWS) --sdc sdc/func.sdc \
