@@ -344,7 +344,9 @@ regression added R29 to R31.
        buffers (specification, section "Timing budgets").
      - Run 16: the sign-off slack check, where ``ctl_rst_n`` is the worst
        setup path at +10.1 ps, with 13.4 ps of hold in ``shift`` at FF in the flow's
-       extraction (run 16's record)
+       extraction (run 16's record). Run 18: the same path is the worst at
+       +0.8 ps, because the tree clocks the pin registers from a level-3 net
+       through long wire (run 18's record)
    * - R28
      - A ``SWAP_LOG`` read removes the entry that it returns, so a debugger
        cannot look at the log without draining it, and a host that retries

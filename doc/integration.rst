@@ -8,8 +8,8 @@ and what its ports need. The ports and their behaviour are in the interface
 document, and the budgets behind the timing in the specification.
 
 Every figure below comes from the views of one run, in the table at the
-end, which ``make integration-figures`` writes. They are those of run 16,
-release 1.4's run, whose views are committed.
+end, which ``make integration-figures`` writes. They are those of run 18,
+release 1.6's run, whose views are committed.
 
 Outline and pins
 ----------------
@@ -109,7 +109,7 @@ Scan
 ----
 
 Every flip-flop is in one of eight chains from ``scan_in[i]`` to
-``scan_out[i]``. In run 16, five chains have 1,273 flip-flops and three
+``scan_out[i]``. In run 18, two chains have 1,273 flip-flops and six
 have 1,274, with three lockup latches. In functional mode ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0.
 
@@ -202,36 +202,30 @@ the figures come last, because they read the sign-off and clock reports:
    git add views && git commit
    make signoff
    make -j3 views
-   make integration-figures VIEWS_RUN_NAME="run 16"
+   make integration-figures VIEWS_RUN_NAME="run 18"
    git add doc/integration_figures.rst
 
 ``make -j3 views`` builds every view in ``build/rxf_unit/views/``, checks
 the integration SDC against the modes' own constraints, and writes the
 report below (``build/rxf_unit/views/report.txt``).
 
-Release 1.5 (ECO 1)
--------------------
+Release 1.6
+-----------
 
-Release 1.5 is release 1.4 with ECO 1 (``LOG_PEEK`` and ``ID`` revision 2,
-interface document, sections "Reading the log without removing an entry"
-and "Revisions"), made on release 1.4's routed database. Its views are in
-``views/eco1/`` and are built by the same rules in
-``build/rxf_unit_eco1/views/`` (``make eco-views``; ``make views`` builds
-both releases). The top level sees no change at the ports or pins: the
-outline, every pin's name, order, layer and shape, the supply straps and
-the clock tree are release 1.4's, which sign-off's ``frozen`` check holds
-and ``make eco-lef-pins`` compares in the LEF. A copy of release 1.5 can
-replace a copy of release 1.4 without a change to the top level's floorplan
-or routing.
+Release 1.6 is a new layout of the RTL (interface document, section
+"Revisions": ``ID`` 0x52584603). It keeps release 1.5's ports and
+``LOG_PEEK``, and mends the force stream after a drain held by
+``frc_ready`` and the timing of the status bits. It is built by the same
+flow scripts, floorplan, pin constraints and supply grid as release 1.4,
+and its LEF abstract is byte for byte release 1.4's and release 1.5's (the
+outline, every pin's name, order, layer and shape, and the obstructions),
+so a copy of release 1.6 replaces a copy of release 1.5 without a change to
+the top level's floorplan or routing. The clock tree, the placement and
+the routing are new, so the Liberty arcs move. The table compares the worst
+figure of each port group in the two releases' views (``make
+views-compare``). The top level should time the new views again.
 
-The ECO's gates sit inside the control port's read path, between
-registers, so the Liberty arcs move only by what the new loads and wires
-do to the neighbouring nets. The table compares the worst figure of each
-port group in the two releases' views (``make eco-views-compare``). The
-control port's outputs keep their clock-to-output delays, and its inputs'
-setup and hold move by at most 0.3 ps.
-
-.. include:: integration_eco1_figures.rst
+.. include:: integration_release_figures.rst
 
 Figures
 -------

@@ -584,7 +584,12 @@ The placement stage moves the first register of ``rst_n`` and of
 run 16 on. Global placement had put ``ctl_rst_n``'s register 38 um north
 of its pin near the control logic that it feeds, alone on a clock gate, and
 in run 15 its 170 ps path held three hold buffers and missed setup at SS by
-10.1 ps (run 15's record).
+10.1 ps (run 15's record). At the pin the registers' clock gate hangs on a
+level-3 net through about 66 um of wire, whose delay hardly changes between
+corners, so in run 18 the registers are clocked 82 ps before the mean
+register clock at SS and 18 ps after it at FF. ``ctl_rst_n``'s path then
+carries three hold cells for FF, and its setup slack at SS is the block's
+smallest (run 18's record).
 
 Floorplan
 ---------
