@@ -2082,12 +2082,9 @@ def sweeps(domain):
     i_atom = moved(centre, 0x1234567, -0x0FEDCBA, 0x0456789, atom_type=1)
     probe = step_beats([[], [j_atom], [], []], [[], [i_atom], [], []])
     (segment,) = case.segments_read(probe)
-    for offset in TABLE_OFFSETS:
-        low = rng.getrandbits(32)
-        case.table_word(segment, rng.getrandbits(32) << 32 | low)
-        case.write(rxf.table_lo_address(segment), low)
-        case.sweep(domain, "axi", offset, (rxf.table_hi_address(segment), rng.getrandbits(32)),
-                   write_mode, "table")
+
+    # The probe pair reads the swept word, and the word is then written back for the next sweep
+    def probe_table_word():
         case.quiet()
         case.read(rxf.STATUS)
         case.read(rxf.IRQ_STATUS)
@@ -2100,6 +2097,14 @@ def sweeps(domain):
         case.beats([STEP_END])
         case.finish_step()
         assert case.other is None
+
+    for offset in TABLE_OFFSETS:
+        low = rng.getrandbits(32)
+        case.table_word(segment, rng.getrandbits(32) << 32 | low)
+        case.write(rxf.table_lo_address(segment), low)
+        case.sweep(domain, "axi", offset, (rxf.table_hi_address(segment), rng.getrandbits(32)),
+                   write_mode, "table")
+        probe_table_word()
 
     # TABLE_HI refused during a step
     # The write meets a step that has loaded its j-atoms. A core reset that ends the step before
@@ -2118,18 +2123,7 @@ def sweeps(domain):
             restore()
             case.beats(beats[9:])
             case.finish_step(energies=True)
-        case.quiet()
-        case.read(rxf.STATUS)
-        case.read(rxf.IRQ_STATUS)
-        restore()
-        case.beats(probe)
-        case.settled()
-        step_results()
-        case.write(rxf.IRQ_STATUS, rxf.IRQ_STEP_DONE)
-        case.table_word(segment, case.model.table[segment])
-        case.beats([STEP_END])
-        case.finish_step()
-        assert case.other is None
+        probe_table_word()
 
     # Step end to STEP_DONE
     # BETA and EXP keep the values that a control reset gives them, so a reset during the swap
