@@ -8,135 +8,99 @@ registers, and at the end of each step decides Metropolis swaps of the
 replicas' temperatures. It holds ten SRAM macros and is configured over a
 500 MHz AXI4-Lite port.
 
-![Run 17 placement by unit](runs/run17_layout.png)
+![Run 18 placement by unit](runs/run18_layout.png)
 
-The picture is run 17's final placement (its final stage), with each standard
+The picture is run 18's final placement (its final stage), with each standard
 cell coloured by its unit or pipeline stage group and the fill and power
 grid left out. A cell that synthesis left unnamed takes the group of the
 cells it is wired to. Pipeline 0 is placed north and pipeline 1 south, each
 with its own position banks (west), table (middle, against the outer edge)
 and force banks (east).
 
-**Status: release 1.5 (run 17) is the release.** It is release 1.4 with
-ECO 1, made on release 1.4's final routed database: `LOG_PEEK` at 0x028
-returns the oldest swap-log entry without removing it, and `ID` reads
-0x52584602 (interface document, sections "Reading the log without
-removing an entry" and "Revisions"). Release 1.4's RTL, model, bench,
-constraints and flow scripts are unchanged, and `make` still rebuilds its
-database; the RTL, model and bench changes are patches in `eco/`. The ECO
-adds 9 gates, removes, resizes and moves none, and routes 24 nets again.
-Both sign-off configurations, `signoff/rxf_unit.toml` (release 1.4) and
-`signoff/rxf_unit_eco1.toml` (ECO 1), end in SIGNOFF PASS on run 17, every
-own check passes on each final database, and nothing is pending.
+**Status: release 1.6 (run 18) is the release.** It is a new layout of
+the RTL, built from committed files by `make` in a clean clone: the RTL
+holds release 1.5's `LOG_PEEK` and mends two defects of release 1.5 (a
+step after a drain held by `frc_ready` kept every beat and its own
+step-end beat only with this change, and the status bits now follow their
+cause on the `clk` edges that the interface gives), and `ID` reads
+0x52584603 (interface document, sections "Force beats", "Registers" and
+"Revisions"). `signoff/rxf_unit.toml` ends in SIGNOFF PASS on run 18,
+every own check passes on its final database, and nothing is pending. The
+setup slack at SS is +0.8 ps on one path, `ctl_rst_n` into its pin
+register, under the flow's own aim of +10 ps (section "What was run and
+what was not").
 
-| figure | release 1.5 (run 17, ECO 1) | release 1.4 (run 16) |
+| figure | release 1.6 (run 18) | release 1.5 (run 17, ECO 1 on release 1.4) |
 |---|---|---|
-| setup WNS at SS, sign-off | +10.1 ps (`ctl_rst_n`), as in release 1.4; the changed read paths keep 430 ps in the 2 ns control cycle | +10.1 ps (`ctl_rst_n`); between registers +10.5 ps |
-| hold WNS, sign-off | +5.9 ps (`shift` at FF), +8.3 ps in `func` | +5.9 ps (`shift` at FF), +8.3 ps in `func` |
-| skew over every sink, SS / TT / FF | 59.7 / 46.8 / 44.5 ps | 59.7 / 46.8 / 44.5 ps |
-| insertion at SS, `clk` / `ctl_clk` | 309.7 / 320.2 ps | 309.7 / 319.9 ps |
-| cells, cell area | 87,761, 11,881 um2 | 87,752, 11,880 um2 |
-| power on the workload (TT) | 30.83 mW | 30.83 mW |
-| what the ECO changed (sign-off `frozen`) | 9 cells added, 0 removed, 0 resized, 0 moved, 24 nets routed again; ports, pins, pin order, outline, clock tree and placement unchanged | |
-| sign-off verdict | SIGNOFF PASS on both configurations: 28 checks on `rxf_unit.toml`, 29 on `rxf_unit_eco1.toml` (with `frozen`) | SIGNOFF PASS, 28 checks |
+| setup WNS at SS, sign-off | +0.8 ps (`ctl_rst_n`); `ctl_phase` +20.3 ps | +10.1 ps (`ctl_rst_n`) |
+| hold WNS, sign-off | +8.7 ps (`func` and `shift` at FF, a position bank's write data) | +5.9 ps (`shift` at FF), +8.3 ps in `func` |
+| skew over every sink, SS / TT / FF | 58.1 / 46.5 / 43.9 ps | 59.7 / 46.8 / 44.5 ps |
+| insertion at SS, `clk` / `ctl_clk` | 302.1 / 320.2 ps | 309.7 / 320.2 ps |
+| cells, cell area | 87,352, 11,870 um2 | 87,761, 11,881 um2 |
+| power on the workload (TT) | 30.46 mW | 30.83 mW |
+| LEF abstract | byte for byte release 1.5's | release 1.4's pins |
+| sign-off verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS on both configurations |
 
 ## Targets and results
 
-The figures are release 1.5's (run 17, `runs/run17.rst`), from the release
-clone's `make signoff` with `--record` and its own checks on the ECO's
-final database, on sign-off's parasitics. Release 1.4's figures are in its
-record (`runs/run16.rst`), and run 17's rebuild of release 1.4 passed its
-own configuration as well.
+The figures are release 1.6's (run 18, `runs/run18.rst`), from the release
+clone's `make signoff` with `--record` and its own checks on the final
+database, on sign-off's parasitics. Release 1.5's and 1.4's figures are in
+their records (`runs/run17.rst`, `runs/run16.rst`).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 (the flow aims at +10 ps) | +10.1 ps extracted, `ctl_rst_n` into its first register, as in release 1.4; the control outputs +13.6 ps; the read data registers that the ECO changed keep 430 ps in the 2 ns control cycle | run 17, sign-off slack check; `make eco1-paths` |
-| placed timing | WNS no worse than -50 ps at SS | -1.1 ps (release 1.4's placement, which the ECO keeps) | run 16, `make report` |
-| hold | slack >= 0 in every mode and corner, 5 ps kept for the top level | +5.9 ps in `shift` at FF (`frc_ready`), +8.3 ps in `func` at FF, +14.4 ps at TT, +21.9 ps at SS | run 17, sign-off slack check |
-| output budgets | every port within its budget | pass; the control outputs +13.6 ps at SS over one `clk` cycle | run 17, sign-off slack check |
-| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 260.3 ps at FF) | run 17, sign-off electrical check |
-| clock slew | sign-off's clock limits | 43.4 ps at TT against 60 ps (`u_axi_regs.log_entry[13][6]`), no pin over | run 17, sign-off clocks check |
-| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload` on the patched RTL, run 17's sign-off |
-| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 3c4e05f, unchanged by the ECO |
-| placed cells | about 50,000 (estimate), ceiling 100,000 | 87,761 (release 1.4's 87,752 and the ECO's 9 gates); 77,178 in the synthesis of the patched RTL | run 17 |
-| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2, unchanged (`frozen`) | run 17, sign-off goals and frozen checks |
-| utilization | 53% at the floorplan, 1.2:1 | 53.1% at the floorplan (release 1.4); 56.5% of the core less macros and halos after the ECO | run 17, `make report-utilization` |
-| SLVT share | at most 32% of cells | 12.00% (10,528 of 87,761 cells) | run 17, `make report-utilization` |
-| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 17, sign-off goals check |
-| insertion delay | 350 ps (420 ps through the divider) at SS | 309.7 ps at SS (`pipe[1].u_pipe.s9_read_word[0][57]`); `ctl_clk` 320.2 ps | run 17, `make report-clock`, sign-off SPEF |
-| skew | 80 ps at SS | 59.7 ps at SS, 46.8 ps at TT, 44.5 ps at FF, macros included, from `ctl_rst_n`'s register (249.9 ps at SS) to the latest sink | run 17, `make report-clock` |
-| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.3, 101.0, 132.8 ps | run 17, `make report-clock` |
-| routing overflow | none | release 1.4: 0 on M2 to M7; the ECO's incremental global route reported no congestion | runs 16 and 17 |
-| routing | no violation, no open | 0 violations, 0 opens, 0 shorts; the ECO's detailed route ended with 0 violations | run 17, sign-off routing check |
-| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 17, sign-off drc check |
-| LVS, equivalence, gate simulation | pass | pass; `equiv` proves the ECO's netlist against the synthesis of the patched RTL (every output, register, clock, reset and macro input) | run 17 |
-| proof against the RTL | pass | pass against the patched RTL: every port, output, clock, reset and macro input; 10,252 of 10,266 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 17, sign-off rtl check |
-| static IR drop | 3% per rail | VDD 0.91%, VSS 0.99% | run 17, sign-off ir check |
-| power | (figure) | 30.83 mW on the workload (TT) | run 17, sign-off power check |
-| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.74 mW in all | run 17, `make report-macro-power` |
-| stage balance | every pipeline logic stage at 70% or more, routed | 77.0% to 93.6% | run 17, `make report-stage` |
-| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,273 and 1,274 flops, 3 lockup latches; the shift simulation passes on the ECO's `final.v` | run 17, `make scan-shift-sim` |
-| four-state reset | no unknown control output after reset | passes | synthesis netlist of the patched RTL, run 17, `make reset-x-sim` |
-| resets from random starts | reset tests pass at the minimum reset length | 176 of 176 runs pass on the patched RTL and bench (11 bench runs with the assertions on, 16 seeds each, both resets 4 cycles from time 0) | run 17, `make eco-reset-random-sim` |
-| coverage | 90% lines and branches | 99.9% lines, 97.2% branches, patched RTL | run 17, sign-off coverage check |
-| mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 95% of control (19 of 20), patched RTL; no mutant was drawn in the changed lines, whose hand mutants the bench catches (verification plan, section "ECO 1 bench") | run 17, sign-off mutants check |
-| hand-off views | LEF and Liberty equal to the rebuilt ones; the ECO's LEF pins equal release 1.4's | pass (4 of 4 for each configuration); 397 pins with 413 shapes equal | run 17, sign-off rebuilt checks, `make eco-lef-pins` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 (the flow aims at +10 ps) | +0.8 ps extracted, `ctl_rst_n` into its pin register, whose clock comes from a level-3 net through long wire (specification, section "Timing budgets"); `ctl_phase` +20.3 ps | run 18, sign-off slack check |
+| placed timing | WNS no worse than -50 ps at SS | -8.2 ps (8 endpoints, -16.8 ps in all) | run 18, `make report` |
+| hold | slack >= 0 in every mode and corner, 5 ps kept for the top level | +8.7 ps at FF in `func` and `shift` (`u_scheduler.load_atom[150]` into a position bank), +12.2 ps at SS, +16.8 ps at TT in `func` | run 18, sign-off slack check |
+| output budgets | every port within its budget | pass; `ctl_phase` +20.3 ps at SS, the least | run 18, sign-off slack check |
+| slew, capacitance, input buffers | 320 ps; a buffer on every input | pass at every corner and mode (worst slew 275.7 ps) | run 18, sign-off electrical check |
+| clock slew | sign-off's clock limits | 44.0 ps against 60 ps (`u_axi_regs.log_entry[12][23]`), no pin over | run 18, sign-off clocks check |
+| throughput | 2 pairs per cycle (goal 1,990 per 1,000 cycles) | 2,000 pairs per 1,000 cycles | bench `+test=workload`, run 18's sign-off |
+| j-force read-to-write latency | at most 16 cycles, fixed | 12 cycles, checked by an RTL assertion | RTL 6388a3f |
+| placed cells | about 50,000 (estimate), ceiling 100,000 | 87,352; 77,019 in synthesis | run 18 |
+| outline | die at most 27,800 um2, fixed at the RTL freeze | 182.088 x 152.550 um, 27,777.5 um2 | run 18, sign-off goals check |
+| utilization | 53% at the floorplan, 1.2:1 | 53.0% at the floorplan; 56.5% of the core less macros and halos after routing | run 18, `make report-utilization` |
+| SLVT share | at most 32% of cells | 10.85% (9,477 of 87,352 cells) | run 18, `make report-utilization` |
+| macro area | ten macros, 3,972 um2 | 3,972.7 um2 | run 18, sign-off goals check |
+| insertion delay | 350 ps (420 ps through the divider) at SS | 302.1 ps at SS (`pipe[0].u_pipe.s9_read_word[0][86]`); `ctl_clk` 320.2 ps | run 18, `make report-clock`, sign-off SPEF |
+| skew | 80 ps at SS | 58.1 ps at SS, 46.5 ps at TT, 43.9 ps at FF, macros included, from `ctl_rst_n`'s register (244.1 ps at SS) to the latest sink | run 18, `make report-clock` |
+| divider budget | tap 130, divider and mux 140, control subtree 150 ps | 86.7, 103.0, 130.5 ps | run 18, `make report-clock` |
+| routing overflow | none | 0 on M2 to M7 | run 18, global route |
+| routing | no violation, no open | 0 violations, 0 opens, 0 shorts | run 18, sign-off routing check |
+| DRC | deck clean | 0 markers in the judged rules (258 rules), on the 61 windows that the deck ran on | run 18, sign-off drc check |
+| LVS, equivalence, gate simulation | pass | pass | run 18 |
+| proof against the RTL | pass | pass: every port, output, clock, reset and macro input; 10,256 of 10,269 registers proved and 0 differences over 64 random runs of 20,000 cycles | run 18, sign-off rtl check |
+| static IR drop | 3% per rail | VDD 1.02%, VSS 1.07% | run 18, sign-off ir check |
+| power | (figure) | 30.46 mW on the workload (TT) | run 18, sign-off power check |
+| macro power | 2.0 mW single port, 3.0 mW 1R1W | 0.43 to 0.97 mW per macro, 7.70 mW in all | run 18, `make report-macro-power` |
+| stage balance | every pipeline logic stage at 70% or more, routed | 77.4% to 92.8% | run 18, `make report-stage` |
+| scan | 8 chains, full scan, shift simulated on the final netlist | 8 chains of 1,273 and 1,274 flops, 3 lockup latches; the shift simulation passes on `final.v` | run 18, `make scan-shift-sim` |
+| four-state reset | no unknown control output after reset | passes | synthesis netlist, run 18, `make reset-x-sim` |
+| resets from random starts | reset tests pass at the minimum reset length | 176 of 176 runs pass (11 bench runs with the assertions on and the reset sweeps in, 16 seeds each, both resets 4 cycles from time 0) | run 18, `make reset-random-sim` |
+| resets in each cycle of a transfer | the resets alone and together, in each cycle of a transfer between the clocks | a core, a control and a combined reset of 4 cycles in every cycle of the `SEED` and `TABLE_HI` transfers, of a step end to its `STEP_DONE` and of a `SEQ_ERROR` event; every outcome checked (verification plan, section "Reset sweeps") | bench `+test=reset_core`, `reset_ctl`, `reset_both`, run 18's sign-off |
+| coverage | 90% lines and branches | 99.9% lines, 97.3% branches | run 18, sign-off coverage check |
+| mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 95% of control (19 of 20) | run 18, sign-off mutants check |
+| hand-off views | LEF and Liberty equal to the rebuilt ones | pass (4 of 4) | run 18, sign-off rebuilt check |
 
 Nothing is listed in `signoff/pending`. The block is flat, so flat timing
 across a hierarchy does not apply.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 of `rxf_unit` is ECO 1 on release 1.4 (base release, commit
-08a9648, run 16). It is built from commit a75a5a6 (run 17): release 1.4's
-stages from the same files, then ECO 1's stages in
-`build/rxf_unit_eco1/`. The commits after a75a5a6 change no flow, RTL or
-ECO file and add run 17's record, figures and documents. In a clean clone
-from an emptied build folder, release 1.4's flow ran on dc044e9, and the
-clone then took the ECO's commits, which change no input of release 1.4's
-stages, so make kept their databases:
-
-    make -j6 final                   # release 1.4, every stage
-    make signoff SIGNOFF_FLAGS='-j 10 --record'   # ECO 1, views, both configurations, own checks
-    make -j3 views                   # both releases' hand-off views
-    make eco-views-compare ECO_RUN_NAME="run 17"
-
-The committed views of ECO 1 (`views/eco1/`) come from the twin, the
-working checkout's build of the same commits; the release's `make signoff`
-held its rebuilt views equal to them (`rebuilt`). Closed: the change
-request (design review, R28), with the bench's same-edge and back-to-back
-cases, the sign-off of both configurations and the own checks on each
-final database. Open: nothing is pending. A pop and a push on one edge
-with a log that is not full is placed by no bench case (verification plan,
-section "What the bench cannot reach").
-
-## Release 1.4, the base release
-
-Release 1.4 of `rxf_unit` is built from commit 08a9648 (run 16, RTL
-3c4e05f), and is the base of release 1.5. Releases 1.3 (14cc683, run 14),
-1.2 (56de428, run 10), 1.1 (b777927, run 9) and 1.0 (38c42f9, run 8) are
-superseded. The whole flow ran in a clean clone from an emptied build
-folder, and the release was made on its own commits as:
+Release 1.6 of `rxf_unit` is built from commit 6388a3f (run 18, RTL
+6388a3f). The commits after it change no RTL, constraint or flow stage
+input, and add the bench's new cases, the documents, the views and run
+18's record; make compares the content of each stage's inputs, so the
+release clone kept its databases when it took them. In a clean clone from
+an emptied build folder:
 
     make -j6 final                   # every stage, the routed ECO and its closing rounds included
-    make -j3 views-update            # LEF and Liberty views, committed (here from run 16's twin)
-    make signoff SIGNOFF='signoff run signoff/rxf_unit.toml -j 8 --record'
+    make -j3 views-update            # LEF and Liberty views, committed
+    make signoff SIGNOFF_FLAGS='-j 10 --record'
     make -j3 views
-    make integration-figures VIEWS_RUN_NAME="run 16"
-
-The clone's `make -j6 final` ran every stage from synthesis on 3c4e05f. A
-rule tried in the routed ECO (0ec9712) was taken out again (08a9648), and
-the clone and its twin were stopped and ran again from the routed ECO on;
-make compares the content of each stage's inputs, and the stages before the
-routed ECO have the same inputs on 08a9648, so their databases stand as
-built (run 16's record). The committed views come from run 16's twin, a
-second build of the same commits in the working checkout's build folder;
-the release's own `make signoff` held its rebuilt views equal to them
-(`rebuilt`, 4 of 4). The twin's databases equal the clone's byte for byte
-up to the routed ECO's input, but for the global route's database, whose
-next stage is equal again as in runs 12 to 15. From the routed ECO on the
-databases differ byte for byte while every extracted SPEF (without its
-date line) and the final netlist are equal.
+    make integration-figures VIEWS_RUN_NAME="run 18"
+    make views-compare VIEWS_RUN_NAME="run 18"
 
 What passed: all 28 checks of `signoff` that apply (SIGNOFF PASS), among
 them setup and hold in both modes at every corner, the clock checks,
@@ -147,11 +111,19 @@ nothing to compare in the release clone, which has no locked limits beside
 it; `signoff lock` passes in the working checkout. The own checks of
 utilization and SLVT share, insertion and skew, stage balance, macro power,
 scan shift, four-state reset and random-start resets, and their
-self-tests, passed, and `signoff run --release` passed on 8c65c65 with
-the record compared (29 checks). To rebuild: empty `build/`, check out
-the release and run the commands above; `make views` writes every hand-off
-view into `build/rxf_unit/views/`. Run 17 rebuilt it from an emptied
-folder on dc044e9 with the same final netlist and extracted SPEFs.
+self-tests, passed. RELEASECHECK
+
+## Earlier releases
+
+Release 1.5 (run 17) was ECO 1 on release 1.4's routed database
+(`LOG_PEEK` and `ID` 0x52584602). Its scripts, patches and sign-off
+configuration stay in `eco/` (`eco/eco.mk`, `eco/rxf_unit_eco1.toml`) and
+are no longer part of the build or CI: they run at commit 0c2f1e9, where
+the Makefile includes `eco/eco.mk` and `make signoff` builds both releases,
+and they need GNU patch. The RTL holds ECO 1's change from 65f5411 on, and
+release 1.6's layout no longer needs the ECO. Release 1.4 (08a9648, run
+16), 1.3 (14cc683, run 14), 1.2 (56de428, run 10), 1.1 (b777927, run 9) and
+1.0 (38c42f9, run 8) are superseded; each record gives how it was built.
 
 tool: OpenROAD's `optimize_mirroring` gives a result that follows the
 process's memory layout, not only the database: on one database it
@@ -170,8 +142,11 @@ the mirroring, mirrored 20,260 and 20,261 cells and wrote different
 databases (run 14's record). Tried again on run 15's globally placed
 database in the same way, from the release clone and from the working
 checkout: both sessions mirrored 21,582 cells and wrote equal databases
-(run 15's record). One agreeing pair does not undo run 14's disagreeing
-one on its input, so the flow still leaves the cells unmirrored.
+(run 15's record), and on run 18's in the same way: both sessions
+mirrored 20,166 cells and wrote equal databases (run 18's record). Two
+agreeing pairs do not undo run 14's disagreeing one on its input, so the
+flow still leaves the cells unmirrored.
+
 
 ## Documents
 
@@ -182,8 +157,7 @@ each run that decided something are in `runs/`.
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off,
-configured in `signoff/rxf_unit.toml` for release 1.4 and in
-`signoff/rxf_unit_eco1.toml` for ECO 1, release 1.5), GNU patch, Yosys with its built-in
+configured in `signoff/rxf_unit.toml`), Yosys with its built-in
 `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout with
 its Python module, Python 3.11 and GNU make, with the ASAP7 platform at
 `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as
@@ -195,21 +169,18 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-After synthesis it runs three parts side by side, each with its own log in
+After synthesis it runs two parts side by side, each with its own log in
 `build/ci/`, which is printed when the part fails. `ci-function` checks
 that the generated cases match the model, runs the model's own test, runs
 every bench run but the random one on the RTL from random start states
-with the assertions on (`make reset-random-sim`) and runs `signoff` on the bench with coverage and
-mutants. `ci-flow` runs the flow through global placement, the self-test
-of the flow's clock-gate timing views (`make flow-selftest`), the early
-sign-off on the globally placed database and the check of that database
-against the floorplan and scan targets. `ci-eco-function` applies ECO 1's
-patches to a copy of the RTL, model and bench (`make eco-sources`), runs
-the patched model's own test and runs `signoff` on the patched bench with
-coverage and mutants (`signoff/rxf_unit_eco1.toml`). CI fails when any
-part fails. A clean clone of b9fe74a took 14 min 52 s (the ECO part 561 s,
-the function part 634 s, the flow part 728 s) while two sign-off runs and
-the views shared the machine; bef247a took 12 min 32 s beside a flow run.
+with the assertions on (`make reset-random-sim`) and runs `signoff` on the
+bench with coverage and mutants. `ci-flow` runs the flow through global
+placement, the self-test of the flow's clock-gate timing views (`make
+flow-selftest`), the early sign-off on the globally placed database and
+the check of that database against the floorplan and scan targets. CI
+fails when either part fails. A clean clone of 92f354c took 9 min 22 s
+(the function part 410 s, the flow part 437 s) while a sign-off run shared
+the machine.
 
 CI places the design without the timing-driven iterations of global
 placement (`PLACE_TIMING_DRIVEN=0`), since none of its checks (constraints,
@@ -280,34 +251,13 @@ reports-selftest`, `make gatesim-selftest` and `make reset-random-selftest`
 show each of them failing on a bad input. The case
 files are regenerated by `python3 model/gen_cases.py`.
 
-ECO 1 is made on release 1.4's final database by its own stages, in
-`build/rxf_unit_eco1/`. `make eco-sources` applies `eco/*.patch` to a copy
-of `rtl/`, `model/` and `tb/` and writes that copy's case files, and `make
-eco-synth` synthesises the patched RTL, the reference of the ECO's `equiv`
-check. `make eco-plan` runs `eco/find_patch.py` on release 1.4's
-`final.v`: it finds the gates from register names, by simulating the read
-mux on every word address, and checks the patched mux before it writes the
-plan. `make eco-route` runs `eco/eco1.tcl`, which adds the gates to a copy
-of the final database, places them on free sites with every other cell
-locked and routes only the touched nets, and then extracts the result in
-a session of its own. `make eco-final` fills the rows and writes the
-ECO's final database, netlist, GDS and picture with release 1.4's final
-stage. `make -j6 eco1-report` and `make -j4 eco1-paths` time the ECO one
-mode and corner a session, the second beside release 1.4 on the paths
-that the ECO changed. `make eco-selftest` shows the plan's check failing
-on a plan with a pin left out.
-
-`make signoff` builds release 1.4's flow to GDS and ECO 1 on it, runs
+`make signoff` builds the flow to GDS and the LEF and Liberty views, runs
 `signoff run signoff/rxf_unit.toml` and then every own check and self-test
-on release 1.4 (`make own-checks`, through `scripts/signoff_checks.sh`),
-and then `signoff run signoff/rxf_unit_eco1.toml` and the own checks on the
-ECO's database (`make eco-own-checks`: utilization, insertion and skew,
-stage balance, macro power, scan shift, four-state reset, random-start
-resets on the patched RTL and bench, the plan's self-test and the
-comparison of the ECO's LEF pins with release 1.4's, `make eco-lef-pins`).
-`SIGNOFF_FLAGS` gives both runs their flags (default `-j 4`). It exits
-non-zero when either `signoff` run fails, when an own check fails that
-`signoff/pending` does not list, or when a listed own check passes.
+on the final database (`make own-checks`, through
+`scripts/signoff_checks.sh`). `SIGNOFF_FLAGS` gives the run its flags
+(default `-j 4`). It exits non-zero when the `signoff` run fails, when an
+own check fails that `signoff/pending` does not list, or when a listed own
+check passes.
 
 `make -j3 views` writes the hand-off views from the final database and
 sign-off's parasitics into `build/rxf_unit/views/` (GDS, LEF, Liberty and
@@ -316,53 +266,50 @@ the integration SDC's port slack with the modes' own, and runs
 `views-report` and its self-test. `make -j3 views-update` copies the LEF
 and the Liberty views to `views/` for a commit, and `make
 integration-figures` writes the figures of the integration notes. `make
-views` also builds the ECO's views in `build/rxf_unit_eco1/views/` (`make
-eco-views`), `make eco-views-update` copies its LEF and Liberty views to
-`views/eco1/`, and `make eco-views-compare` writes the table of the
-integration notes that sets the two releases' Liberty figures side by
-side. None of them runs a flow stage. `make signoff` builds the LEF and the Liberty views
+views-compare` writes the table of the integration notes that sets the
+Liberty figures of release 1.5 (`views/eco1/`) beside the committed ones,
+and `make views-lef-pins` compares the two releases' LEF pins; both show
+their scripts failing on a bad input. None of them runs a flow stage. `make signoff` builds the LEF and the Liberty views
 itself before the whole `signoff` run, whose `rebuilt` check holds the
 committed ones equal to them, and `make views` comes after it, since its
 report reads the sign-off report and the clock report.
 
 ## What was run and what was not
 
-Run 17 ran release 1.4's flow in a clean clone from an emptied build
-folder on dc044e9, took the ECO's commits there (a75a5a6), and ran `make
-signoff SIGNOFF_FLAGS='-j 10 --record'`, which made ECO 1 and its views
-and ran both sign-off configurations and the own checks on each final
-database; then `make -j3 views`. Its twin, the working checkout's build,
-ran the ECO on run 16's twin database. There the plan was developed, the
-first plan's database (11 gates, 45 moved pins) and the final plan's
-passed every sign-off check but `record`, the own checks ran on the ECO's
-database, the changed paths were timed before and after (`make -j4
-eco1-paths`) and the ECO's views were built for the commit. The clone's
-and the twin's ECO netlists and extracted SPEFs are equal (run 17's
-record). The bench, coverage and mutants of the patched RTL ran with the
-ECO's configuration, and hand mutants of the changed logic ran in a
-scratch build (verification plan, section "ECO 1 bench"). CI's `make ci`
-passed on a clean clone of b9fe74a in 14 min 52 s.
+Run 18 ran the whole flow in a clean clone from an emptied build folder on
+6388a3f, on a machine with no earlier build, so there was no twin build to
+compare byte for byte. The clone then took the later commits, which change
+no stage input, and ran `make -j3 views-update`, `make signoff
+SIGNOFF_FLAGS='-j 10 --record'`, `make -j3 views`, `make
+integration-figures` and `make views-compare`. The sign-off's bench,
+coverage and mutants ran the bench of 92f354c, with the held-drain steps,
+the reads on every `ctl_clk` edge around each status change and the reset
+sweeps, each of which was first shown failing on a bad RTL copy in a
+scratch build (verification plan,
+sections "Held drains", "Reads on ctl_clk edges" and "Reset sweeps"). CI's
+`make ci` passed on a clean clone of 92f354c in 9 min 22 s.
 
-Release 1.4's runs and release 1.3's run 14 are in their records.
+The setup slack of `ctl_rst_n` into its pin register is +0.8 ps at SS,
+the block's worst, under the flow's aim of +10 ps. The tree clocks the two
+reset pin registers from a level-3 net through about 66 um of wire, 82 ps
+before the mean register clock at SS and 18 ps after it at FF in the
+flow's extraction, so the path carries three hold cells for FF. The
+closing rounds sized the input buffer, the register and the gate (-20.0 to
+-10.5 ps in the flow's extraction). A trial that moved the registers with
+a gate of their own beside the nearest leaf buffer made the path worse
+(-31.6 ps) and was taken out (run 18's record). A clock for the pin
+registers built of cells from the tree stage on was not tried.
 
-`signoff run --release` passed on b9fe74a in the release clone on both
-configurations, with the record compared: SIGNOFF PASS with 29 checks on
-`signoff/rxf_unit.toml` and 30 on `signoff/rxf_unit_eco1.toml` (`lock`
-not applicable there). `make -j3 views` built both releases' views in the
-clone, with their reports and self-tests. Not run: `make -j6 eco1-report` and `make -j6 eco-report`
-on run 17 (the sign-off slack check and `make eco1-paths` stand for the
-ECO's timing). Not run at all: flat timing with the top level. A pop and a
-push on one edge with a log that is not full is placed by no bench case.
-`duplicates` still pairs the group centres of the split gates and the
-always-enabled gates in `flow/cts.tcl`, the hold-buffer insertion of the
-ECO stages (`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin
-loop of `flow/eco_route.tcl` and `flow/eco_close.tcl`, two path walks
-inside `flow/eco_close.tcl`, the area sums of `flow/floorplan.tcl` and
-`flow/report.tcl`, the stages' opening and closing lines (now
-`eco/eco1.tcl` too), the case builders' common opening in
-`model/gen_cases.py` and declaration lists of the RTL; the ECO adds the
-log wrapper of its own stages in `eco/eco.mk`, beside the Makefile's, and
-two walks of the netlist in `eco/find_patch.py` (`duplicates --change`
-from dc044e9). The DRC deck ran on the windows of
-the die that `signoff` chooses. The macro figures rest on the kit's
-typical-only macro models. `make ci` runs in CI on each landed commit.
+Not run: `make -j6 eco-report` on run 18, and flat timing with the top
+level. A pop and a push on one edge with a log that is not full is placed
+by no bench case. The DRC deck ran on the windows of the die that
+`signoff` chooses. The macro figures rest on the kit's typical-only macro
+models. `make ci` runs in CI on each landed commit. `duplicates` still
+pairs the group centres of the split gates and the always-enabled gates in
+`flow/cts.tcl`, the hold-buffer insertion of the ECO stages
+(`flow/eco_hold.tcl` and `flow/eco_close.tcl`), the buffer-pin loop of
+`flow/eco_route.tcl` and `flow/eco_close.tcl`, two path walks inside
+`flow/eco_close.tcl`, the area sums of `flow/floorplan.tcl` and
+`flow/report.tcl`, the stages' opening and closing lines, the case
+builders' common opening in `model/gen_cases.py`, the bench's declaration
+lists and declaration lists of the RTL.
