@@ -223,7 +223,9 @@ so a copy of release 1.6 replaces a copy of release 1.5 without a change to
 the top level's floorplan or routing. The clock tree, the placement and
 the routing are new, so the Liberty arcs move. The table compares the worst
 figure of each port group in the two releases' views (``make
-views-compare``). The top level should time the new views again.
+views-compare``). The largest move is the control port's clock-to-output
+at FF, 44.2 ps earlier, which the top level's hold on those paths must
+take, so the top level times the new views again.
 
 .. include:: integration_release_figures.rst
 
