@@ -798,9 +798,10 @@ Mutants
 -------
 
 The mutant run (``signoff run signoff/rxf_unit.toml --only
-lock,design,bench,coverage,mutants``) on the RTL of 3c4e05f catches 28 of
-the 30 mutants drawn over all modules and 19 of the 20 drawn in control
-logic. Three more were proved equivalent by the tool. On the RTL of
+lock,design,bench,coverage,mutants``) on the RTL of 6388a3f, in run 18's
+sign-off, catches 28 of the 30 mutants drawn over all modules and 19 of
+the 20 drawn in control logic, as on the RTL of 3c4e05f. Three more were
+proved equivalent by the tool. On the RTL of
 cea9699 (runs 13 to 15) it caught 29 of 30, and the draw over all modules
 now takes mutant 30 in the energy reduction, which no bench run reaches.
 The three survivors cannot change any port within a bench run, for the

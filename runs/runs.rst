@@ -201,3 +201,14 @@ clocks until the tree exists.
      - 0 (release 1.4); no congestion in the ECO's incremental route
      - 0 router markers; deck clean (drc check)
      - 11,881 (87,761 cells)
+   * - run 18 (``run18.rst``), release 1.6
+     - 6388a3f (RTL: the force pool's writers, the status copies, ``ID``
+       0x52584603), from an emptied build folder in a clean clone; no twin
+     - routed, filled, GDS, whole sign-off run and own checks in the
+       clone; SIGNOFF PASS
+     - +0.8 (extracted, sign-off; ``ctl_rst_n``)
+     - 0 (extracted, sign-off)
+     - +8.7 (worst of every mode and corner), extracted
+     - 0 (M2 to M7)
+     - 0 router markers; deck clean (drc check)
+     - 11,870 (87,352 cells)
