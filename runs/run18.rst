@@ -235,4 +235,8 @@ views-compare`` sets release 1.5's Liberty figures beside these (integration
 notes, section "Release 1.6"); the largest move is the control port's
 clock-to-output at FF, 44.2 ps earlier.
 
+``signoff run signoff/rxf_unit.toml -j 10 --release`` then ran in the
+clone on 4358368, the commit with this record: SIGNOFF PASS, 29 passed,
+with ``record`` comparing the figures just written. CI's ``make ci``
+passed on clean clones of 92f354c (9 min 22 s) and 5bed233 (8 min 42 s).
 Not run: ``make -j6 eco-report`` on run 18.

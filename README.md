@@ -19,10 +19,10 @@ and force banks (east).
 
 **Status: release 1.6 (run 18) is the release.** It is a new layout of
 the RTL, built from committed files by `make` in a clean clone: the RTL
-holds release 1.5's `LOG_PEEK` and mends two defects of release 1.5 (a
-step after a drain held by `frc_ready` kept every beat and its own
-step-end beat only with this change, and the status bits now follow their
-cause on the `clk` edges that the interface gives), and `ID` reads
+holds release 1.5's `LOG_PEEK` and mends two defects of release 1.5:
+after a drain held by `frc_ready` a step now keeps every beat and its own
+step-end beat, and the status bits follow their cause on the `clk` edges
+that the interface gives. `ID` reads
 0x52584603 (interface document, sections "Force beats", "Registers" and
 "Revisions"). `signoff/rxf_unit.toml` ends in SIGNOFF PASS on run 18,
 every own check passes on its final database, and nothing is pending. The
@@ -111,7 +111,8 @@ nothing to compare in the release clone, which has no locked limits beside
 it; `signoff lock` passes in the working checkout. The own checks of
 utilization and SLVT share, insertion and skew, stage balance, macro power,
 scan shift, four-state reset and random-start resets, and their
-self-tests, passed. RELEASECHECK
+self-tests, passed, and `signoff run --release` passed on 4358368 with
+the record compared (29 checks).
 
 ## Earlier releases
 
@@ -119,8 +120,9 @@ Release 1.5 (run 17) was ECO 1 on release 1.4's routed database
 (`LOG_PEEK` and `ID` 0x52584602). Its scripts, patches and sign-off
 configuration stay in `eco/` (`eco/eco.mk`, `eco/rxf_unit_eco1.toml`) and
 are no longer part of the build or CI: they run at commit 0c2f1e9, where
-the Makefile includes `eco/eco.mk` and `make signoff` builds both releases,
-and they need GNU patch. The RTL holds ECO 1's change from 65f5411 on, and
+the Makefile includes `eco/eco.mk`, the configuration stands at
+`signoff/rxf_unit_eco1.toml` and `make signoff` builds both releases; they
+need GNU patch. The RTL holds ECO 1's change from 65f5411 on, and
 release 1.6's layout no longer needs the ECO. Release 1.4 (08a9648, run
 16), 1.3 (14cc683, run 14), 1.2 (56de428, run 10), 1.1 (b777927, run 9) and
 1.0 (38c42f9, run 8) are superseded; each record gives how it was built.
@@ -178,8 +180,8 @@ bench with coverage and mutants. `ci-flow` runs the flow through global
 placement, the self-test of the flow's clock-gate timing views (`make
 flow-selftest`), the early sign-off on the globally placed database and
 the check of that database against the floorplan and scan targets. CI
-fails when either part fails. A clean clone of 92f354c took 9 min 22 s
-(the function part 410 s, the flow part 437 s) while a sign-off run shared
+fails when either part fails. A clean clone of 5bed233 took 8 min 42 s
+(the function part 379 s, the flow part 411 s) while a sign-off run shared
 the machine.
 
 CI places the design without the timing-driven iterations of global
@@ -287,7 +289,9 @@ the reads on every `ctl_clk` edge around each status change and the reset
 sweeps, each of which was first shown failing on a bad RTL copy in a
 scratch build (verification plan,
 sections "Held drains", "Reads on ctl_clk edges" and "Reset sweeps"). CI's
-`make ci` passed on a clean clone of 92f354c in 9 min 22 s.
+`make ci` passed on clean clones of 92f354c and 5bed233, in 9 min 22 s and
+8 min 42 s. `signoff run --release` then passed in the release clone on
+4358368, the commit with run 18's record (29 checks, `record` compared).
 
 The setup slack of `ctl_rst_n` into its pin register is +0.8 ps at SS,
 the block's worst, under the flow's aim of +10 ps. The tree clocks the two
